@@ -173,8 +173,8 @@ crossbar configuration appear together in cycle 4s+6 (phase 2 of slot s+1):
   grant are 0, and in every other cycle all ``link_gnt_*`` outputs are 0.
 * ``xbar_config`` holds, for each output j, valid = 1 and the input i for every such grant, and valid = 0 with input
   field 0 otherwise. It is loaded in the same cycle and holds its value until the next load.
-* ``xbar_load`` pulses for one cycle in cycle 4s+6 of every slot s from slot 16 (the first ready slot) on, including
-  slots with no grant.
+* ``xbar_load`` pulses for one cycle in cycle 4s+6 for the matching issued at every boundary s from boundary 16 (the
+  first ready slot) on, including matchings with no grant.
 
 A request driven in cycle 4t+k (phase k of slot t) and granted without contention appears as a grant in cycle
 4t+14 for k = 0, 1 or 2, and in cycle 4t+18 for k = 3. The latency from request to grant is therefore 14, 13, 12
@@ -270,7 +270,7 @@ Test mode
 
 With ``test_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``hresetn`` straight through, and ``scan_en``
 turns every clock gate on and selects the scan path of every scanned flop. Chains 0 to 15 run on ``clk`` and chain
-16 on ``hclk``. Every chain inverts (the scan flops have only an inverted output). In functional operation both
+16 on ``hclk``. Each scan flop passes its bit on inverted, because the scan flops have only an inverted output. In functional operation both
 inputs are 0.
 
 Where requests meet

@@ -1,0 +1,126 @@
+Hasp-ARB design review
+======================
+
+Before design work started, the plan was reviewed against the specification. The review
+worked concrete cases through it step by step, recomputed its budgets and reported only faults that they could show
+with a failing case. The plan was changed for each finding, and *Hasp-ARB plan* and *Hasp-ARB interface* carry the fixed
+design.
+
+The table keeps the result. Each row names the test or run that covers the finding, and its status changes from open
+when that test or run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ENGINES = 2, one cell for VOQ (0,5) with u = 1. Engine 0 makes the edge in slot t and issues it. The count
+       update needed a cycle after the boundary, so at phase 0 of slot t+1 the filter still saw u = 1 and engine 0
+       made a second edge. Its grant found no cell (``GRANT_UNDERFLOW``) and the crossbar joined input 0 to output 5
+       for nothing.
+     - serious
+     - The count update takes phase 0 of the next slot, and the filter works from u corrected by the previous slot's
+       arrivals and edges (a new-edge flag per engine and input, decoded against the matched output). Folding the
+       update into the phase-3 accept cycle was rejected at about 1.36 ns against 1.2 ns.
+     - ``test=review`` sends isolated single cells at each arrival phase and checks that each is granted exactly
+       once. Every run reads ``GRANT_UNDERFLOW`` back as 0 at its end. ``test=workload`` and ``test=random`` compare
+       the grants with the reference model every cycle.
+     - open
+   * - R2
+     - ENGINES = 2, VOQ (3,7) holds 2 cells with u = 2, and both engines make an edge in slot s. The first edge
+       issues and its grant read returns a total of 1 while the second is still in an engine. The old refresh set
+       u = 1 with no free cell left, a third edge followed and its grant underflowed. Cells a1, a2 on input 0 and b1,
+       b2 on input 2, all for output 0 in slots 0 and 1, failed the same way in slot 4.
+     - serious
+     - The corrected count at phase 0 obeys cu <= min(3, Q + A - E), where E counts the edges held in all engines and
+       the issued grants not yet read. The refresh uses the total T returned by the grant read, with arrivals and
+       edges counted as at that read.
+     - ``test=review`` runs both cases with ENGINES at its chosen value, and each VOQ at one, two and three cells.
+       In ``test=random`` the model computes u exactly, and the testbench fails on a grant to a VOQ with no cell
+       outstanding.
+     - open
+   * - R3
+     - Input 1 sends R1 (output 3) in phase 3 of slot s-1 and R2 (output 7) in phase 3 of slot s. The pin register
+       held R1 only until the boundary, but bank 0 reads the arrival of input 1 in phase 1 of the following slot, when
+       the register already held R2. R1 reached u but never the bank, and its grant underflowed.
+     - serious
+     - At the boundary an accepted arrival moves into the slot register of its bank and stays there until the bank
+       operation.
+     - ``test=review`` has every port send in every slot, once at each fixed phase 0 to 3, checked against the
+       model.
+     - open
+   * - R4
+     - Operations on one word are two phases apart (the arrival and the grant of one input). With an operation split
+       over two cycles, the arrival's write lands on the grant's read edge, the grant reads the old count and a
+       queued cell is lost.
+     - minor, serious if the operation is split
+     - Bypass each pair of operations on one word whose read comes before the older operation's write. With the
+       one-cycle operation of *Hasp-ARB interface* (read in its phase, write at the end of the next cycle), operations
+       on one word are two phases apart. No read then comes before an older write, and the bypass set is empty.
+     - ``test=review`` puts an arrival and a grant of one VOQ in the same slot, at one, two and three queued
+       cells.
+     - open
+   * - R5
+     - ``hresetn`` rises and a write of 1 to ``CONTROL`` has its address phase at the next edge. The slave's
+       synchronous reset was released two or three edges later, so the address phase was dropped while
+       ``ahb_hreadyout`` was high, and the transfer completed with OKAY. Scheduling never started.
+     - serious
+     - ``ahb_hreadyout`` is high while ``hresetn`` is low. The address phase is captured whatever the state of the
+       slave's own reset, and the first transfer is stretched with wait states until the logic behind it is out of
+       reset.
+     - ``test=ahb_reset`` writes in the first cycle after ``hresetn`` rises and reads the value back.
+       ``test=core_reset`` does the same in the first cycle after core reset ends and after the bank sweep ends.
+     - open
+   * - R6
+     - After a completed snapshot both toggles are 1. Core reset alone cleared the core's toggle, the core saw a
+       request when it left reset and copied freshly cleared counters. Reads after 0x01C then returned post-reset
+       values while earlier reads had returned old ones. AHB reset alone gave the mirror case.
+     - serious
+     - The held data and the handshake synchronizers have no reset. A side in reset loads its toggle from the other
+       side's synchronized toggle. A ``SNAPSHOT`` write while ``STATUS.ready`` is low gets the ERROR response.
+     - ``test=core_reset`` and ``test=ahb_reset`` each assert their reset in the middle of a snapshot and in the
+       middle of reading one.
+     - open
+   * - R7
+     - Yosys ``clockgate`` ties the ICGx SE pin low. During shift the ``CONTROL`` and ``PORT_ENABLE`` flops got no
+       clock and the ``hclk`` chain stalled.
+     - minor
+     - The scan step connects each ICGx test-enable pin to ``scan_en`` by query, and the scan check fails on a tied
+       one.
+     - The scan shift simulation through every chain. The floorplan and scan check, run once on a netlist with one
+       SE pin tied, to see it fail.
+     - open
+   * - R8
+     - Each 32-way accept arbiter gathered 32 decoded bits from its row, so 16 per row and engine crossed the
+       vertical centre line. With two engines about 1,936 wires crossed against about 1,781 usable M4 and M6 tracks
+       in the 65 um field, and global routing would overflow.
+     - serious
+     - Each 32-way arbiter is two 16-way halves with the final choice at the centre line, and about 12 wires per row
+       and engine cross (about 770 arbiter wires and 530 others, 1,300 in all).
+     - The global route of the first placement, with zero overflow. Its congestion map and the layout picture are
+       kept in runs/.
+     - open
+   * - R9
+     - Each macro input needs about 65 ps of hold at the fast corner, about 35 ps more than a scan flop gives. With
+       2,272 macro inputs that was up to 6,800 buffers, not counted anywhere, and about 110 ps more on the bank write
+       path at the slow corner.
+     - minor
+     - The write data is one 16-bit value repeated for the four classes and the write mask is four class enables,
+       34 nets per macro. The buffers are counted in the placed-instance estimate and in the bank path budget, and
+       ENGINES is chosen on the placed count.
+     - The cell-count record in runs/, by unit, after the clock tree and hold repair.
+     - open
+   * - R10
+     - At ENGINES = 1 the core is about 167 by 111 um, and eight macros with 14 um channels need
+       8 x (8.36 + 14) = 179 um.
+     - minor
+     - The channel width is stated for each ENGINES value, 181.7 / 8 - 8.36 = 14.4 um with two engines and
+       167.1 / 8 - 8.36 = 12.5 um with one.
+     - The floorplan check on the chosen outline.
+     - open
