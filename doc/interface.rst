@@ -200,8 +200,9 @@ Control and status registers
 The slave decodes ``ahb_haddr[11:0]``. A transfer is an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` all 1. A legal transfer completes in one data-phase cycle with OKAY. A transfer to an unmapped
 address, with ``ahb_haddr[1:0]`` other than 0 or with a size other than a word gets the two-cycle ERROR response
-(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and has no effect. IDLE and BUSY transfers get a
-zero-wait OKAY.
+(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high) and has no effect. So does a SEQ transfer that
+continues no burst, that is one whose previous address phase (with ``ahb_hready`` high) did not select the slave
+with NONSEQ, SEQ or BUSY. IDLE and BUSY transfers get a zero-wait OKAY.
 
 =======  ===================  ======  ========================================================
 Offset   Register             Access  Contents

@@ -1,0 +1,159 @@
+// AHB-Lite slave with the control, status and snapshot registers.
+module ahb_slave (
+  input  logic         hclk,
+  input  logic         hresetn_sync,
+  input  logic         ahb_hsel,
+  input  logic [11:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  input  logic         ready_sync,
+  input  logic         core_reset_sync,
+  input  logic         snapshot_acknowledge_sync,
+  input  logic [351:0] snapshot_data,
+  output logic         control_enable,
+  output logic [31:0]  port_enable,
+  output logic         snapshot_request
+);
+
+  // Word offsets
+  localparam logic [3:0] CONTROL = 4'd0;
+  localparam logic [3:0] PORT_ENABLE = 4'd1;
+  localparam logic [3:0] STATUS = 4'd2;
+  localparam logic [3:0] SNAPSHOT = 4'd3;
+  localparam logic [3:0] FIRST_COUNTER = 4'd4;
+  localparam logic [3:0] LAST_COUNTER = 4'd14;
+
+  logic        in_reset;
+  logic        selected;
+  logic        unmapped;
+  logic        data_phase;           // a transfer is in its data phase
+  logic        reset_capture;        // captured at the last edge, in reset
+  logic        data_write;
+  logic        data_illegal;
+  logic        burst_open;           // the last address phase here began or continued a burst
+  logic [3:0]  data_register;
+  logic        error_second;         // second cycle of an ERROR response
+  logic        busy;
+  logic        counter_read;
+  logic        snapshot_error;
+  logic        error;
+  logic        reset_wait;
+  logic        busy_wait;
+  logic        write_done;
+  logic [31:0] counter_word;
+  logic [31:0] read_word;
+
+  assign in_reset = !hresetn_sync;
+
+  // ADDRESS PHASE
+  // A transfer is captured in reset as well. The synchronous reset ends at most one edge after
+  // such a capture, so the transfer is held with wait states over that one edge and then performed.
+  // Anything else in its data phase is dropped at an edge in reset, which also clears an unknown
+  // state after power-up.
+  assign selected = ahb_hsel && ahb_hready && ahb_htrans[1];
+  assign unmapped = (ahb_haddr[11:6] != 6'd0) || (ahb_haddr[5:2] > LAST_COUNTER);
+
+  always_ff @(posedge hclk) begin
+    if (in_reset) begin
+      data_phase <= selected || (data_phase && reset_capture);
+      reset_capture <= selected;
+    end else begin
+      if (ahb_hready)
+        data_phase <= selected;
+      if (reset_capture)
+        reset_capture <= 1'b0;
+    end
+  end
+
+  // A SEQ or BUSY beat continues a burst, and a SEQ beat that opens none is a protocol error
+  always_ff @(posedge hclk) begin
+    if (in_reset)
+      burst_open <= 1'b0;
+    else if (ahb_hready)
+      burst_open <= ahb_hsel && (ahb_htrans != 2'b00);
+  end
+
+  always_ff @(posedge hclk) begin
+    if (selected) begin
+      data_write <= ahb_hwrite;
+      data_register <= ahb_haddr[5:2];
+      data_illegal <= unmapped || (ahb_haddr[1:0] != 2'd0) || (ahb_hsize != 3'd2) || (ahb_htrans[0] && !burst_open);
+    end
+  end
+
+  // RESPONSE
+  // A SNAPSHOT write of 1 while the core is not ready is an error, which depends on the write data
+  // of this cycle, so ahb_hresp and ahb_hreadyout have a combinational path from ahb_hwdata[0].
+  assign busy = snapshot_request != snapshot_acknowledge_sync;
+  assign counter_read = !data_write && !data_illegal && data_register >= FIRST_COUNTER;
+  assign snapshot_error = data_write && !data_illegal && data_register == SNAPSHOT && !ready_sync && ahb_hwdata[0];
+  assign error = data_phase && (data_illegal || snapshot_error);
+  assign reset_wait = data_phase && reset_capture;
+  assign busy_wait = data_phase && counter_read && busy;
+
+  // In reset only a transfer captured at the last edge waits, and nothing gets ERROR
+  assign ahb_hreadyout = in_reset ? !reset_wait : (error_second || !(error || busy_wait));
+  assign ahb_hresp = !in_reset && (error_second || error);
+
+  always_ff @(posedge hclk) begin
+    if (in_reset)
+      error_second <= 1'b0;
+    else
+      error_second <= error && !error_second;
+  end
+
+  // REGISTER WRITES
+  assign write_done = data_phase && data_write && !in_reset && !error;
+
+  always_ff @(posedge hclk) begin
+    if (in_reset)
+      control_enable <= 1'b0;
+    else if (write_done && data_register == CONTROL)
+      control_enable <= ahb_hwdata[0];
+  end
+
+  always_ff @(posedge hclk) begin
+    if (in_reset)
+      port_enable <= 32'd0;
+    else if (write_done && data_register == PORT_ENABLE)
+      port_enable <= ahb_hwdata;
+  end
+
+  // SNAPSHOT REQUEST
+  // In reset the toggle follows the core, which a reset alone never disturbs. With both sides in
+  // reset it is cleared instead, so the handshake starts from a known state after power-up.
+  always_ff @(posedge hclk) begin
+    if (in_reset)
+      snapshot_request <= snapshot_acknowledge_sync && !core_reset_sync;
+    else if (write_done && data_register == SNAPSHOT && ahb_hwdata[0] && ready_sync && !busy)
+      snapshot_request <= !snapshot_request;
+  end
+
+  // READ DATA
+  always_comb begin
+    counter_word = 32'd0;
+    for (int k = 0; k < 11; k++) begin
+      if (!busy && data_register == FIRST_COUNTER + 4'(k))
+        counter_word = snapshot_data[32*k +: 32];
+    end
+  end
+
+  always_comb begin
+    case (data_register)
+      CONTROL: read_word = {31'd0, control_enable};
+      PORT_ENABLE: read_word = port_enable;
+      STATUS: read_word = {30'd0, busy, ready_sync};
+      SNAPSHOT: read_word = 32'd0;
+      default: read_word = counter_word;
+    endcase
+  end
+
+  assign ahb_hrdata = (data_phase && !data_write && !data_illegal) ? read_word : 32'd0;
+
+endmodule

@@ -1,0 +1,410 @@
+// Scoreboard of the hasp_arb testbench: output checks, link traffic and register expectations.
+package hasp_arb_scoreboard_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hasp_arb_model_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [11:0] CONTROL_ADDRESS = 12'h000;
+  localparam bit [11:0] PORT_ENABLE_ADDRESS = 12'h004;
+  localparam bit [11:0] STATUS_ADDRESS = 12'h008;
+  localparam bit [11:0] SNAPSHOT_ADDRESS = 12'h00C;
+  localparam bit [11:0] COUNTER_ADDRESS = 12'h010;
+  localparam bit [11:0] LAST_ADDRESS = COUNTER_ADDRESS + 12'(4 * (COUNTERS - 1));
+
+  localparam int EXPECT_OKAY = 0;
+  localparam int EXPECT_ERROR = 1;
+
+  localparam int SNAPSHOT_SLACK_EDGES = 2;   // the counting edge of each event is not specified
+  localparam realtime READY_SETTLE_NS = 24.0;   // core ready crossing into hclk, after the core's own reset
+
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_UNIFORM, TRAFFIC_RANDOM} traffic_t;
+
+  typedef struct {
+    int cycle;
+    int output_port;
+    int class_id;
+  } request_t;
+
+  typedef struct {
+    bit [11:0] address;
+    bit write;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit select;
+    bit ready_low;             // presented while another slave holds hready low
+    bit [31:0] write_data;
+    int expect_response;
+    bit [31:0] read_data;
+    bit error;
+    int waits;
+    int error_waits;
+  } ahb_item_t;
+
+  function automatic ahb_item_t new_item(bit [11:0] address, bit write, bit [31:0] write_data);
+    ahb_item_t item;
+    item.address = address;
+    item.write = write;
+    item.size = 3'd2;
+    item.trans = 2'b10;
+    item.select = 1'b1;
+    item.ready_low = 1'b0;
+    item.write_data = write_data;
+    item.expect_response = EXPECT_OKAY;
+    item.read_data = '0;
+    item.error = 1'b0;
+    item.waits = 0;
+    item.error_waits = 0;
+    return item;
+  endfunction
+
+  function automatic bit legal(ahb_item_t item);
+    return item.select && item.trans[1] && !item.ready_low && item.size == 3'd2 && item.address[1:0] == 2'b00 &&
+           item.address <= LAST_ADDRESS;
+  endfunction
+
+  class hasp_arb_scoreboard #(int ENGINES = 2);
+
+    hasp_arb_model #(.ENGINES(ENGINES)) model;
+    int errors;
+    int report_limit;
+
+    // ENABLES AS THE SLAVE HOLDS THEM
+    bit shadow_control;
+    bit [31:0] shadow_ports;
+
+    // SNAPSHOTS
+    bit snapshot_outstanding;
+    realtime snapshot_write_time;
+    bit held_valid;
+    bit [31:0] held [COUNTERS];
+    bit last_model_ready;
+    realtime ready_change_time;
+
+    // GRANTS AT THE PINS
+    int sent [PORTS][PORTS][CLASSES];
+    int granted [PORTS][PORTS][CLASSES];
+    int grant_cycle [PORTS];       // cycle of the last grant to each input
+    int grants_seen;
+    int probe_output;
+    int probe_inputs [$];          // inputs granted probe_output, in order
+    bit [191:0] loaded_config;
+
+    // LINK TRAFFIC
+    traffic_t traffic_mode;
+    int load_percent;              // chance of a request in each allowed cycle
+    int overrun_percent;           // chance of ignoring the four-cycle spacing
+    int hot_percent;               // share of requests for the hot output
+    int hot_output;
+    int last_request_cycle [PORTS];
+    int uniform_order [PORTS][PORTS];
+    int uniform_index [PORTS];
+    request_t port_queue [PORTS][$];
+
+    function new(hasp_arb_model #(.ENGINES(ENGINES)) model);
+      this.model = model;
+      errors = 0;
+      report_limit = 20;
+      shadow_control = 0;
+      shadow_ports = '0;
+      snapshot_outstanding = 0;
+      snapshot_write_time = 0;
+      held_valid = 0;
+      for (int r = 0; r < COUNTERS; r++)
+        held[r] = 0;
+      last_model_ready = 0;
+      ready_change_time = 0;
+      grants_seen = 0;
+      probe_output = -1;
+      loaded_config = '0;
+      traffic_mode = TRAFFIC_NONE;
+      load_percent = 0;
+      overrun_percent = 0;
+      hot_percent = 0;
+      hot_output = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        last_request_cycle[p] = -100;
+        shuffle_outputs(p);
+      end
+      clear_tracking();
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("BENCH FAIL %s (cycle %0d, time %0t)", message, model.cycle, $realtime);
+    endfunction
+
+    // OUTPUT CHECKS
+
+    function void clear_tracking();
+      grant_cycle = '{default: -1};
+      sent = '{default: '{default: '{default: 0}}};
+      granted = '{default: '{default: '{default: 0}}};
+      loaded_config = '0;
+    endfunction
+
+    function int granted_voq(int i, int j);
+      int total = 0;
+      for (int c = 0; c < CLASSES; c++)
+        total += granted[i][j][c];
+      return total;
+    endfunction
+
+    function void expect_granted(int i, int j, int cells, string context_name);
+      if (granted_voq(i, j) != cells)
+        fail($sformatf("%s: VOQ (%0d,%0d) granted %0d times, expected %0d", context_name, i, j, granted_voq(i, j),
+                       cells));
+    endfunction
+
+    function void note_ready();
+      if (model.ready() != last_model_ready) begin
+        last_model_ready = model.ready();
+        ready_change_time = $realtime;
+      end
+    endfunction
+
+    function void report_difference(string what, int port, int expected, int seen);
+      if (report_limit > 0) begin
+        report_limit--;
+        fail($sformatf("%s of port %0d: expected %0d, seen %0d", what, port, expected, seen));
+      end else begin
+        errors++;
+      end
+    endfunction
+
+    function void check_outputs(bit [31:0] gnt_valid, bit [159:0] gnt_output, bit [63:0] gnt_class,
+                                bit [191:0] xbar_config, bit xbar_load);
+      if (gnt_valid != model.gnt_valid || gnt_output != model.gnt_output || gnt_class != model.gnt_class) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (gnt_valid[p] != model.gnt_valid[p])
+            report_difference("link_gnt_valid", p, model.gnt_valid[p], gnt_valid[p]);
+          if (gnt_output[5*p +: 5] != model.gnt_output[5*p +: 5])
+            report_difference("link_gnt_output", p, model.gnt_output[5*p +: 5], gnt_output[5*p +: 5]);
+          if (gnt_class[2*p +: 2] != model.gnt_class[2*p +: 2])
+            report_difference("link_gnt_class", p, model.gnt_class[2*p +: 2], gnt_class[2*p +: 2]);
+        end
+      end
+      if (xbar_config != model.xbar_config) begin
+        for (int j = 0; j < PORTS; j++)
+          if (xbar_config[6*j +: 6] != model.xbar_config[6*j +: 6])
+            report_difference("xbar_config", j, model.xbar_config[6*j +: 6], xbar_config[6*j +: 6]);
+      end
+      if (xbar_load != model.xbar_load)
+        report_difference("xbar_load", 0, model.xbar_load, xbar_load);
+      check_safety(gnt_valid, gnt_output, gnt_class, xbar_config, xbar_load);
+    endfunction
+
+    // No grant without a sent cell, one grant per output, and a crossbar that matches the grants
+    function void check_safety(bit [31:0] gnt_valid, bit [159:0] gnt_output, bit [63:0] gnt_class,
+                               bit [191:0] xbar_config, bit xbar_load);
+      bit [191:0] expected_config = '0;
+      bit [31:0] outputs_used = '0;
+
+      for (int i = 0; i < PORTS; i++) begin
+        int j = int'(gnt_output[5*i +: 5]);
+        int c = int'(gnt_class[2*i +: 2]);
+        if (!gnt_valid[i]) begin
+          if (j != 0 || c != 0)
+            fail($sformatf("safety: port %0d has grant fields without link_gnt_valid", i));
+          continue;
+        end
+        grants_seen++;
+        grant_cycle[i] = model.cycle;
+        if (j == probe_output)
+          probe_inputs.push_back(i);
+        if (outputs_used[j])
+          fail($sformatf("safety: output %0d granted twice in one cycle", j));
+        outputs_used[j] = 1'b1;
+        expected_config[6*j +: 6] = {1'b1, 5'(i)};
+        if (granted[i][j][c] >= sent[i][j][c])
+          fail($sformatf("safety: grant of VOQ (%0d,%0d) class %0d without a sent cell", i, j, c));
+        granted[i][j][c]++;
+      end
+
+      if (xbar_load) begin
+        if (xbar_config != expected_config)
+          fail("safety: xbar_config differs from the grants loaded with it");
+        loaded_config = xbar_config;
+      end else begin
+        if (gnt_valid != 0)
+          fail("safety: grants outside an xbar_load cycle");
+        if (xbar_config != loaded_config)
+          fail("safety: xbar_config changed without xbar_load");
+      end
+    endfunction
+
+    // LINK TRAFFIC
+
+    function void shuffle_outputs(int p);
+      for (int j = 0; j < PORTS; j++)
+        uniform_order[p][j] = j;
+      for (int j = PORTS - 1; j > 0; j--) begin
+        int k = $urandom_range(j, 0);
+        int swap = uniform_order[p][j];
+        uniform_order[p][j] = uniform_order[p][k];
+        uniform_order[p][k] = swap;
+      end
+      uniform_index[p] = 0;
+    endfunction
+
+    function void send_at(int cycle, int p, int output_port, int class_id);
+      request_t entry;
+      entry.cycle = cycle;
+      entry.output_port = output_port;
+      entry.class_id = class_id;
+      port_queue[p].push_back(entry);
+    endfunction
+
+    function bit queues_empty();
+      for (int p = 0; p < PORTS; p++)
+        if (port_queue[p].size() != 0)
+          return 0;
+      return 1;
+    endfunction
+
+    // Requests to drive in the current cycle
+    function void next_requests(output bit [31:0] valid, output bit [159:0] output_field,
+                                output bit [63:0] class_field);
+      int cycle = model.cycle;
+      valid = '0;
+      output_field = '0;
+      class_field = '0;
+
+      for (int p = 0; p < PORTS; p++) begin
+        int output_port = -1;
+        int class_id = 0;
+
+        case (traffic_mode)
+          TRAFFIC_UNIFORM: begin
+            if (cycle >= 0 && cycle % 4 == p % 4) begin
+              output_port = uniform_order[p][uniform_index[p]];
+              class_id = $urandom_range(3, 0);
+              uniform_index[p]++;
+              if (uniform_index[p] == PORTS)
+                shuffle_outputs(p);
+            end
+          end
+          TRAFFIC_RANDOM: begin
+            bit spaced = cycle - last_request_cycle[p] >= 4 || cycle < last_request_cycle[p];
+            if ((spaced || $urandom_range(99, 0) < overrun_percent) && $urandom_range(99, 0) < load_percent) begin
+              output_port = $urandom_range(99, 0) < hot_percent ? hot_output : $urandom_range(PORTS - 1, 0);
+              class_id = $urandom_range(3, 0);
+            end
+          end
+          default: ;
+        endcase
+
+        while (port_queue[p].size() != 0 && port_queue[p][0].cycle <= cycle) begin
+          request_t entry = port_queue[p].pop_front();
+          if (entry.cycle < cycle) begin
+            fail($sformatf("bench: request of port %0d for cycle %0d issued late", p, entry.cycle));
+          end else begin
+            output_port = entry.output_port;
+            class_id = entry.class_id;
+          end
+        end
+
+        if (output_port >= 0) begin
+          valid[p] = 1'b1;
+          output_field[5*p +: 5] = 5'(output_port);
+          class_field[2*p +: 2] = 2'(class_id);
+          last_request_cycle[p] = cycle;
+          sent[p][output_port][class_id]++;
+        end
+      end
+    endfunction
+
+    // AHB RESPONSES AND REGISTER VALUES
+
+    function void complete(ahb_item_t item);
+      string name = $sformatf("AHB %s 0x%03h", item.write ? "write" : "read", item.address);
+
+      if (item.error && item.error_waits != 1)
+        fail($sformatf("%s: ERROR response of %0d low-ready cycles, not one", name, item.error_waits));
+      if (item.expect_response == EXPECT_OKAY && item.error)
+        fail($sformatf("%s: ERROR response where OKAY was expected", name));
+      if (item.expect_response == EXPECT_ERROR && !item.error)
+        fail($sformatf("%s: OKAY response where ERROR was expected", name));
+      if ((!legal(item) || item.error) && item.waits > item.error_waits)
+        fail($sformatf("%s: %0d wait states on a transfer without effect", name, item.waits));
+
+      if (legal(item) && item.write && !item.error) begin
+        if (item.address == CONTROL_ADDRESS)
+          shadow_control = item.write_data[0];
+        if (item.address == PORT_ENABLE_ADDRESS)
+          shadow_ports = item.write_data;
+        if (item.address == SNAPSHOT_ADDRESS && item.write_data[0] && !snapshot_outstanding) begin
+          snapshot_outstanding = 1'b1;
+          snapshot_write_time = $realtime;
+        end
+      end
+    endfunction
+
+    // Registers with known values are checked here, counters by the snapshot checks
+    function void check_read(ahb_item_t item);
+      bit [31:0] data = item.read_data;
+      if (item.write || item.error || !legal(item))
+        return;
+      case (item.address)
+        CONTROL_ADDRESS:
+          if (data != {31'b0, shadow_control})
+            fail($sformatf("CONTROL read 0x%08h, expected 0x%08h", data, {31'b0, shadow_control}));
+        PORT_ENABLE_ADDRESS:
+          if (data != shadow_ports)
+            fail($sformatf("PORT_ENABLE read 0x%08h, expected 0x%08h", data, shadow_ports));
+        SNAPSHOT_ADDRESS:
+          if (data != 0)
+            fail($sformatf("SNAPSHOT read 0x%08h, expected 0", data));
+        STATUS_ADDRESS:
+          check_status(data);
+        default: begin
+          int r = (item.address - COUNTER_ADDRESS) / 4;
+          if (held_valid && !snapshot_outstanding && data != held[r])
+            fail($sformatf("counter 0x%03h read 0x%08h, the held snapshot has 0x%08h", item.address, data, held[r]));
+        end
+      endcase
+    endfunction
+
+    function void check_status(bit [31:0] data);
+      if (data[31:2] != 0)
+        fail($sformatf("STATUS read 0x%08h has reserved bits set", data));
+      if ($realtime - ready_change_time > READY_SETTLE_NS && data[0] != model.ready())
+        fail($sformatf("STATUS.ready read %0d, the core has been %0s since %0t", data[0],
+                       model.ready() ? "ready" : "not ready", ready_change_time));
+      if (data[1] && !snapshot_outstanding)
+        fail("STATUS.busy read 1 with no snapshot outstanding");
+      if (!data[1] && snapshot_outstanding)
+        snapshot_outstanding = 1'b0;
+    endfunction
+
+    // A whole snapshot taken between the SNAPSHOT write and the clearing of busy, or the held one
+    function void judge_snapshot(bit [31:0] values [COUNTERS], realtime from_time, realtime to_time, bit allow_held,
+                                 string context_name);
+      bit whole = model.snapshot_in_window(values, from_time, to_time, SNAPSHOT_SLACK_EDGES);
+      bit old = allow_held && held_valid;
+      for (int r = 0; r < COUNTERS && old; r++)
+        old = values[r] == held[r];
+      if (!whole && !old) begin
+        fail($sformatf("%s: counters are not a whole snapshot of the window %0t to %0t", context_name, from_time,
+                       to_time));
+        for (int r = 0; r < COUNTERS; r++)
+          $display("  counter %0d read %0d, model now %0d, held %0d", r, values[r], model.counters[r], held[r]);
+      end
+      held = values;
+      held_valid = 1'b1;
+    endfunction
+
+    // Counters must equal the model exactly once traffic has stopped
+    function void expect_counters(string context_name);
+      for (int r = 1; r < COUNTERS; r++)
+        if (held[r] != model.counters[r])
+          fail($sformatf("%s: counter %0d read %0d, expected %0d", context_name, r, held[r], model.counters[r]));
+      if (held[GRANT_UNDERFLOW] != 0)
+        fail($sformatf("%s: GRANT_UNDERFLOW read %0d", context_name, held[GRANT_UNDERFLOW]));
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1187 @@
+// Self-checking testbench of hasp_arb against its reference model.
+module hasp_arb_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import hasp_arb_model_pkg::*;
+  import hasp_arb_scoreboard_pkg::*;
+
+  // Kept equal to the default of hasp_arb, which the bench may not override
+  localparam int ENGINES = 1;
+
+  localparam real HCLK_PERIOD_NS = 4.0;
+  localparam real HCLK_FIRST_RISE_NS = 2.3;  // keeps every hclk edge at least 0.1 ns from a clk edge
+  localparam int BUSY_POLL_LIMIT = 40;
+  localparam int WAIT_STATE_LIMIT = 64;
+
+  // RUN SETTINGS
+  string test_name;
+  int seed;
+  real clk_period_ns;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic hclk;
+  logic rst_n;
+  logic hresetn;
+  realtime next_hclk_rise;
+  realtime last_clk_rise;
+
+  // DESIGN PORTS
+  logic [31:0] link_req_valid;
+  logic [159:0] link_req_output;
+  logic [63:0] link_req_class;
+  logic [31:0] link_gnt_valid;
+  logic [159:0] link_gnt_output;
+  logic [63:0] link_gnt_class;
+  logic [191:0] xbar_config;
+  logic xbar_load;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic test_mode;
+  logic scan_en;
+  logic [16:0] scan_in;
+  logic [16:0] scan_out;
+  logic hready_held_low;   // another slave stretching the bus
+
+  assign ahb_hready = hready_held_low ? 1'b0 : ahb_hreadyout;
+
+  hasp_arb dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .link_req_valid  (link_req_valid),
+    .link_req_output (link_req_output),
+    .link_req_class  (link_req_class),
+    .link_gnt_valid  (link_gnt_valid),
+    .link_gnt_output (link_gnt_output),
+    .link_gnt_class  (link_gnt_class),
+    .xbar_config     (xbar_config),
+    .xbar_load       (xbar_load),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // MODEL AND SCOREBOARD
+  hasp_arb_model #(.ENGINES(ENGINES)) model;
+  hasp_arb_scoreboard #(.ENGINES(ENGINES)) sb;
+
+  // CLOCK GENERATION
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 1.2;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    hclk = 1'b0;
+    next_hclk_rise = HCLK_FIRST_RISE_NS;
+    #(HCLK_FIRST_RISE_NS);
+    forever begin
+      hclk = 1'b1;
+      next_hclk_rise = $realtime + HCLK_PERIOD_NS;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // WATCHDOG
+  // The saturation run is 65,540 slots long, every other run under 30 us.
+  initial begin
+    string name;
+    void'($value$plusargs("test=%s", name));
+    #(name == "overflow" ? 400_000.0 : 60_000.0);
+    $display("BENCH FAIL watchdog expired at %0t", $realtime);
+    $finish;
+  end
+
+  // MODEL STEP
+  int reset_low_edges = 0;
+  bit compare_enable = 1'b0;
+
+  always @(posedge clk) begin
+    last_clk_rise = $realtime;
+    model.clock_edge(rst_n, link_req_valid, link_req_output, link_req_class, sb.shadow_control, sb.shadow_ports);
+    sb.note_ready();
+
+    // Outputs are judged from the third edge of a core reset on, when they must have been cleared
+    if (!rst_n) begin
+      if (reset_low_edges == 0)
+        compare_enable <= 1'b0;
+      reset_low_edges++;
+      if (reset_low_edges == 3) begin
+        compare_enable <= 1'b1;
+        sb.clear_tracking();
+      end
+    end else begin
+      reset_low_edges = 0;
+    end
+  end
+
+  // OUTPUT CHECKS AND LINK DRIVE
+  always @(negedge clk) begin
+    if (compare_enable)
+      sb.check_outputs(link_gnt_valid, link_gnt_output, link_gnt_class, xbar_config, xbar_load);
+    sb.next_requests(link_req_valid, link_req_output, link_req_class);
+  end
+
+  // AHB MASTER
+
+  ahb_item_t ahb_items [$];
+
+  function automatic void present(int index);
+    if (index < ahb_items.size()) begin
+      ahb_hsel = ahb_items[index].select;
+      ahb_haddr = ahb_items[index].address;
+      ahb_htrans = ahb_items[index].trans;
+      ahb_hwrite = ahb_items[index].write;
+      ahb_hsize = ahb_items[index].size;
+      hready_held_low = ahb_items[index].ready_low;
+    end else begin
+      ahb_hsel = 1'b0;
+      ahb_haddr = '0;
+      ahb_htrans = 2'b00;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd0;
+      hready_held_low = 1'b0;
+    end
+  endfunction
+
+  // Runs the queued items back to back, each address phase in the data phase of the one before.
+  task automatic ahb_run(bit immediate);
+    int next = 0;
+    int active = -1;
+
+    if (!immediate)
+      @(negedge hclk);
+    present(next);
+    forever begin
+      bit ready;
+      bit response;
+      bit [31:0] read_data;
+      bit accepted;
+      realtime settle;
+
+      settle = next_hclk_rise - 0.5 - $realtime;
+      #(settle > 0.02 ? settle : 0.02);
+      ready = ahb_hreadyout;
+      response = ahb_hresp;
+      read_data = ahb_hrdata;
+      accepted = ahb_hready;
+
+      @(posedge hclk);
+      if (active >= 0) begin
+        if (!ready) begin
+          ahb_items[active].waits++;
+          if (ahb_items[active].waits > WAIT_STATE_LIMIT) begin
+            sb.fail($sformatf("AHB 0x%03h: more than %0d wait states", ahb_items[active].address, WAIT_STATE_LIMIT));
+            @(negedge hclk);
+            present(ahb_items.size());
+            break;
+          end
+          if (response) begin
+            ahb_items[active].error = 1'b1;
+            ahb_items[active].error_waits++;
+          end
+        end else begin
+          if (response != ahb_items[active].error)
+            sb.fail($sformatf("AHB 0x%03h: hresp %0d in the last data-phase cycle after %0d ERROR cycles",
+                              ahb_items[active].address, response, ahb_items[active].error_waits));
+          ahb_items[active].read_data = read_data;
+          sb.complete(ahb_items[active]);
+          active = -1;
+        end
+      end
+      if (next < ahb_items.size() && (accepted || ahb_items[next].ready_low)) begin
+        if (!ahb_items[next].ready_low)
+          active = next;
+        next++;
+      end
+      if (next >= ahb_items.size() && active < 0)
+        break;
+
+      @(negedge hclk);
+      if (active >= 0)
+        ahb_hwdata = ahb_items[active].write_data;
+      present(next);
+    end
+  endtask
+
+  // One process runs every transfer, and sequences wait for it
+  int ahb_started = 0;
+  int ahb_finished = 0;
+  bit ahb_immediate = 1'b0;
+
+  always begin
+    wait (ahb_started != ahb_finished);
+    ahb_run(ahb_immediate);
+    ahb_finished++;
+  end
+
+  task automatic ahb_execute(bit immediate = 0);
+    ahb_immediate = immediate;
+    ahb_started++;
+    wait (ahb_finished == ahb_started);
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data, int expect_response = EXPECT_OKAY);
+    ahb_items.delete();
+    ahb_items.push_back(new_item(address, 1'b1, data));
+    ahb_items[0].expect_response = expect_response;
+    ahb_execute();
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data, input int expect_response = EXPECT_OKAY);
+    ahb_items.delete();
+    ahb_items.push_back(new_item(address, 1'b0, 0));
+    ahb_items[0].expect_response = expect_response;
+    ahb_execute();
+    data = ahb_items[0].read_data;
+    sb.check_read(ahb_items[0]);
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected);
+    bit [31:0] data;
+    read_register(address, data);
+    if (data != expected)
+      sb.fail($sformatf("read of 0x%03h: expected 0x%08h, seen 0x%08h", address, expected, data));
+  endtask
+
+  task automatic expect_held_counters(int first, int last);
+    for (int r = first; r <= last; r++) begin
+      /*verilator unroll_disable*/
+      expect_register(COUNTER_ADDRESS + 12'(4 * r), sb.held[r]);
+    end
+  endtask
+
+  // SNAPSHOTS
+
+  task automatic wait_not_busy();
+    bit [31:0] data;
+    for (int poll = 0; poll < BUSY_POLL_LIMIT; poll++) begin
+      /*verilator unroll_disable*/
+      read_register(STATUS_ADDRESS, data);
+      if (!data[1]) begin
+        sb.snapshot_outstanding = 1'b0;
+        return;
+      end
+    end
+    sb.fail("STATUS.busy did not clear");
+  endtask
+
+  task automatic read_counters(output bit [31:0] values [COUNTERS]);
+    ahb_items.delete();
+    for (int r = 0; r < COUNTERS; r++)
+      ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
+    ahb_execute();
+    for (int r = 0; r < COUNTERS; r++)
+      values[r] = ahb_items[r].read_data;
+  endtask
+
+  task automatic take_snapshot(string context_name);
+    bit [31:0] values [COUNTERS];
+    bit [31:0] data;
+    realtime from_time;
+
+    wait_not_busy();
+    write_register(SNAPSHOT_ADDRESS, 32'h1);
+    from_time = sb.snapshot_write_time;
+    read_register(STATUS_ADDRESS, data);
+    if (!data[1])
+      sb.fail("STATUS.busy not set right after the SNAPSHOT write");
+    wait_not_busy();
+    read_counters(values);
+    sb.judge_snapshot(values, from_time, $realtime, 1'b0, context_name);
+  endtask
+
+  task automatic check_counters_exact(string context_name);
+    take_snapshot(context_name);
+    sb.expect_counters(context_name);
+  endtask
+
+  // SEQUENCING HELPERS
+  // Loops that wait carry unroll_disable, because Verilator otherwise copies every pass of them into the test
+  // process and the build time grows by minutes.
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_phase(int phase);
+    do @(negedge clk); while (model.phase() != phase);
+  endtask
+
+  task automatic wait_quiet(int limit = 20000);
+    int waited = 0;
+    while (!(model.quiet() && sb.queues_empty()) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      sb.fail("switch did not drain");
+    wait_cycles(12);
+  endtask
+
+  // Waits until the enables written last govern a slot
+  task automatic wait_enables_applied();
+    int waited = 0;
+    while ((model.schedule_enabled != sb.shadow_control || model.ports_enabled != sb.shadow_ports) && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 40)
+      sb.fail("enables did not reach the core");
+  endtask
+
+  // First slot governed by a register that a write_register call started now will change, assuming no wait
+  // states: the address phase takes the next hclk rise after the next fall, and the data phase the one after.
+  function automatic int slot_governed_by_write();
+    realtime fall = next_hclk_rise - HCLK_PERIOD_NS / 2.0 > $realtime ? next_hclk_rise - HCLK_PERIOD_NS / 2.0 :
+                    next_hclk_rise + HCLK_PERIOD_NS / 2.0;
+    realtime change = fall + HCLK_PERIOD_NS / 2.0 + HCLK_PERIOD_NS;
+    int cycle_at_change = model.cycle + int'($floor((change - last_clk_rise) / clk_period_ns));
+    int sampling_edge = cycle_at_change + 1;
+    while (sampling_edge % 4 != 2)
+      sampling_edge++;
+    return (sampling_edge + 2) / 4;
+  endfunction
+
+  task automatic set_enables(bit control, bit [31:0] ports);
+    write_register(PORT_ENABLE_ADDRESS, ports);
+    write_register(CONTROL_ADDRESS, {31'b0, control});
+    wait_enables_applied();
+  endtask
+
+  task automatic start_up();
+    bit [31:0] data;
+    int polls = 0;
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    sb.snapshot_outstanding = 1'b1;
+    wait_not_busy();
+    while (!model.ready())
+      @(negedge clk);
+    do begin
+      read_register(STATUS_ADDRESS, data);
+      polls++;
+    end while (!data[0] && polls < 20);
+    if (!data[0])
+      sb.fail("STATUS.ready did not rise");
+  endtask
+
+  task automatic end_run();
+    sb.traffic_mode = TRAFFIC_NONE;
+    while (!sb.queues_empty())
+      @(negedge clk);
+    set_enables(1'b0, sb.shadow_ports);
+    wait_cycles(48);
+    check_counters_exact("end of run");
+  endtask
+
+  task automatic fill_voqs(int cells_per_voq, int class_id = -1);
+    int base = model.cycle + 8;
+    for (int p = 0; p < PORTS; p++)
+      for (int f = 0; f < PORTS * cells_per_voq; f++)
+        sb.send_at(base + 4 * f + p % 4, p, (p + f) % PORTS, class_id >= 0 ? class_id : (f / PORTS + p) % CLASSES);
+    while (!sb.queues_empty())
+      @(negedge clk);
+    wait_cycles(12);
+  endtask
+
+  // ENGINE COUNT PROBE
+  // Output 0 with three cells from input 0 and one from input 1 gives a grant order that names the engine count.
+  task automatic probe_engines();
+    int expected [3][4] = '{'{0, 1, 0, 0}, '{0, 0, 1, 0}, '{0, 0, 0, 1}};
+    int found = 0;
+
+    set_enables(1'b0, 32'hFFFF_FFFF);
+    sb.probe_output = 0;
+    sb.probe_inputs.delete();
+    for (int n = 0; n < 3; n++)
+      sb.send_at(model.cycle + 4 + 4 * n, 0, 0, 1);
+    sb.send_at(model.cycle + 4, 1, 0, 2);
+    wait_cycles(24);
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_quiet();
+    sb.probe_output = -1;
+
+    for (int e = 1; e <= 3; e++) begin
+      bit same = sb.probe_inputs.size() == 4;
+      for (int n = 0; n < 4 && same; n++)
+        same = sb.probe_inputs[n] == expected[e - 1][n];
+      if (same)
+        found = e;
+    end
+    if (found != ENGINES)
+      sb.fail($sformatf("ENGINES: the grant order on output 0 shows %0d engines, the bench assumes %0d",
+                        found, ENGINES));
+  endtask
+
+  // TESTS
+
+  task automatic test_workload();
+    int window_grants = 0;
+    int window_slots = 400;
+    realtime start_time;
+
+    set_enables(1'b0, 32'hFFFF_FFFF);
+    fill_voqs(8);
+    for (int p = 0; p < PORTS; p++)
+      sb.shuffle_outputs(p);
+    write_register(CONTROL_ADDRESS, 32'h1);
+    wait_phase(3);
+    sb.traffic_mode = TRAFFIC_UNIFORM;
+    wait_enables_applied();
+
+    // Warm-up lets the pointers desynchronize
+    wait_cycles(4 * 64);
+    wait_phase(0);
+    start_time = $realtime;
+    $display("FIGURE workload_start_ns %0.1f", start_time);
+    for (int s = 0; s < window_slots; s++) begin
+      /*verilator unroll_disable*/
+      wait_phase(2);
+      window_grants += $countones(link_gnt_valid);
+    end
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE grants_per_slot %0.3f", real'(window_grants) / real'(window_slots));
+    take_snapshot("snapshot under load");
+    end_run();
+  endtask
+
+  task automatic test_idle();
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(40);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    wait_cycles(4 * 400);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (sb.grants_seen != 0)
+      sb.fail("grants in an idle switch");
+    end_run();
+  endtask
+
+  // One isolated request must appear after 14, 13, 12 or 15 cycles for phases 0 to 3
+  task automatic test_latency();
+    int nominal [4] = '{14, 13, 12, 15};
+    int worst = 0;
+
+    probe_engines();
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int phase = 0; phase < 4; phase++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++) begin
+        int output_port = $urandom_range(PORTS - 1, 0);
+        int start;
+        int latency;
+        /*verilator unroll_disable*/
+        wait_phase((phase + 3) % 4);
+        start = model.cycle + 1;
+        sb.send_at(start, p, output_port, $urandom_range(3, 0));
+        sb.grant_cycle[p] = -1;
+        while (sb.grant_cycle[p] < 0 && model.cycle < start + 40)
+          @(negedge clk);
+        latency = sb.grant_cycle[p] - start;
+        if (sb.grant_cycle[p] < 0)
+          sb.fail($sformatf("latency: request of port %0d at phase %0d never granted", p, phase));
+        else if (latency != nominal[phase])
+          sb.fail($sformatf("latency: port %0d phase %0d took %0d cycles, expected %0d", p, phase, latency,
+                            nominal[phase]));
+        if (latency > worst)
+          worst = latency;
+        wait_quiet();
+      end
+    end
+    $display("FIGURE max_latency_cycles %0d", worst);
+    if (worst > 18)
+      sb.fail($sformatf("latency %0d cycles exceeds 18", worst));
+    end_run();
+  endtask
+
+  task automatic test_review();
+    probe_engines();
+
+    // R1: isolated single cells at every arrival phase
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int phase = 0; phase < 4; phase++) begin
+      /*verilator unroll_disable*/
+      for (int n = 0; n < 8; n++) begin
+        int i = (5 * n + phase) % PORTS;
+        int j = (7 * n + 3 * phase + 1) % PORTS;
+        int earlier = sb.granted_voq(i, j);
+        /*verilator unroll_disable*/
+        wait_phase((phase + 3) % 4);
+        sb.send_at(model.cycle + 1, i, j, n % 4);
+        wait_quiet();
+        sb.expect_granted(i, j, earlier + 1, "R1 single cell");
+      end
+    end
+
+    // R2: VOQ (3,7) with two cells in both engines
+    for (int variant = 0; variant < 2; variant++) begin
+      int earlier = sb.granted_voq(3, 7);
+      /*verilator unroll_disable*/
+      set_enables(1'b0, 32'hFFFF_FFFF);
+      sb.send_at(model.cycle + 2, 3, 7, variant);
+      sb.send_at(model.cycle + 6, 3, 7, 3);
+      wait_cycles(24);
+      set_enables(1'b1, 32'hFFFF_FFFF);
+      wait_quiet();
+      sb.expect_granted(3, 7, earlier + 2, "R2 two cells");
+    end
+
+    // R2: cells a1, a2 on input 0 and b1, b2 on input 2 for output 0 in two slots
+    for (int phase = 0; phase < 4; phase++) begin
+      int before_a = sb.granted_voq(0, 0);
+      int before_b = sb.granted_voq(2, 0);
+      int start;
+      /*verilator unroll_disable*/
+      wait_phase(3);
+      start = model.cycle + 1 + phase;
+      sb.send_at(start, 0, 0, 0);
+      sb.send_at(start, 2, 0, 1);
+      sb.send_at(start + 4, 0, 0, 2);
+      sb.send_at(start + 4, 2, 0, 3);
+      wait_quiet();
+      sb.expect_granted(0, 0, before_a + 2, "R2 two inputs");
+      sb.expect_granted(2, 0, before_b + 2, "R2 two inputs");
+    end
+
+    // R2: every VOQ at one, two and three cells
+    for (int cells = 1; cells <= 3; cells++) begin
+      int earlier [PORTS][PORTS];
+      /*verilator unroll_disable*/
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++)
+          earlier[i][j] = sb.granted_voq(i, j);
+      set_enables(1'b0, 32'hFFFF_FFFF);
+      fill_voqs(cells);
+      set_enables(1'b1, 32'hFFFF_FFFF);
+      wait_quiet();
+      for (int i = 0; i < PORTS; i++)
+        for (int j = 0; j < PORTS; j++)
+          sb.expect_granted(i, j, earlier[i][j] + cells, "R2 every VOQ");
+    end
+
+    // R3: every port sends every slot at one fixed phase
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int phase = 0; phase < 4; phase++) begin
+      int start;
+      /*verilator unroll_disable*/
+      wait_phase(3);
+      start = model.cycle + 1 + phase;
+      for (int p = 0; p < PORTS; p++)
+        for (int s = 0; s < 40; s++)
+          sb.send_at(start + 4 * s, p, $urandom_range(PORTS - 1, 0), $urandom_range(3, 0));
+      wait_quiet();
+    end
+    if (model.counters[REQUEST_OVERRUN] != 0)
+      sb.fail("R3: compliant traffic counted as overrun");
+
+    // R4: arrival and grant of one VOQ in one slot, the arrival in a lower class than the queued cells
+    for (int cells = 1; cells <= 3; cells++) begin
+      /*verilator unroll_disable*/
+      for (int lead = 0; lead < 4; lead++) begin
+        int i = (cells * 4 + lead) % PORTS;
+        int j = (i + 9) % PORTS;
+        int earlier = sb.granted_voq(i, j);
+        int enabled_slot;
+        /*verilator unroll_disable*/
+        set_enables(1'b0, 32'hFFFF_FFFF);
+        for (int n = 0; n < cells; n++)
+          sb.send_at(model.cycle + 2 + 4 * n, i, j, 3);
+        wait_cycles(4 * cells + 16);
+        enabled_slot = slot_governed_by_write();
+        sb.send_at(4 * enabled_slot - 1 + lead, i, j, 0);
+        write_register(CONTROL_ADDRESS, 32'h1);
+        while (model.slot() < enabled_slot)
+          @(negedge clk);
+        if (!model.schedule_enabled)
+          sb.fail($sformatf("bench: CONTROL.enable expected to govern slot %0d", enabled_slot));
+        wait_quiet();
+        sb.expect_granted(i, j, earlier + cells + 1, "R4 arrival and grant");
+      end
+    end
+
+    end_run();
+  endtask
+
+  task automatic test_enables();
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    sb.load_percent = 60;
+    sb.overrun_percent = 0;
+    sb.hot_percent = 20;
+    sb.hot_output = 5;
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int n = 0; n < 120; n++) begin
+      bit [31:0] ports;
+      /*verilator unroll_disable*/
+      case ($urandom_range(3, 0))
+        0: ports = 32'hFFFF_FFFF;
+        1: ports = $urandom();
+        2: ports = sb.shadow_ports ^ (32'h1 << $urandom_range(31, 0));
+        default: ports = sb.shadow_ports & $urandom();
+      endcase
+      write_register(PORT_ENABLE_ADDRESS, ports);
+      repeat ($urandom_range(12, 1)) @(negedge hclk);
+      if ($urandom_range(3, 0) == 0)
+        write_register(CONTROL_ADDRESS, {31'b0, ~sb.shadow_control});
+      repeat ($urandom_range(12, 1)) @(negedge hclk);
+      if (n % 15 == 14)
+        take_snapshot("snapshot with enable changes");
+    end
+    end_run();
+  endtask
+
+  task automatic test_random();
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int n = 0; n < 80; n++) begin
+      /*verilator unroll_disable*/
+      sb.load_percent = $urandom_range(100, 10);
+      sb.overrun_percent = $urandom_range(3, 0) == 0 ? $urandom_range(10, 1) : 0;
+      sb.hot_percent = $urandom_range(20, 0);
+      sb.hot_output = $urandom_range(PORTS - 1, 0);
+      repeat ($urandom_range(40, 10)) @(negedge hclk);
+      case ($urandom_range(5, 0))
+        0: write_register(PORT_ENABLE_ADDRESS, $urandom() | $urandom());
+        1: write_register(PORT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
+        2: write_register(CONTROL_ADDRESS, {31'b0, ~sb.shadow_control});
+        3: write_register(CONTROL_ADDRESS, 32'h1);
+        4: take_snapshot("random snapshot");
+        default: ;
+      endcase
+    end
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    sb.traffic_mode = TRAFFIC_NONE;
+    wait_quiet();
+    end_run();
+  endtask
+
+  task automatic test_overflow();
+    int extra = 2;
+
+    // Overruns: a second request in the same slot, one across a boundary, and one sampled on a boundary
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_phase(3);
+    for (int p = 0; p < PORTS; p++) begin
+      int start = model.cycle + 1 + 8 * (p % 4);
+      case (p % 3)
+        0: begin
+          sb.send_at(start, p, (p + 16) % PORTS, 0);
+          sb.send_at(start + 1, p, (p + 1) % PORTS, 1);
+        end
+        1: begin
+          sb.send_at(start + 3, p, (p + 16) % PORTS, 2);
+          sb.send_at(start + 4, p, (p + 2) % PORTS, 1);
+        end
+        default: begin
+          sb.send_at(start + 2, p, (p + 16) % PORTS, 3);
+          sb.send_at(start + 3, p, (p + 3) % PORTS, 0);
+        end
+      endcase
+    end
+    wait_quiet();
+    check_counters_exact("overruns");
+
+    // Saturation: class 1 of VOQ (p,p) taken past 65,535, with one class-2 cell behind it
+    set_enables(1'b0, 32'hFFFF_FFFF);
+    wait_phase(3);
+    for (int p = 0; p < PORTS; p++)
+      sb.send_at(model.cycle + 1 + p % 4, p, p, 2);
+    wait_phase(3);
+    wait_phase(3);
+    sb.traffic_mode = TRAFFIC_NONE;
+    for (int f = 0; f < COUNT_MAX + extra; f++) begin
+      int base = model.cycle + 1;
+      /*verilator unroll_disable*/
+      for (int p = 0; p < PORTS; p++)
+        sb.send_at(base + p % 4, p, p, 1);
+      wait_phase(3);
+    end
+    wait_cycles(12);
+    if (model.counters[COUNT_OVERFLOW] != PORTS * extra)
+      sb.fail($sformatf("model: COUNT_OVERFLOW %0d, expected %0d", model.counters[COUNT_OVERFLOW], PORTS * extra));
+    check_counters_exact("saturation");
+
+    // A wrapped count would serve the class-2 cell first
+    write_register(CONTROL_ADDRESS, 32'h1);
+    wait_cycles(4 * 24);
+    for (int p = 0; p < PORTS; p++)
+      if (sb.granted[p][p][2] != 0 || sb.granted[p][p][1] == 0)
+        sb.fail($sformatf("saturation: VOQ (%0d,%0d) served class 2 ahead of a full class 1", p, p));
+    end_run();
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    bit [11:0] unmapped [6] = '{12'h03C, 12'h040, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
+
+    // Reset values and read/write registers
+    expect_register(CONTROL_ADDRESS, 0);
+    expect_register(PORT_ENABLE_ADDRESS, 0);
+    expect_register(SNAPSHOT_ADDRESS, 0);
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFF);
+    expect_register(CONTROL_ADDRESS, 1);
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFE);
+    expect_register(CONTROL_ADDRESS, 0);
+    for (int n = 0; n < 6; n++) begin
+      /*verilator unroll_disable*/
+      data = $urandom();
+      write_register(PORT_ENABLE_ADDRESS, data);
+      expect_register(PORT_ENABLE_ADDRESS, data);
+    end
+    write_register(PORT_ENABLE_ADDRESS, 32'hA5A5_5A5A);
+    expect_register(PORT_ENABLE_ADDRESS, 32'hA5A5_5A5A);
+
+    // Unmapped, unaligned and sub-word transfers get ERROR and change nothing
+    foreach (unmapped[n]) begin
+      /*verilator unroll_disable*/
+      write_register(unmapped[n], 32'hFFFF_FFFF, EXPECT_ERROR);
+      read_register(unmapped[n], data, EXPECT_ERROR);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      /*verilator unroll_disable*/
+      write_register(CONTROL_ADDRESS + 12'(offset), 32'hFFFF_FFFF, EXPECT_ERROR);
+      write_register(PORT_ENABLE_ADDRESS + 12'(offset), 32'h0, EXPECT_ERROR);
+      read_register(STATUS_ADDRESS + 12'(offset), data, EXPECT_ERROR);
+      read_register(COUNTER_ADDRESS + 12'(4 * offset + offset), data, EXPECT_ERROR);
+    end
+    for (int size = 0; size < 8; size++) begin
+      /*verilator unroll_disable*/
+      if (size == 2)
+        continue;
+      ahb_items.delete();
+      ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h0));
+      ahb_items[0].size = 3'(size);
+      ahb_items[0].expect_response = EXPECT_ERROR;
+      ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+      ahb_items[1].size = 3'(size);
+      ahb_items[1].expect_response = EXPECT_ERROR;
+      ahb_execute();
+    end
+    expect_register(CONTROL_ADDRESS, 0);
+    expect_register(PORT_ENABLE_ADDRESS, 32'hA5A5_5A5A);
+
+    // IDLE and BUSY transfers, an unselected slave and a stretched bus have no effect
+    ahb_items.delete();
+    for (int trans = 0; trans < 2; trans++) begin
+      ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+      ahb_items[$].trans = 2'(trans);
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      ahb_items[$].trans = 2'(trans);
+      ahb_items.push_back(new_item(12'hFFC, 1'b1, 32'h1));
+      ahb_items[$].trans = 2'(trans);
+    end
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].select = 1'b0;
+    ahb_items.push_back(new_item(12'hFFC, 1'b0, 0));
+    ahb_items[$].select = 1'b0;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].ready_low = 1'b1;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h0));
+    ahb_items[$].ready_low = 1'b1;
+    ahb_execute();
+    foreach (ahb_items[n])
+      if (ahb_items[n].waits != 0 || ahb_items[n].error)
+        sb.fail($sformatf("AHB item %0d without a transfer got a wait state or ERROR", n));
+    expect_register(CONTROL_ADDRESS, 0);
+    expect_register(PORT_ENABLE_ADDRESS, 32'hA5A5_5A5A);
+    read_register(STATUS_ADDRESS, data);
+
+    // Back-to-back transfers read what the one earlier wrote
+    ahb_items.delete();
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h1234_5678));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h0));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    for (int n = 1; n < ahb_items.size(); n += 2)
+      ahb_items[n].trans = 2'b11;
+    ahb_execute();
+    if (ahb_items[1].read_data != 32'h1234_5678 || ahb_items[3].read_data != 1 ||
+        ahb_items[6].read_data != 32'hFFFF_FFFF || ahb_items[7].read_data != 0)
+      sb.fail("back-to-back reads did not return the data written just earlier");
+
+    // Read-only registers ignore writes
+    take_snapshot("first snapshot");
+    for (int r = 0; r < COUNTERS; r++)
+      write_register(COUNTER_ADDRESS + 12'(4 * r), 32'hFFFF_FFFF);
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    read_register(STATUS_ADDRESS, data);
+    expect_held_counters(0, COUNTERS - 1);
+
+    // Counters under traffic, a SNAPSHOT write of 0, and a second one while busy
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    sb.load_percent = 50;
+    sb.overrun_percent = 5;
+    sb.hot_percent = 10;
+    sb.hot_output = 31;
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(200);
+    write_register(SNAPSHOT_ADDRESS, 32'h0);
+    read_register(STATUS_ADDRESS, data);
+    if (data[1])
+      sb.fail("a SNAPSHOT write of 0 set busy");
+    expect_held_counters(0, COUNTERS - 1);
+
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [31:0] values [COUNTERS];
+      realtime from_time;
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      if (variant >= 2)
+        ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+      ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+      if (variant % 2 == 0)
+        for (int r = 0; r < COUNTERS; r++)
+          ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
+      ahb_execute();
+      from_time = sb.snapshot_write_time;
+      if (!ahb_items[variant >= 2 ? 2 : 1].read_data[1])
+        sb.fail("STATUS.busy not set right after the SNAPSHOT write");
+      if (variant % 2 == 0) begin
+        // Two transfers after the write the copy cannot have crossed back yet
+        int first = variant >= 2 ? 3 : 2;
+        if (variant == 0 && ahb_items[first].waits == 0)
+          sb.fail("a counter read while busy got no wait state");
+        for (int r = 0; r < COUNTERS; r++)
+          values[r] = ahb_items[first + r].read_data;
+        sb.snapshot_outstanding = 1'b0;
+        sb.judge_snapshot(values, from_time, $realtime, 1'b0, "counter reads while busy");
+      end else begin
+        wait_not_busy();
+        read_counters(values);
+        sb.judge_snapshot(values, from_time, $realtime, 1'b0, "snapshot while busy");
+      end
+      wait_cycles(50);
+    end
+
+    end_run();
+  endtask
+
+  // Applies a core reset of the given length in clk cycles, with AHB reads during it
+  task automatic core_reset(int cycles, bit reads_during);
+    bit [31:0] data;
+    @(negedge clk);
+    rst_n = 1'b0;
+    if (reads_during) begin
+      repeat (6) @(negedge hclk);
+      read_register(STATUS_ADDRESS, data);
+      if (data[0])
+        sb.fail("STATUS.ready read 1 during core reset");
+      write_register(SNAPSHOT_ADDRESS, 32'h1, EXPECT_ERROR);
+      expect_register(CONTROL_ADDRESS, {31'b0, sb.shadow_control});
+      expect_held_counters(0, COUNTERS - 1);
+    end
+    wait_cycles(cycles);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit [31:0] values [COUNTERS];
+    realtime from_time;
+
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    sb.load_percent = 70;
+    sb.overrun_percent = 0;
+    sb.hot_percent = 10;
+    sb.hot_output = 2;
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(300);
+    take_snapshot("earlier core reset");
+
+    // Mid-traffic, with an access in the first cycle after it and after the sweep
+    core_reset(40, 1'b1);
+    ahb_items.delete();
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h7FFF_FFFF));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_execute(1'b1);
+    sb.check_read(ahb_items[1]);
+    sb.check_read(ahb_items[2]);
+    while (model.cycle != READY_CYCLE)
+      @(negedge clk);
+    ahb_items.delete();
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_execute(1'b1);
+    sb.check_read(ahb_items[1]);
+    sb.check_read(ahb_items[2]);
+    wait_cycles(400);
+    take_snapshot("after core reset");
+
+    // In the middle of a snapshot, at several points of the handshake
+    for (int delay = 0; delay < 6; delay++) begin
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      write_register(SNAPSHOT_ADDRESS, 32'h1);
+      from_time = sb.snapshot_write_time;
+      repeat (delay) @(negedge clk);
+      core_reset(20, 1'b0);
+      wait_not_busy();
+      read_counters(values);
+      sb.judge_snapshot(values, from_time, $realtime, 1'b1, "core reset during a snapshot");
+      while (!model.ready())
+        @(negedge clk);
+      wait_cycles(200);
+    end
+
+    // In the middle of reading one
+    take_snapshot("earlier a split read");
+    expect_held_counters(0, 4);
+    core_reset(30, 1'b0);
+    expect_held_counters(5, COUNTERS - 1);
+    while (!model.ready())
+      @(negedge clk);
+    wait_cycles(100);
+    end_run();
+  endtask
+
+  // Lowers hresetn just after a phase-2 edge, so that a clear at the fall and one at the next hclk edge
+  // reach the same slot.
+  task automatic ahb_reset(int hclk_cycles);
+    wait_phase(1);
+    @(posedge clk);
+    #(0.05);
+    hresetn = 1'b0;
+    @(posedge hclk);
+    sb.shadow_control = 1'b0;
+    sb.shadow_ports = '0;
+    repeat (hclk_cycles) begin
+      #(HCLK_PERIOD_NS / 2.0);
+      if (!ahb_hreadyout || ahb_hresp)
+        sb.fail("hreadyout low or hresp high during AHB reset");
+      @(posedge hclk);
+    end
+  endtask
+
+  task automatic test_ahb_reset();
+    bit [31:0] values [COUNTERS];
+    realtime from_time;
+
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    sb.load_percent = 70;
+    sb.overrun_percent = 0;
+    sb.hot_percent = 10;
+    sb.hot_output = 9;
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(300);
+    take_snapshot("earlier AHB reset");
+
+    // Mid-traffic, with a write in the first cycle after hresetn rises
+    ahb_reset(5);
+    wait_cycles(40);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb_items.delete();
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_execute(1'b1);
+    sb.check_read(ahb_items[1]);
+    sb.check_read(ahb_items[3]);
+    if (ahb_items[0].waits == 0)
+      $display("note: the first write after AHB reset completed without wait states");
+    wait_cycles(300);
+    expect_held_counters(0, COUNTERS - 1);
+    take_snapshot("after AHB reset");
+
+    // In the middle of a snapshot
+    for (int delay = 0; delay < 4; delay++) begin
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      write_register(SNAPSHOT_ADDRESS, 32'h1);
+      from_time = sb.snapshot_write_time;
+      repeat (delay) @(negedge hclk);
+      ahb_reset(3);
+      @(negedge hclk);
+      hresetn = 1'b1;
+      set_enables(1'b1, 32'hFFFF_FFFF);
+      sb.snapshot_outstanding = 1'b1;
+      wait_not_busy();
+      read_counters(values);
+      sb.judge_snapshot(values, from_time, $realtime, 1'b1, "AHB reset during a snapshot");
+      wait_cycles(100);
+    end
+
+    // In the middle of reading one
+    take_snapshot("earlier a split read");
+    expect_held_counters(0, 5);
+    ahb_reset(2);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    expect_held_counters(6, COUNTERS - 1);
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(200);
+    end_run();
+  endtask
+
+  // MAIN
+  // Each test runs in its own process, which keeps the generated code of every process small
+  bit started = 1'b0;
+  string tests [$] = '{"workload", "idle", "latency", "review", "core_reset", "ahb_reset", "registers", "enables",
+                       "overflow", "random"};
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+
+    model = new();
+    sb = new(model);
+    link_req_valid = '0;
+    link_req_output = '0;
+    link_req_class = '0;
+    hready_held_low = 1'b0;
+    ahb_hwdata = '0;
+    present(0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    start_up();
+    started = 1'b1;
+  end
+
+  task automatic finish_run();
+    if (sb.errors + model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", sb.errors + model.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    bit known = 1'b0;
+    wait (started);
+    foreach (tests[n])
+      known |= tests[n] == test_name;
+    if (!known) begin
+      sb.fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "idle") begin
+      test_idle();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review") begin
+      test_review();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "ahb_reset") begin
+      test_ahb_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "enables") begin
+      test_enables();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "overflow") begin
+      test_overflow();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
