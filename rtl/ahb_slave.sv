@@ -72,10 +72,9 @@ module ahb_slave (
   end
 
   // A SEQ or BUSY beat continues a burst, and a SEQ beat that opens none is a protocol error
+  // Like the address phase, this follows the bus in reset too
   always_ff @(posedge hclk) begin
-    if (in_reset)
-      burst_open <= 1'b0;
-    else if (ahb_hready)
+    if (ahb_hready)
       burst_open <= ahb_hsel && (ahb_htrans != 2'b00);
   end
 

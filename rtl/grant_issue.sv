@@ -47,6 +47,7 @@ module grant_issue (
   logic [31:0][4:0]  grant_output;
   logic [31:0][1:0]  grant_class;
   logic [31:0][5:0]  connection;
+  logic [31:0]       connected_now;
 
   always_ff @(posedge clk)
     reset_q <= reset;
@@ -120,11 +121,12 @@ module grant_issue (
 
     assign connected = held_output_valid[j] & result_found[held_output_input[j]];
     assign connection[j] = {connected, connected ? held_output_input[j] : 5'd0};
+    assign connected_now[j] = xbar_config[6*j+5];
   end
 
   assign grant_load = output_load & |held_valid;
   assign grant_clear = phase == 2'd2 & |link_gnt_valid;
-  assign config_load = output_load & (|held_output_valid | |xbar_config);
+  assign config_load = output_load & (|held_output_valid | |connected_now);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

@@ -38,6 +38,7 @@ module match_engine (
   logic [31:0]       accept_valid;       // per input
   logic [31:0][4:0]  accept_output;
   logic [31:0][4:0]  accept_pointer;
+  logic [31:0][31:0] accepted_output;    // [input][output]
   logic [31:0][31:0] accepted_by;        // [output][input]
   logic [31:0]       accepted;           // per output
   logic [31:0][4:0]  matched_output;     // per input
@@ -76,10 +77,11 @@ module match_engine (
     logic [4:0] column_index;
 
     round_robin_arbiter u_arbiter (
-      .request     (grant_request[j]),
-      .pointer     (grant_pointer[j]),
-      .grant_valid (column_valid),
-      .grant_index (column_index)
+      .request      (grant_request[j]),
+      .pointer      (grant_pointer[j]),
+      .grant_valid  (column_valid),
+      .grant_index  (column_index),
+      .grant_onehot ()
     );
 
     always_ff @(posedge engine_clk) begin
@@ -119,10 +121,11 @@ module match_engine (
 
   for (genvar i = 0; i < 32; i++) begin : accept_arbiter
     round_robin_arbiter u_arbiter (
-      .request     (granted[i]),
-      .pointer     (accept_pointer[i]),
-      .grant_valid (accept_valid[i]),
-      .grant_index (accept_output[i])
+      .request      (granted[i]),
+      .pointer      (accept_pointer[i]),
+      .grant_valid  (accept_valid[i]),
+      .grant_index  (accept_output[i]),
+      .grant_onehot (accepted_output[i])
     );
 
     always_ff @(posedge engine_clk) begin
@@ -133,17 +136,9 @@ module match_engine (
     end
   end
 
-  for (genvar i = 0; i < 32; i++) begin : accept_decode
-    logic [31:0] accepted_output;
-
-    index_decoder u_decoder (
-      .valid    (accept_valid[i]),
-      .index    (accept_output[i]),
-      .selected (accepted_output)
-    );
-
+  for (genvar i = 0; i < 32; i++) begin : accept_row
     for (genvar j = 0; j < 32; j++) begin : tile
-      assign accepted_by[j][i] = accepted_output[j];
+      assign accepted_by[j][i] = accepted_output[i][j];
     end
   end
 

@@ -44,12 +44,12 @@ module ungranted_counts #(
   logic [31:0]                    refresh_now;
   logic [31:0]                    change_now;
 
-  logic [ENGINES-1:0][31:0]       row_free_now;       // [engine][input]
-  logic [ENGINES-1:0][31:0]       column_free_now;    // [engine][output]
+  logic [ENGINES-1:0][31:0]       row_free;           // [engine][input]
+  logic [ENGINES-1:0][31:0]       column_free;        // [engine][output]
   logic [ENGINES-1:0][31:0]       row_free_held;
   logic [ENGINES-1:0][31:0]       column_free_held;
-  logic [ENGINES-1:0][31:0]       row_free;
-  logic [ENGINES-1:0][31:0]       column_free;
+  logic [ENGINES-1:0][31:0]       row_free_start;     // at the start of the slot
+  logic [ENGINES-1:0][31:0]       column_free_start;
 
   logic [31:0][31:0][1:0]         count;              // u, [input][output]
   logic [31:0][31:0][1:0]         corrected;          // cu
@@ -71,7 +71,10 @@ module ungranted_counts #(
   always_ff @(posedge clk)
     reset_q <= reset;
 
-  assign first_phase = phase == 2'd0;
+  // Phase 0 is flagged by a local register, so its wide fanout does not delay the start of the request path.
+  always_ff @(posedge clk)
+    first_phase <= reset_q | (phase == 2'd3);
+
   assign refresh_phase = phase == 2'd1;
 
   // SOURCES
@@ -109,32 +112,32 @@ module ungranted_counts #(
 
   // FREE INPUTS AND OUTPUTS
   for (genvar k = 0; k < ENGINES; k++) begin : engine_free
-    assign row_free_now[k] = {32{sched_enable_slot}} & port_enable_slot & ~engine_input_valid[32*k +: 32];
-    assign column_free_now[k] = port_enable_slot & ~engine_output_valid[32*k +: 32];
+    assign row_free[k] = {32{sched_enable_slot}} & port_enable_slot & ~engine_input_valid[32*k +: 32];
+    assign column_free[k] = port_enable_slot & ~engine_output_valid[32*k +: 32];
   end
 
   always_ff @(posedge clk) begin
     if (first_phase && request_source) begin
-      row_free_held <= row_free_now;
-      column_free_held <= column_free_now;
+      row_free_held <= row_free;
+      column_free_held <= column_free;
     end
   end
 
-  assign row_free = first_phase ? row_free_now : row_free_held;
-  assign column_free = first_phase ? column_free_now : column_free_held;
+  assign row_free_start = first_phase ? row_free : row_free_held;
+  assign column_free_start = first_phase ? column_free : column_free_held;
 
   // COUNT ROWS
   for (genvar i = 0; i < 32; i++) begin : count_row
-    logic [31:0]              arrival_here;
-    logic [ENGINES-1:0][31:0] edge_here;
-    logic [31:0]              refresh_here;
-    logic                     refresh_arrival;
-    logic [1:0]               refresh_taken;
-    logic [2:0]               refresh_raised;
-    logic [1:0]               refresh_count;
-    logic                     held_arrival;
-    logic [2:0]               held_edges;
-    logic [3:0]               held_gain;
+    logic [31:0]                arrival_here;
+    logic [ENGINES-1:0][31:0]   edge_here;
+    logic [31:0]                refresh_here;
+    logic                       refresh_arrival;
+    logic [1:0]                 refresh_taken;
+    logic [1:0][ENGINES:0][1:0] refresh_outcome;  // [arrival][edges taken]
+    logic [1:0]                 refresh_count;
+    logic                       held_arrival;
+    logic [2:0]                 held_edges;
+    logic [3:0]                 held_gain;
 
     // Column decodes
     index_decoder u_arrival_decoder (
@@ -158,18 +161,26 @@ module ungranted_counts #(
     end
 
     // Refreshed count for phase 0
+    // Every outcome is formed from the registered value ahead of phase 0, and the matches in phase 0 pick one.
+    always_comb begin
+      for (int arrived = 0; arrived < 2; arrived++) begin
+        for (int taken = 0; taken <= ENGINES; taken++) begin
+          if (4'(refresh_value[i]) + 4'(arrived) < 4'(taken))
+            refresh_outcome[arrived][taken] = 2'd0;
+          else if (4'(refresh_value[i]) + 4'(arrived) - 4'(taken) > 4'd3)
+            refresh_outcome[arrived][taken] = 2'd3;
+          else
+            refresh_outcome[arrived][taken] = 2'(4'(refresh_value[i]) + 4'(arrived) - 4'(taken));
+        end
+      end
+    end
+
     always_comb begin
       refresh_arrival = arrival_now[i] & (arrival_column[i] == refresh_column[i]);
       refresh_taken = '0;
       for (int s = 0; s < ENGINES; s++)
         refresh_taken = refresh_taken + 2'(edge_now[s][i] & (edge_column[s][i] == refresh_column[i]));
-      refresh_raised = refresh_value[i] + 3'(refresh_arrival);
-      if (refresh_raised < 3'(refresh_taken))
-        refresh_count = 2'd0;
-      else if (refresh_raised - 3'(refresh_taken) > 3'd3)
-        refresh_count = 2'd3;
-      else
-        refresh_count = 2'(refresh_raised - 3'(refresh_taken));
+      refresh_count = refresh_outcome[refresh_arrival][refresh_taken];
     end
 
     // Refresh value for the next slot, formed in phase 1
@@ -225,8 +236,8 @@ module ungranted_counts #(
         logic [2:0] allowed;   // thermometer of further engines the count allows
         allowed = {&corrected[i][j], corrected[i][j][1], nonzero[i][j]};
         for (int k = 0; k < ENGINES; k++) begin
-          tile_request[k] = row_free_now[k][i] & column_free_now[k][j] & allowed[0];
-          if (row_free[k][i] & column_free[k][j])
+          tile_request[k] = row_free[k][i] & column_free[k][j] & allowed[0];
+          if (row_free_start[k][i] & column_free_start[k][j])
             allowed = allowed >> 1;
         end
       end

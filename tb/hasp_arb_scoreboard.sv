@@ -35,6 +35,8 @@ package hasp_arb_scoreboard_pkg;
     bit [1:0] trans;
     bit select;
     bit ready_low;             // presented while another slave holds hready low
+    bit continued;             // the last address phase with hready high opened or continued a burst here
+    bit waits_allowed;         // captured while the slave was in reset
     bit [31:0] write_data;
     int expect_response;
     bit [31:0] read_data;
@@ -51,6 +53,8 @@ package hasp_arb_scoreboard_pkg;
     item.trans = 2'b10;
     item.select = 1'b1;
     item.ready_low = 1'b0;
+    item.continued = 1'b0;
+    item.waits_allowed = 1'b0;
     item.write_data = write_data;
     item.expect_response = EXPECT_OKAY;
     item.read_data = '0;
@@ -60,9 +64,18 @@ package hasp_arb_scoreboard_pkg;
     return item;
   endfunction
 
+  function automatic bit transfer(ahb_item_t item);
+    return item.select && item.trans[1] && !item.ready_low;
+  endfunction
+
+  // A SEQ beat must continue a burst opened on this slave
   function automatic bit legal(ahb_item_t item);
-    return item.select && item.trans[1] && !item.ready_low && item.size == 3'd2 && item.address[1:0] == 2'b00 &&
-           item.address <= LAST_ADDRESS;
+    return transfer(item) && item.size == 3'd2 && item.address[1:0] == 2'b00 && item.address <= LAST_ADDRESS &&
+           (item.trans == 2'b10 || item.continued);
+  endfunction
+
+  function automatic bit counter_read(ahb_item_t item);
+    return legal(item) && !item.write && item.address >= COUNTER_ADDRESS;
   endfunction
 
   class hasp_arb_scoreboard #(int ENGINES = 2);
@@ -319,16 +332,20 @@ package hasp_arb_scoreboard_pkg;
     // AHB RESPONSES AND REGISTER VALUES
 
     function void complete(ahb_item_t item);
-      string name = $sformatf("AHB %s 0x%03h", item.write ? "write" : "read", item.address);
+      string name = $sformatf("AHB %0s 0x%03h", item.write ? "write" : "read", item.address);
+
+      bit expect_error = item.expect_response == EXPECT_ERROR || (transfer(item) && !legal(item));
 
       if (item.error && item.error_waits != 1)
         fail($sformatf("%s: ERROR response of %0d low-ready cycles, not one", name, item.error_waits));
-      if (item.expect_response == EXPECT_OKAY && item.error)
+      if (!expect_error && item.error)
         fail($sformatf("%s: ERROR response where OKAY was expected", name));
-      if (item.expect_response == EXPECT_ERROR && !item.error)
+      if (expect_error && !item.error)
         fail($sformatf("%s: OKAY response where ERROR was expected", name));
       if ((!legal(item) || item.error) && item.waits > item.error_waits)
         fail($sformatf("%s: %0d wait states on a transfer without effect", name, item.waits));
+      if (!counter_read(item) && !item.waits_allowed && item.waits > item.error_waits)
+        fail($sformatf("%s: %0d wait states on a transfer other than a counter read", name, item.waits));
 
       if (legal(item) && item.write && !item.error) begin
         if (item.address == CONTROL_ADDRESS)

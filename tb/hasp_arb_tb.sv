@@ -171,6 +171,21 @@ module hasp_arb_tb;
     end
   endfunction
 
+  // BURST AND RESET STATE SEEN BY THE SLAVE
+  // burst_open is what the last address phase with hready high leaves for a SEQ beat after it. A transfer
+  // captured at most two edges after hresetn rises may meet the slave's logic still in reset and wait.
+  bit burst_open = 1'b0;
+  int edges_out_of_reset = 0;
+
+  always @(posedge hclk) begin
+    if (ahb_hready)
+      burst_open <= ahb_hsel && ahb_htrans != 2'b00;
+    if (!hresetn)
+      edges_out_of_reset <= 0;
+    else if (edges_out_of_reset < 8)
+      edges_out_of_reset <= edges_out_of_reset + 1;
+  end
+
   // Runs the queued items back to back, each address phase in the data phase of the one before.
   task automatic ahb_run(bit immediate);
     int next = 0;
@@ -184,6 +199,8 @@ module hasp_arb_tb;
       bit response;
       bit [31:0] read_data;
       bit accepted;
+      bit continues;
+      bit in_reset;
       realtime settle;
 
       settle = next_hclk_rise - 0.5 - $realtime;
@@ -192,6 +209,8 @@ module hasp_arb_tb;
       response = ahb_hresp;
       read_data = ahb_hrdata;
       accepted = ahb_hready;
+      continues = burst_open;
+      in_reset = !hresetn || edges_out_of_reset < 2;
 
       @(posedge hclk);
       if (active >= 0) begin
@@ -217,6 +236,8 @@ module hasp_arb_tb;
         end
       end
       if (next < ahb_items.size() && (accepted || ahb_items[next].ready_low)) begin
+        ahb_items[next].continued = continues;
+        ahb_items[next].waits_allowed = in_reset;
         if (!ahb_items[next].ready_low)
           active = next;
         next++;
@@ -295,8 +316,11 @@ module hasp_arb_tb;
 
   task automatic read_counters(output bit [31:0] values [COUNTERS]);
     ahb_items.delete();
-    for (int r = 0; r < COUNTERS; r++)
+    for (int r = 0; r < COUNTERS; r++) begin
       ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
+      if (r > 0)
+        ahb_items[r].trans = 2'b11;
+    end
     ahb_execute();
     for (int r = 0; r < COUNTERS; r++)
       values[r] = ahb_items[r].read_data;
@@ -632,7 +656,59 @@ module hasp_arb_tb;
       end
     end
 
+    counts_alone();
+    refresh_after_loss();
     end_run();
+  endtask
+
+  // Every VOQ in turn holds two or four cells queued while scheduling is off, one VOQ per input and output, so
+  // that it is granted in every slot. The last arrival meets u at 1 or at 3, and any error in u shows as a
+  // missing or extra grant before the first refresh.
+  task automatic counts_alone();
+    for (int cells = 2; cells <= 4; cells += 2) begin
+      /*verilator unroll_disable*/
+      for (int shift = 0; shift < PORTS; shift++) begin
+        int base;
+        int earlier [PORTS];
+        /*verilator unroll_disable*/
+        for (int i = 0; i < PORTS; i++)
+          earlier[i] = sb.granted_voq(i, (i + shift) % PORTS);
+        set_enables(1'b0, 32'hFFFF_FFFF);
+        base = model.cycle + 4;
+        for (int i = 0; i < PORTS; i++)
+          for (int n = 0; n < cells; n++)
+            sb.send_at(base + 4 * n + i % 4, i, (i + shift) % PORTS, (i + n) % CLASSES);
+        while (!sb.queues_empty())
+          @(negedge clk);
+        wait_cycles(8);
+        set_enables(1'b1, 32'hFFFF_FFFF);
+        wait_quiet();
+        for (int i = 0; i < PORTS; i++)
+          sb.expect_granted(i, (i + shift) % PORTS, earlier[i] + cells, "VOQ alone");
+      end
+    end
+  endtask
+
+  // A refresh is loaded for input i in a slot with no other grant, and the next slot issues none. Another cell
+  // of (i,j) then loses output j to input i+1, which the grant pointer of j now favours, so its count must come
+  // from u and not from the retired refresh.
+  task automatic refresh_after_loss();
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    for (int i = 0; i < PORTS; i++) begin
+      int j = (7 * i + 5) % PORTS;
+      int rival = (i + 1) % PORTS;
+      int earlier = sb.granted_voq(i, j);
+      int start;
+      /*verilator unroll_disable*/
+      wait_quiet();
+      wait_phase(3);
+      start = model.cycle + 1;
+      sb.send_at(start, i, j, 0);
+      sb.send_at(start + 12, i, j, 1);
+      sb.send_at(start + 12, rival, j, 2);
+      wait_quiet();
+      sb.expect_granted(i, j, earlier + 2, "refresh after a lost grant");
+    end
   endtask
 
   task automatic test_enables();
@@ -835,6 +911,8 @@ module hasp_arb_tb;
         ahb_items[6].read_data != 32'hFFFF_FFFF || ahb_items[7].read_data != 0)
       sb.fail("back-to-back reads did not return the data written just earlier");
 
+    test_bursts();
+
     // Read-only registers ignore writes
     take_snapshot("first snapshot");
     for (int r = 0; r < COUNTERS; r++)
@@ -891,7 +969,134 @@ module hasp_arb_tb;
       wait_cycles(50);
     end
 
+    writes_while_busy();
     end_run();
+  endtask
+
+  // Writes and illegal accesses to counters while busy complete at once
+  task automatic writes_while_busy();
+    bit [31:0] values [COUNTERS];
+    realtime from_time;
+
+    wait_not_busy();
+    ahb_items.delete();
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(LAST_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+    ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'h1, 1'b0, 0));
+    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b0, 0));
+    ahb_items[$].size = 3'd1;
+    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b1, 32'hFFFF_FFFF));
+    for (int r = 1; r < COUNTERS; r++)
+      ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b1, 32'h0));
+    ahb_execute();
+    from_time = sb.snapshot_write_time;
+    if (!ahb_items[1].read_data[1])
+      sb.fail("STATUS.busy not set right after the SNAPSHOT write");
+    wait_not_busy();
+    read_counters(values);
+    sb.judge_snapshot(values, from_time, $realtime, 1'b0, "writes to counters while busy");
+  endtask
+
+  // SEQ beats inside and outside bursts, with BUSY beats and a stretched bus between them
+  task automatic test_bursts();
+    ahb_item_t item;
+    int read_index [10] = '{1, 3, 5, 10, 14, 23, 26, 30, 32, 35};
+    bit [31:0] read_value [10] = '{32'h0F0F_3C3C, 1, 1, 32'h5555_AAAA, 32'h5555_AAAA, 0, 32'h5555_AAAA, 0, 0,
+                                   32'h5555_AAAA};
+
+    ahb_items.delete();
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h0F0F_3C3C));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    for (int n = 1; n < 5; n++)
+      ahb_items[n].trans = 2'b11;
+
+    // BUSY beats inside a burst
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h5555_AAAA));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+
+    // SEQ after IDLE, whether the slave is selected or not
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].trans = 2'b00;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'hDEAD_BEEF));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].trans = 2'b00;
+    ahb_items[$].select = 1'b0;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].trans = 2'b11;
+
+    // SEQ after a transfer to another slave, and a BUSY beat to another slave
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].select = 1'b0;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h0));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
+    ahb_items[$].select = 1'b0;
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+
+    // A cycle with hready low belongs to no address phase, so the last one with hready high decides
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h0));
+    ahb_items[$].select = 1'b0;
+    ahb_items[$].trans = 2'b00;
+    ahb_items[$].ready_low = 1'b1;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b00;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h0));
+    ahb_items[$].ready_low = 1'b1;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h0));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+
+    // A beat that got ERROR, or a BUSY beat after IDLE, still selected the slave
+    ahb_items.push_back(new_item(12'h800, 1'b0, 0));
+    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b00;
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b01;
+    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    ahb_items[$].trans = 2'b11;
+    ahb_execute();
+
+    foreach (ahb_items[n]) begin
+      item = ahb_items[n];
+      if (item.trans == 2'b11 && item.select && !item.ready_low && item.continued != !item.error)
+        sb.fail($sformatf("AHB item %0d: SEQ beat %0s a burst got %0s", n, item.continued ? "in" : "outside",
+                          item.error ? "ERROR" : "OKAY"));
+    end
+    foreach (read_index[n])
+      if (ahb_items[read_index[n]].read_data != read_value[n])
+        sb.fail($sformatf("AHB item %0d read 0x%08h in a burst, expected 0x%08h", read_index[n],
+                          ahb_items[read_index[n]].read_data, read_value[n]));
+    expect_register(CONTROL_ADDRESS, 0);
+    expect_register(PORT_ENABLE_ADDRESS, 32'h5555_AAAA);
   endtask
 
   // Applies a core reset of the given length in clk cycles, with AHB reads during it
@@ -1015,6 +1220,9 @@ module hasp_arb_tb;
     ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
     ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'hFFFF_FFFF));
     ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
+    // The reads continue the writes as SEQ beats, and the first write's address phase may fall in reset
+    ahb_items[1].trans = 2'b11;
+    ahb_items[3].trans = 2'b11;
     ahb_execute(1'b1);
     sb.check_read(ahb_items[1]);
     sb.check_read(ahb_items[3]);

@@ -1,0 +1,145 @@
+include flow/settings.mk
+
+BUILD       ?= build/flow
+SYNTH_DIR   := $(BUILD)/synth
+REPORTS_DIR := $(BUILD)/reports
+LOGS        := $(BUILD)/logs
+STAMPS      := $(BUILD)/stamps
+NETLIST     := $(SYNTH_DIR)/$(DESIGN).v
+
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SCAN_SCRIPTS := $(wildcard flow/scan_insert.tcl flow/scan_stitch.tcl)
+
+export DESIGN DESIGN_JSON FUNC_SDC SHIFT_SDC ENGINES MACROS PLATFORM_DIR NUM_THREADS
+export VT_LIST SYNTH_PERIOD_PS SYNTH_UNITS DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS
+export ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL MIN_BUFFER
+export CORE_UTILIZATION PLACED_GROWTH CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN MACRO_HALO
+export TAP_CELL TAP_DISTANCE PIN_LAYERS_NORTH_SOUTH PIN_LAYERS_EAST_WEST SIGNAL_RC_LAYERS CLOCK_RC_LAYER
+export PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_STRAP_PITCH
+export SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS MACRO_POWER_W SUPPLY_V
+export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS
+export SYNTH_DIR REPORTS_DIR
+export SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+# Global route runs with the GUI off screen to draw the layout and congestion pictures
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -threads $(NUM_THREADS) -exit
+
+# Stage inputs are judged by content. A stamp holds the hashes of a stage's files and the values
+# of its settings, and is rewritten only when they change, so new checkout dates rebuild nothing.
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) | cut -d' ' -f1; $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(basename $@)): inputs changed"; fi
+endef
+
+define run_openroad
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) $(or $(3),$(OPENROAD)) -log $(LOGS)/$(2).log flow/$(2).tcl > /dev/null \
+	  || { tail -20 $(LOGS)/$(2).log; exit 1; }
+	@mv $@.tmp $@
+endef
+
+SYNTH_VARS     := DESIGN ENGINES MACROS VT_LIST SYNTH_PERIOD_PS SYNTH_UNITS DONT_USE_CELLS CLOCK_GATE_CELL \
+                  CLOCK_GATE_MIN_FLOPS ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL MIN_BUFFER
+COMMON_VARS    := DESIGN MACROS VT_LIST SIGNAL_RC_LAYERS CLOCK_RC_LAYER
+FLOORPLAN_VARS := $(COMMON_VARS) CORE_UTILIZATION PLACED_GROWTH CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
+                  MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYERS_NORTH_SOUTH PIN_LAYERS_EAST_WEST
+PDN_VARS       := $(COMMON_VARS) PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_STRAP_PITCH
+PLACE_VARS     := $(COMMON_VARS) DONT_USE_CELLS SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS ROUTING_LAYERS \
+                  MACRO_POWER_W SUPPLY_V \
+                  CLOCK_ROUTING_LAYERS
+GRT_VARS       := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS SETUP_MARGIN_PS DONT_USE_CELLS
+
+.PHONY: all synth floorplan pdn place grt ci-place synth-variants record clean-flow FORCE
+all: grt
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+grt: $(BUILD)/grt.odb
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/units.txt
+
+# ENGINES is chosen from the unit counts of each variant
+synth-variants:
+	$(MAKE) -j3 $(foreach n,1 2 3,$(BUILD)/variants/engines_$(n)/synth/$(DESIGN).v)
+	@for n in 1 2 3; do echo "ENGINES=$$n"; cat $(BUILD)/variants/engines_$$n/synth/units.txt; done
+
+$(BUILD)/variants/engines_%/synth/$(DESIGN).v: FORCE
+	$(MAKE) synth ENGINES=$* BUILD=$(BUILD)/variants/engines_$*
+
+# FLOORPLAN
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(FUNC_SDC) flow/load.tcl flow/floorplan.tcl,$(FLOORPLAN_VARS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run_openroad,$(NETLIST),floorplan)
+
+# POWER GRID
+$(STAMPS)/pdn.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb $(FUNC_SDC) flow/load.tcl flow/pdn.tcl,$(PDN_VARS))
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.sha
+	$(call run_openroad,$(BUILD)/floorplan.odb,pdn)
+
+# PLACEMENT
+$(STAMPS)/place.sha: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SCAN_SCRIPTS) flow/load.tcl flow/place.tcl \
+	  flow/timing_report.tcl,$(PLACE_VARS))
+
+$(BUILD)/place.odb: $(STAMPS)/place.sha
+	$(call run_openroad,$(BUILD)/pdn.odb,place)
+
+# GLOBAL ROUTE
+$(STAMPS)/grt.sha: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/grt.tcl flow/timing_report.tcl \
+	  flow/images.tcl,$(GRT_VARS))
+
+$(BUILD)/grt.odb: $(STAMPS)/grt.sha
+	$(call run_openroad,$(BUILD)/place.odb,grt,$(OPENROAD_GUI))
+
+# CI
+# Runs through global placement and fails on unconstrained endpoints, constraints that match
+# nothing (read_sdc warns of them), illegal or overlapping macros and unconnected supply pins.
+SDC_UNMATCHED := WARNING STA-0[0-9]+\] .*(not found|no valid objects)
+
+ci-place: $(BUILD)/pdn.odb
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@rm -f $(BUILD)/ci_place.odb
+	STAGE_INPUT=$(BUILD)/pdn.odb STAGE_OUTPUT=$(BUILD)/ci_place.odb STAGE_SDC=$(FUNC_SDC) $(OPENROAD) \
+	  -log $(LOGS)/ci_place.log flow/ci_place.tcl > /dev/null || true
+	STAGE_INPUT=$(BUILD)/ci_place.odb STAGE_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOGS)/ci_shift.log flow/ci_shift.tcl \
+	  > /dev/null || true
+	@grep -h -E "^CI |ERROR" $(LOGS)/ci_place.log $(LOGS)/ci_shift.log
+	@if grep -E "$(SDC_UNMATCHED)" $(LOGS)/ci_place.log $(LOGS)/ci_shift.log; then \
+	  echo "CI FAIL constraints that match nothing"; exit 1; else echo "CI PASS constraints all match"; fi
+	@if grep -q -E "^CI FAIL|ERROR" $(LOGS)/ci_place.log $(LOGS)/ci_shift.log \
+	  || ! grep -q "^CI PASS supply_pins" $(LOGS)/ci_place.log || ! grep -q "^CI PASS shift check_setup" $(LOGS)/ci_shift.log; \
+	then exit 1; fi
+
+# RUN TABLE
+# Appends a row for the last run of STAGE to runs/runs.csv: make record RUN=name [STAGE=grt]
+STAGE ?= grt
+record:
+	@test -n "$(RUN)" || { echo "record needs RUN=name"; exit 1; }
+	@test -f runs/runs.csv || echo "stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run" > runs/runs.csv
+	@awk -v stage=$(STAGE) -v commit=$$(git describe --always --dirty) -v run=$(RUN) \
+	  '{value[$$1] = $$2} END {printf "%s,%s,%s,%s,%s,,%s,%s,%s\n", stage, value["wns_ps"], value["tns_ps"], \
+	  value["hold_ps"], value["overflow_gcells"], value["area_um2"], commit, run}' \
+	  $(REPORTS_DIR)/$(STAGE)_metrics.txt | tee -a runs/runs.csv
+
+clean-flow:
+	rm -rf $(BUILD)
+
+FORCE:

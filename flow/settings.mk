@@ -1,0 +1,65 @@
+# DESIGN
+DESIGN       ?= hasp_arb
+DESIGN_JSON  ?= design.json
+FUNC_SDC     ?= constraints/func.sdc
+SHIFT_SDC    ?= constraints/shift.sdc
+ENGINES      ?=
+MACROS       ?= fakeregfile_64x64
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS  ?= 4
+
+# SYNTHESIS
+VT_LIST              ?= LVT RVT
+SYNTH_PERIOD_PS      ?= 1200
+SYNTH_UNITS          ?= link_input voq_bank ungranted_counts match_engine grant_issue ahb_slave event_counters
+DONT_USE_CELLS       ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+CLOCK_GATE_CELL      ?= ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_FLOPS ?= 4
+ABC_SCRIPT           ?= $(FLOW_HOME)/scripts/abc_speed.script
+ABC_DRIVER_CELL      ?= BUFx2_ASAP7_75t_L
+ABC_LOAD_FF          ?= 3.898
+TIEHI_CELL           ?= TIEHIx1_ASAP7_75t_L H
+TIELO_CELL           ?= TIELOx1_ASAP7_75t_L L
+MIN_BUFFER           ?= BUFx2_ASAP7_75t_L A Y
+
+# FLOORPLAN
+# Utilization counts standard cells and macros over the core, on the scan netlist as global
+# placement leaves it. Until RTL freeze the core follows the synthesized area times the growth
+# to that netlist (scan flops for plain ones); CORE_WIDTH and CORE_HEIGHT then fix it.
+CORE_UTILIZATION       ?= 47
+PLACED_GROWTH          ?= 1.05
+CORE_ASPECT            ?= 1.5
+CORE_WIDTH             ?=
+CORE_HEIGHT            ?=
+CORE_MARGIN            ?= 2.16
+MACRO_HALO             ?= 1.0 0.54
+TAP_CELL               ?= TAPCELL_ASAP7_75t_R
+TAP_DISTANCE           ?= 25
+PIN_LAYERS_NORTH_SOUTH ?= M5 M7
+PIN_LAYERS_EAST_WEST   ?= M4 M6
+SIGNAL_RC_LAYERS       ?= M2 M3 M4 M5
+CLOCK_RC_LAYER         ?= M5
+
+# POWER GRID
+# The drop budget is 3% of each rail. The macros' 1.5 mW each is the worst load, so M8 runs at the
+# M5 pitch over them: the flow's estimate fell from 2.7% to 0.9% when M8 went from 10.8 to 5.4 um.
+# M6 carries signals across the centre and stays sparse.
+PDN_M5_PITCH      ?= 5.4
+PDN_M6_PITCH      ?= 21.6
+PDN_M8_PITCH      ?= 5.4
+PDN_M9_PITCH      ?= 21.6
+MACRO_STRAP_PITCH ?= 2.88
+
+# PLACEMENT
+SCAN_REQUIRED            ?= 1
+PLACE_DENSITY            ?= 0.45
+PLACE_TIMING_DRIVEN      ?= 1
+SETUP_MARGIN_PS          ?= 0
+ROUTING_LAYERS           ?= M2-M7
+CLOCK_ROUTING_LAYERS     ?= M4-M7
+MACRO_POWER_W            ?= 1.5e-3
+SUPPLY_V                 ?= 0.63
+
+# GLOBAL ROUTE
+GRT_ADJUSTMENTS   ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_CRITICAL_NETS ?= 0

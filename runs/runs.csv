@@ -1,0 +1,11 @@
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run
+place,-6.2,-38.7,-8.3,,,10240.6,8422e41-dirty,e1_first
+grt,-197.7,-54857.5,-7.4,0,,10240.6,8422e41-dirty,e1_first
+place,-72.2,-9423.7,-8.3,,,9866.3,8422e41-dirty,e1_no_timing_driven
+grt,-96.4,-8599.0,-7.4,0,,10087.6,8422e41-dirty,e1_grt_adjust_025
+place,-4.3,-9.5,-8.3,,,10350.1,8422e41-dirty,e1_density_045
+grt,-91.4,-5962.3,-7.4,0,,10357.6,8422e41-dirty,e1_density_045
+place,-3.2,-10.8,-7.9,,,10203.2,2063a04,e1_place
+grt,-16.8,-393.5,-6.9,0,,10216.3,2063a04,e1_place
+place,-4.7,-28.4,-8.1,,,9999.9,2063a04,e1_density_055
+grt,-75.3,-4825.6,-6.8,0,,10005.2,2063a04,e1_density_055

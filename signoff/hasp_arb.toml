@@ -1,0 +1,79 @@
+include = "signoff/hasp_arb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/hasp_arb.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan ports have no function outside shift, and the specification gives them no budget there. They are held to
+# the shift budget's share of the clk period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[power]
+workload = "test=workload"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the clock gates' test enables are put in by the flow after floorplan and global placement, and the scan ports stand in the RTL with scan_out tied low"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.control_enable_reg", "u_ahb.port_enable[*]_reg"]
+reason = "CONTROL.enable and PORT_ENABLE are levels that take effect at a slot boundary, and each bit reaches clk through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ready_reg", "core_reset_reg"]
+reason = "STATUS.ready and the core reset state are levels, each reaching hclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.snapshot_request_reg", "u_counters.snapshot_acknowledge_reg"]
+reason = "the snapshot request and acknowledge are toggles, each crossing through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_data[*]_reg"]
+to = ["ahb_hrdata"]
+reason = "the held snapshot is loaded only on a new request, and the AHB read mux passes it only while no request is outstanding, which the acknowledge synchronizer tells"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets straight to the flops and holds them steady while it shifts"
+
+# The overflow run drives 65,536 arrivals into one VOQ class, about 262,000 cycles, which is too long to repeat in
+# every gate-level start, so it stands apart from the main runs.
+[[extra_bench]]
+top = "hasp_arb_tb"
+files = ["tb/hasp_arb_model.sv", "tb/hasp_arb_scoreboard.sv", "tb/hasp_arb_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=overflow"]
