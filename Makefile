@@ -17,10 +17,12 @@ export CORE_UTILIZATION PLACED_GROWTH CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MA
 export TAP_CELL TAP_DISTANCE PIN_LAYERS_NORTH_SOUTH PIN_LAYERS_EAST_WEST SIGNAL_RC_LAYERS CLOCK_RC_LAYER
 export PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_STRAP_PITCH
 export SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS MACRO_POWER_W SUPPLY_V
-export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS
+export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS GRT_SETUP_MARGIN_PS
 export SYNTH_DIR REPORTS_DIR
 export SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 export TMPDIR := /tmp
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP HOLD_MARGIN_PS
+export ROUTE_REPAIR DETAIL_ROUTE_THREADS FILL_CELLS GDS_ALLOW_EMPTY
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
@@ -48,10 +50,10 @@ COMMON_VARS    := DESIGN MACROS VT_LIST SIGNAL_RC_LAYERS CLOCK_RC_LAYER
 FLOORPLAN_VARS := $(COMMON_VARS) CORE_UTILIZATION PLACED_GROWTH CORE_ASPECT CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
                   MACRO_HALO TAP_CELL TAP_DISTANCE PIN_LAYERS_NORTH_SOUTH PIN_LAYERS_EAST_WEST
 PDN_VARS       := $(COMMON_VARS) PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_STRAP_PITCH
-PLACE_VARS     := $(COMMON_VARS) DONT_USE_CELLS SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS ROUTING_LAYERS \
-                  MACRO_POWER_W SUPPLY_V \
-                  CLOCK_ROUTING_LAYERS
-GRT_VARS       := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS SETUP_MARGIN_PS DONT_USE_CELLS
+PLACE_VARS     := $(COMMON_VARS) DONT_USE_CELLS SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS \
+                  ROUTING_LAYERS CLOCK_ROUTING_LAYERS MACRO_POWER_W SUPPLY_V
+GRT_VARS       := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
+                  GRT_SETUP_MARGIN_PS DONT_USE_CELLS
 
 .PHONY: all synth floorplan pdn place grt ci-place synth-variants record clean-flow FORCE
 all: grt
@@ -135,9 +137,65 @@ record:
 	@test -n "$(RUN)" || { echo "record needs RUN=name"; exit 1; }
 	@test -f runs/runs.csv || echo "stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run" > runs/runs.csv
 	@awk -v stage=$(STAGE) -v commit=$$(git describe --always --dirty) -v run=$(RUN) \
-	  '{value[$$1] = $$2} END {printf "%s,%s,%s,%s,%s,,%s,%s,%s\n", stage, value["wns_ps"], value["tns_ps"], \
-	  value["hold_ps"], value["overflow_gcells"], value["area_um2"], commit, run}' \
+	  '{value[$$1] = $$2} END {printf "%s,%s,%s,%s,%s,%s,%s,%s,%s\n", stage, value["wns_ps"], value["tns_ps"], \
+	  value["hold_ps"], value["overflow_gcells"], value["drc_markers"], value["area_um2"], commit, run}' \
 	  $(REPORTS_DIR)/$(STAGE)_metrics.txt | tee -a runs/runs.csv
+
+CTS_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS \
+               CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP
+ROUTE_VARS  := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
+               SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR FILL_CELLS DETAIL_ROUTE_THREADS
+FINISH_VARS := $(COMMON_VARS) FILL_CELLS
+GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
+
+.PHONY: cts route final gds
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# CLOCK TREE
+$(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/cts.tcl flow/timing_report.tcl \
+	  flow/clock_report.tcl,$(CTS_VARS))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(call run_openroad,$(BUILD)/place.odb,cts)
+
+# ROUTING
+# Also writes $(BUILD)/route_global.odb ahead of detailed routing
+$(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(FUNC_SDC) flow/load.tcl flow/route.tcl flow/timing_report.tcl \
+	  flow/clock_report.tcl,$(ROUTE_VARS))
+
+$(BUILD)/route.odb: $(STAMPS)/route.sha
+	$(call run_openroad,$(BUILD)/cts.odb,route)
+
+# FINISHING
+# Also writes $(BUILD)/final.def, final.v and final.spef
+$(STAMPS)/final.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(FUNC_SDC) flow/load.tcl flow/finish.tcl flow/timing_report.tcl \
+	  flow/clock_report.tcl,$(FINISH_VARS))
+
+$(BUILD)/final.odb: $(STAMPS)/final.sha
+	$(call run_openroad,$(BUILD)/route.odb,finish,$(OPENROAD_GUI))
+
+# GDS
+$(STAMPS)/gds.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$(BUILD)/final.def flow/gds.py,$(GDS_VARS))
+
+$(BUILD)/final.gds: $(STAMPS)/gds.sha
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final.def $@.tmp > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@mv $@.tmp $@
+
+# OWN CHECKS
+.PHONY: xcheck scan-sim
+xcheck:
+	scripts/xcheck
+
+scan-sim: $(BUILD)/place.odb
+	scripts/scan_shift -odb $(BUILD)/place.odb -chains $(SCAN_CHAINS)
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -31,7 +31,7 @@ when that test or run passes.
      - ``test=review`` sends isolated single cells at each arrival phase and checks that each is granted exactly
        once. Every run reads ``GRANT_UNDERFLOW`` back as 0 at its end. ``test=workload`` and ``test=random`` compare
        the grants with the reference model every cycle.
-     - open
+     - passes (cce7cc8)
    * - R2
      - ENGINES = 2, VOQ (3,7) holds 2 cells with u = 2, and both engines make an edge in slot s. The first edge
        issues and its grant read returns a total of 1 while the second is still in an engine. The old refresh set
@@ -44,7 +44,7 @@ when that test or run passes.
      - ``test=review`` runs both cases with ENGINES at its chosen value, and each VOQ at one, two and three cells.
        In ``test=random`` the model computes u exactly, and the testbench fails on a grant to a VOQ with no cell
        outstanding.
-     - open
+     - passes (cce7cc8)
    * - R3
      - Input 1 sends R1 (output 3) in phase 3 of slot s-1 and R2 (output 7) in phase 3 of slot s. The pin register
        held R1 only until the boundary, but bank 0 reads the arrival of input 1 in phase 1 of the following slot, when
@@ -54,7 +54,7 @@ when that test or run passes.
        operation.
      - ``test=review`` has every port send in every slot, once at each fixed phase 0 to 3, checked against the
        model.
-     - open
+     - passes (cce7cc8)
    * - R4
      - Operations on one word are two phases apart (the arrival and the grant of one input). With an operation split
        over two cycles, the arrival's write lands on the grant's read edge, the grant reads the old count and a
@@ -65,7 +65,7 @@ when that test or run passes.
        on one word are two phases apart. No read then comes before an older write, and the bypass set is empty.
      - ``test=review`` puts an arrival and a grant of one VOQ in the same slot, at one, two and three queued
        cells.
-     - open
+     - passes (cce7cc8)
    * - R5
      - ``hresetn`` rises and a write of 1 to ``CONTROL`` has its address phase at the next edge. The slave's
        synchronous reset was released two or three edges later, so the address phase was dropped while
@@ -76,7 +76,7 @@ when that test or run passes.
        reset.
      - ``test=ahb_reset`` writes in the first cycle after ``hresetn`` rises and reads the value back.
        ``test=core_reset`` does the same in the first cycle after core reset ends and after the bank sweep ends.
-     - open
+     - passes (cce7cc8)
    * - R6
      - After a completed snapshot both toggles are 1. Core reset alone cleared the core's toggle, the core saw a
        request when it left reset and copied freshly cleared counters. Reads after 0x01C then returned post-reset
@@ -86,7 +86,7 @@ when that test or run passes.
        side's synchronized toggle. A ``SNAPSHOT`` write while ``STATUS.ready`` is low gets the ERROR response.
      - ``test=core_reset`` and ``test=ahb_reset`` each assert their reset in the middle of a snapshot and in the
        middle of reading one.
-     - open
+     - passes (cce7cc8)
    * - R7
      - Yosys ``clockgate`` ties the ICGx SE pin low. During shift the ``CONTROL`` and ``PORT_ENABLE`` flops got no
        clock and the ``hclk`` chain stalled.
@@ -95,7 +95,7 @@ when that test or run passes.
        one.
      - The scan shift simulation through every chain. The floorplan and scan check, run once on a netlist with one
        SE pin tied, to see it fail.
-     - open
+     - passes on the placed database (cce7cc8)
    * - R8
      - Each 32-way accept arbiter gathered 32 decoded bits from its row, so 16 per row and engine crossed the
        vertical centre line. With two engines about 1,936 wires crossed against about 1,781 usable M4 and M6 tracks
@@ -105,7 +105,7 @@ when that test or run passes.
        and engine cross (about 770 arbiter wires and 530 others, 1,300 in all).
      - The global route of the first placement, with zero overflow. Its congestion map and the layout picture are
        kept in runs/.
-     - open
+     - 0 overflow in run e1_place (2063a04)
    * - R9
      - Each macro input needs about 65 ps of hold at the fast corner, about 35 ps more than a scan flop gives. With
        2,272 macro inputs that was up to 6,800 buffers, not counted anywhere, and about 110 ps more on the bank write
@@ -115,7 +115,7 @@ when that test or run passes.
        34 nets per macro. The buffers are counted in the placed-instance estimate and in the bank path budget, and
        ENGINES is chosen on the placed count.
      - The cell-count record in runs/, by unit, after the clock tree and hold repair.
-     - open
+     - open, synthesis counts only in runs/synth_engines.rst
    * - R10
      - At ENGINES = 1 the core is about 167 by 111 um, and eight macros with 14 um channels need
        8 x (8.36 + 14) = 179 um.
@@ -123,4 +123,4 @@ when that test or run passes.
      - The channel width is stated for each ENGINES value, 181.7 / 8 - 8.36 = 14.4 um with two engines and
        167.1 / 8 - 8.36 = 12.5 um with one.
      - The floorplan check on the chosen outline.
-     - open
+     - passes in CI on the placed database (cce7cc8)

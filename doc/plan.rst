@@ -128,15 +128,18 @@ value, the synthesized instance count plus the expected tree, hold and repair bu
 whose placed-instance estimate lies nearest 50,000. Placement then confirms the count. The table and the choice below
 are filled in from that run.
 
-=======  =====================  =======================  ===============  =============
+=======  =====================  =======================  ===============  ==================
 ENGINES  Synthesized instances  Expected added buffers   Placed estimate  Run
-=======  =====================  =======================  ===============  =============
-1        not yet run
-2        not yet run
-3        not yet run
-=======  =====================  =======================  ===============  =============
+=======  =====================  =======================  ===============  ==================
+1        83,278                 8,600                    91,878           synth_engines
+2        123,745                11,209                   134,954          synth_engines
+3        170,998                14,159                   185,157          synth_engines
+=======  =====================  =======================  ===============  ==================
 
-Chosen value: not yet chosen.
+We chose ``ENGINES`` = 1. It lies nearest 50,000, although 1.8 times above it. The engine came out at 27,000 cells
+against the 16,000 planned, and the counts with their filter at 34,000 against 18,000, so that even one engine
+exceeds the estimate. The first placement (run e1_place) confirmed 86,922 cells. The record is
+runs/synth_engines.rst.
 
 
 Timing budgets

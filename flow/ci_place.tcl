@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 source [file join [file dirname [info script]] ci_checks.tcl]
 
 # FLOW THROUGH GLOBAL PLACEMENT

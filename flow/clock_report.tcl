@@ -1,36 +1,47 @@
 sta::redirect_file_begin $reports/${stage}_clock.txt
 
 # SKEW AND INSERTION DELAY
-foreach clock [all_clocks] {
-  foreach corner {slow fast} {
-    puts "clock [get_name $clock], $corner corner"
-    report_clock_skew -clock $clock -corner $corner -digits 1
-    report_clock_latency -clock $clock -corner $corner -digits 1
-  }
+# report_clock_skew fails on its own -clocks option in this release, so every clock is reported at once
+foreach corner {slow fast} {
+  puts "$corner corner"
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
 }
 
 # MACRO CLOCK PINS
-# The worst hold path into each register file gives the latency at its clock pin and at the flop that
-# launched the data, at both corners
-puts [format "%-40s %-6s %9s %9s %9s %9s" macro corner macro_ps flop_ps hold_ps setup_ps]
-set macro_offsets {}
+# The worst hold path into each register file gives the latency at its clock pin, and the worst hold path
+# into its bank's flops gives theirs, at both corners. A path end is gone once the next search runs.
+proc hold_figures {pins corner} {
+  set path_end [lindex [find_timing_paths -path_delay min -corner $corner -to $pins -group_path_count 1] 0]
+  return [list [expr {[$path_end target_clk_delay] * 1e12}] [expr {[$path_end slack] * 1e12}]]
+}
+
+set macros {}
+set flops_of [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
   set name [$inst getName]
-  set inputs [get_pins -quiet [string map {[ \\[ ] \\]} $name]/*_in*]
-  foreach corner {slow fast} {
-    set hold_end [lindex [find_timing_paths -path_delay min -corner $corner -to $inputs -group_path_count 1] 0]
-    set setup_end [lindex [find_timing_paths -path_delay max -corner $corner -to $inputs -group_path_count 1] 0]
-    set macro_latency [expr {[$hold_end target_clk_delay] * 1e12}]
-    set flop_latency [expr {[$hold_end source_clk_latency] * 1e12}]
-    lappend macro_offsets [expr {$macro_latency - $flop_latency}]
-    puts [format "%-40s %-6s %9.1f %9.1f %9.1f %9.1f" $name $corner $macro_latency $flop_latency \
-      [expr {[$hold_end slack] * 1e12}] [expr {[$setup_end slack] * 1e12}]]
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $name
+  } elseif {[string match SDF* [[$inst getMaster] getName]] && [regexp {^(g_bank[^.]*\.u_bank)\.} $name -> bank]} {
+    dict lappend flops_of $bank $name/D
   }
 }
-puts [format "macro clock minus launching flop clock: %.1f to %.1f ps" \
+
+puts [format "%-36s %-6s %9s %9s %9s %9s" macro corner macro_ps bank_ps offset_ps hold_ps]
+set macro_offsets {}
+foreach name $macros {
+  set bank [string range $name 0 [expr {[string first .u_ram $name] - 1}]]
+  set bank_flops [lmap pin [dict get $flops_of $bank] {get_pins $pin}]
+  foreach corner {slow fast} {
+    lassign [hold_figures [get_pins $name/*_in*] $corner] macro_latency macro_slack
+    set bank_latency [lindex [hold_figures $bank_flops $corner] 0]
+    lappend macro_offsets [expr {$macro_latency - $bank_latency}]
+    puts [format "%-36s %-6s %9.1f %9.1f %9.1f %9.1f" [string map {\\ {}} $name] $corner $macro_latency \
+      $bank_latency [lindex $macro_offsets end] $macro_slack]
+  }
+}
+puts [format "macro clock minus bank flop clock: %.1f to %.1f ps" \
   [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets]]
 
 # CLOCK PIN SLEW

@@ -7,7 +7,7 @@ TILE = 4    # global-route cells per tile side; each tile shows its busiest cell
 PIXELS = 5  # pixels per tile side
 
 
-# Blue below 50% usage, green to yellow up to 90%, red up to 100%, magenta above
+# Blue below 50% usage, through green and yellow to orange at 90% and red at 100%, magenta above
 def colour(usage):
     ramp = [(0.0, (20, 30, 90)), (50.0, (30, 140, 60)), (75.0, (230, 220, 40)),
             (90.0, (240, 120, 20)), (100.0, (200, 20, 20))]

@@ -25,7 +25,7 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # CLOCK TREE
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -balance_levels -apply_ndr none -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
 # Each leaf of a root net is a tree net that drives flops directly. Clock gates end the walk, since a
@@ -102,11 +102,16 @@ read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
 
 # TIMING REPAIR
-# Both corners are loaded, so setup is repaired at the slow one and hold at the fast one in one pass
+# Both corners are loaded, so setup is judged at the slow one and hold at the fast one
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+if {$::env(CTS_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
 global_connect
 

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set site_name asap7sc7p5t
 
 # OUTLINE
 set cell_area 0.0
@@ -36,7 +35,7 @@ set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$margin + $core_width}]
 set core_y1 [expr {$margin + $core_height}]
-initialize_floorplan -site $site_name \
+initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
@@ -44,7 +43,8 @@ source $platform/openRoad/make_tracks.tcl
 # MACROS
 # Bank b holds inputs 2b and 2b+1. Banks 0-7 stand along the north edge and 8-15 along the
 # south edge, west to east, each at the east end of its slot with its pins (west edge, R0)
-# facing the channel that fills the rest of the slot.
+# facing the channel that fills the rest of the slot. A macro's origin sits on the site grid
+# in x and on the M4 pitch in y, so that its M4 pins lie on tracks.
 set slots [expr {[llength $macros] / 2}]
 set slot_width [expr {$core_width / $slots}]
 set bank_macro [dict create]
@@ -112,7 +112,6 @@ set ports [expr {4 * $slots}]
 if {[dict size $link_pins] != $ports} {
   error "link pins found for [dict size $link_pins] ports, expected $ports"
 }
-set dbu_x0 [expr {round($core_x0 * $dbu)}]
 dict for {port names} $link_pins {
   set edge [expr {$port < $ports / 2 ? "top" : "bottom"}]
   set half_slot [expr {$port % ($ports / 2)}]

@@ -13,13 +13,15 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Long nets through the busy centre take detours that the placement estimate does not see, so
-# timing is repaired once more on the routed lengths and the changed nets are routed again
+# timing is repaired once more on the routed lengths and the changed nets are routed again. The
+# new routes can detour too, which the margin leaves room for.
 estimate_parasitics -global_routing
 set stage grt_unrepaired
 source [file join [file dirname [info script]] timing_report.tcl]
 set stage grt
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
+global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt

@@ -17,12 +17,13 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The routed lengths move setup and hold at both corners, so both are repaired before the wires are
 # committed, and the changed nets are routed again
+# The router records changed nets only once it is in incremental mode, so that comes first.
 if {$::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
+  global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
   global_connect

@@ -12,9 +12,11 @@ NUM_THREADS  ?= 4
 VT_LIST              ?= LVT RVT
 SYNTH_PERIOD_PS      ?= 1200
 SYNTH_UNITS          ?= link_input voq_bank ungranted_counts match_engine grant_issue ahb_slave event_counters
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and become SDFH at placement
 DONT_USE_CELLS       ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 CLOCK_GATE_CELL      ?= ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_FLOPS ?= 4
+# The speed script gave 11% fewer cells than the area script, at twice the run time
 ABC_SCRIPT           ?= $(FLOW_HOME)/scripts/abc_speed.script
 ABC_DRIVER_CELL      ?= BUFx2_ASAP7_75t_L
 ABC_LOAD_FF          ?= 3.898
@@ -52,6 +54,7 @@ MACRO_STRAP_PITCH ?= 2.88
 
 # PLACEMENT
 SCAN_REQUIRED            ?= 1
+# A density of 0.55 packed the arbiters into the centre, where global routing then detoured
 PLACE_DENSITY            ?= 0.45
 PLACE_TIMING_DRIVEN      ?= 1
 SETUP_MARGIN_PS          ?= 0
@@ -61,5 +64,26 @@ MACRO_POWER_W            ?= 1.5e-3
 SUPPLY_V                 ?= 0.63
 
 # GLOBAL ROUTE
-GRT_ADJUSTMENTS   ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
-GRT_CRITICAL_NETS ?= 0
+# Critical nets are routed first and repair aims 30 ps past zero, so that the second route after
+# repair keeps most of its gain
+GRT_ADJUSTMENTS     ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_CRITICAL_NETS   ?= 10
+GRT_SETUP_MARGIN_PS ?= 30
+
+# CLOCK TREE
+CTS_ROOT_BUFFER      ?= BUFx16f_ASAP7_75t_L
+CTS_BUFFERS          ?= BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE     ?= 20
+CTS_CLUSTER_DIAMETER ?= 40
+MACRO_CLOCK_PINS     ?= rclk wclk
+CTS_REPAIR_SETUP     ?= 1
+HOLD_MARGIN_PS       ?= 20
+
+# ROUTING
+ROUTE_REPAIR         ?= 1
+DETAIL_ROUTE_THREADS ?= 8
+FILL_CELLS           ?= $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                        DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# GDS
+GDS_ALLOW_EMPTY      ?= fake.*

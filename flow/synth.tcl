@@ -51,6 +51,7 @@ foreach cell [concat $::env(MACROS) $::env(CLOCK_GATE_CELL)] {
   lappend slang_args --blackboxed-module $cell
 }
 read_slang {*}$slang_args {*}$files
+# Declarations with initial values would otherwise keep them as flop init attributes
 setattr -unset init
 hierarchy -check -top $top
 

@@ -31,6 +31,7 @@ module grant_issue (
   logic              boundary;
   logic              issue_load;
   logic              held_load;
+  logic              edge_clear;
   logic              ready_slot;
   logic              output_load;
   logic              grant_load;
@@ -57,18 +58,27 @@ module grant_issue (
   // The issue register and its copy load at a boundary only while edges are on their way.
   assign issue_load = boundary & (upstream_enable | |issue_valid);
   assign held_load = boundary & (|issue_valid | |held_valid);
+  assign edge_clear = phase == 2'd0 & |issue_new_edge;
 
   // ISSUE REGISTER
   always_ff @(posedge clk) begin
     if (reset_q) begin
       issue_valid <= '0;
       issue_output_valid <= '0;
-      issue_new_edge <= '0;
     end else if (issue_load) begin
       issue_valid <= shift_input_valid;
       issue_output_valid <= shift_output_valid;
-      issue_new_edge <= shift_new_edge;
     end
+  end
+
+  // The new-edge flags count in phase 0 only and are cleared after it, as in the engines.
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      issue_new_edge <= '0;
+    else if (issue_load)
+      issue_new_edge <= shift_new_edge;
+    else if (edge_clear)
+      issue_new_edge <= '0;
   end
 
   always_ff @(posedge clk) begin
@@ -98,7 +108,8 @@ module grant_issue (
   end
 
   // OUTPUT STAGE
-  // The matching issued at boundary s is granted at the end of phase 1 of slot s+1, from slot 17 on.
+  // The matching issued at boundary s loads at the end of phase 1 of slot s+1. The first load is in slot 17,
+  // because boundary 16 falls before the block is ready.
   always_ff @(posedge clk) begin
     if (reset_q)
       ready_slot <= 1'b0;

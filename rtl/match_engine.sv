@@ -41,6 +41,7 @@ module match_engine (
   logic [31:0][31:0] accepted_output;    // [input][output]
   logic [31:0][31:0] accepted_by;        // [output][input]
   logic [31:0]       accepted;           // per output
+  logic [31:0]       first_edge;         // inputs matched in the first iteration of this slot
   logic [31:0][4:0]  matched_output;     // per input
   logic [31:0][4:0]  matched_input;      // per output
   logic [31:0][4:0]  next_matched_output;
@@ -159,7 +160,7 @@ module match_engine (
   assign next_input_output = next_matched_output;
   assign next_output_valid = output_valid | accepted;
   assign next_output_input = next_matched_input;
-  assign next_new_edge = new_edge | accept_valid;
+  assign next_new_edge = first_edge | accept_valid;
 
   // MATCHING
   // At the boundary the matching moves down one engine, and the accepts of phase 3 leave with it.
@@ -167,18 +168,33 @@ module match_engine (
     if (reset_q) begin
       input_valid <= '0;
       output_valid <= '0;
-      new_edge <= '0;
     end else if (boundary) begin
       input_valid <= shift_input_valid;
       output_valid <= shift_output_valid;
-      new_edge <= shift_new_edge;
     end else if (first_accept) begin
       input_valid <= next_input_valid;
       output_valid <= next_output_valid;
-      new_edge <= next_new_edge;
-    end else if (first_grant) begin
-      new_edge <= '0;
     end
+  end
+
+  // New-edge flags of the previous slot are read by the filter in phase 0 only. They are cleared after it, and
+  // this slot's first-iteration edges wait in a register of their own, so the flags need no phase gating there.
+  always_ff @(posedge engine_clk) begin
+    if (reset_q)
+      new_edge <= '0;
+    else if (boundary)
+      new_edge <= shift_new_edge;
+    else if (first_grant)
+      new_edge <= '0;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (reset_q)
+      first_edge <= '0;
+    else if (boundary)
+      first_edge <= '0;
+    else if (first_accept)
+      first_edge <= accept_valid;
   end
 
   always_ff @(posedge engine_clk) begin

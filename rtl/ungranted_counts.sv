@@ -39,8 +39,8 @@ module ungranted_counts #(
   logic [ENGINES:0][31:0]         holder_valid;       // every edge held: issue register, then every engine
   logic [ENGINES:0][31:0][4:0]    holder_column;
 
+  logic [31:0]                    arrival_counted;
   logic [31:0]                    arrival_now;
-  logic [ENGINES-1:0][31:0]       edge_now;
   logic [31:0]                    refresh_now;
   logic [31:0]                    change_now;
 
@@ -71,7 +71,7 @@ module ungranted_counts #(
   always_ff @(posedge clk)
     reset_q <= reset;
 
-  // Phase 0 is flagged by a local register, so its wide fanout does not delay the start of the request path.
+  // Phase 0 comes from a local register, which keeps the decode off the paths that start from it.
   always_ff @(posedge clk)
     first_phase <= reset_q | (phase == 2'd3);
 
@@ -99,15 +99,23 @@ module ungranted_counts #(
 
   // Arrivals, edges and refreshes change the counts in phase 0 only. Outside it the corrected count equals u,
   // which lets the filter repeat the phase-0 requests in phase 2 without a request register in every engine.
-  assign arrival_now = arrival_valid & {32{first_phase}};
+  // New-edge flags are cleared after phase 0 at their source. An arrival stays in its slot register for the
+  // bank, so a local copy marks it as counted, which keeps the wide phase decode off the arrival path.
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      arrival_counted <= '0;
+    else
+      arrival_counted <= arrival_valid & {32{phase != 2'd3}};
+  end
+
+  assign arrival_now = arrival_valid & ~arrival_counted;
   assign refresh_now = refresh_valid & {32{first_phase}};
 
   always_comb begin
     change_now = arrival_now | refresh_now;
-    for (int s = 0; s < ENGINES; s++) begin
-      edge_now[s] = edge_flag[s] & {32{first_phase}};
-      change_now = change_now | edge_now[s];
-    end
+    for (int s = 0; s < ENGINES; s++)
+      change_now = change_now | edge_flag[s];
+    change_now = change_now & {32{first_phase}};
   end
 
   // FREE INPUTS AND OUTPUTS
@@ -154,7 +162,7 @@ module ungranted_counts #(
 
     for (genvar s = 0; s < ENGINES; s++) begin : edge_source
       index_decoder u_edge_decoder (
-        .valid    (edge_now[s][i]),
+        .valid    (edge_flag[s][i]),
         .index    (edge_column[s][i]),
         .selected (edge_here[s])
       );
@@ -179,7 +187,7 @@ module ungranted_counts #(
       refresh_arrival = arrival_now[i] & (arrival_column[i] == refresh_column[i]);
       refresh_taken = '0;
       for (int s = 0; s < ENGINES; s++)
-        refresh_taken = refresh_taken + 2'(edge_now[s][i] & (edge_column[s][i] == refresh_column[i]));
+        refresh_taken = refresh_taken + 2'(edge_flag[s][i] & (edge_column[s][i] == refresh_column[i]));
       refresh_count = refresh_outcome[refresh_arrival][refresh_taken];
     end
 
@@ -209,8 +217,8 @@ module ungranted_counts #(
       logic [ENGINES-1:0] tile_request;
 
       // Corrected count
-      // The edges of the last slot were requested against u, so u + a never falls below their number.
-      // Only those sums are decoded, which keeps the tile to a few gates.
+      // The edges of the last slot were requested against u, so u + a never falls below their number and the
+      // logic leaves those cases out.
       assign arrival = arrival_here[j];
 
       always_comb begin

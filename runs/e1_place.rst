@@ -101,8 +101,8 @@ Pictures
 --------
 
 ``e1_place_layout.png`` shows the placed cells and ``e1_place_congestion.png`` the routing usage of
-the busiest global-route cell in each 2.3 um tile: blue below 50%, green to yellow up to 90%, red up
-to 100% (macros read full, since they block M1 to M4). The centre-east, where the engine meets the
+the busiest global-route cell in each 2.3 um tile: blue below 50%, through green and yellow to orange
+at 90% and red at 100% (macros read full, since they block M1 to M4). The centre-east, where the engine meets the
 issue register, is the busiest part. The bank channels are not crammed, so no soft blockage was
 placed at their mouths.
 

@@ -9,3 +9,14 @@ place,-3.2,-10.8,-7.9,,,10203.2,2063a04,e1_place
 grt,-16.8,-393.5,-6.9,0,,10216.3,2063a04,e1_place
 place,-4.7,-28.4,-8.1,,,9999.9,2063a04,e1_density_055
 grt,-75.3,-4825.6,-6.8,0,,10005.2,2063a04,e1_density_055
+cts,-288.7,-24449.6,-179.0,,,,2063a04-dirty,e2_cts_run2_before_repair
+cts,-274.0,-13939.8,-175.8,,,,2063a04-dirty,e2_cts_tree_only
+place,-2.4,-6.7,-8.1,,,10188.2,2063a04-dirty,e1_rtl_b
+grt,-67.6,-1782.7,-7.4,0,,10191.2,2063a04-dirty,e1_rtl_b
+grt,-29.1,-306.5,-7.4,0,,10191.9,2063a04-dirty,e1_rtl_b_critical_10
+grt,-35.1,-215.9,-7.4,0,,10194.3,2063a04-dirty,e1_rtl_b_margin_30
+place,-2.6,-2.9,-7.8,,,10184.8,2063a04-dirty,e1_rtl_c
+grt,-47.1,-875.0,-6.8,0,,10198.7,2063a04-dirty,e1_rtl_c
+grt,-12.8,-76.4,-6.8,0,,10209.1,2063a04-dirty,e1_rtl_c_critical_10_margin_30
+grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30
+route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt

@@ -3,55 +3,67 @@
 Hasp-ARB is the crossbar matching scheduler of a 32-port cell switch with 400 Gb/s per port. In every 4.8 ns slot it
 takes one request per port, keeps per-class queue counts in 16 SRAM banks, finds an input-to-output matching with
 pipelined round-robin engines, and sends the grants and the crossbar configuration. It is built flat in ASAP7 at
-833.33 MHz, at about 50,000 placed instances.
+833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
+instances.
 
-Layout picture: `runs/layout.png`, added with the first placed run.
+![Placed layout: bank macros along the north and south edges, the crosspoint logic between them](runs/e1_place_layout.png)
+
+The picture is the placed design of run `e1_place` (commit 2063a04), 205.6 by 136.1 um of core.
 
 ## Targets
 
-Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well.
+Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. Figures marked as estimates rest on
+placement or global-route parasitics, or on the typical-only SRAM view, not on a sign-off run.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Core clock `clk` | 1.2 ns (833.33 MHz) | not yet measured | | |
-| AHB clock `hclk` | 4.0 ns | not yet measured | | |
-| Setup uncertainty | 30 ps `clk`, 100 ps `hclk` | not yet measured | | |
-| Hold uncertainty | 10 ps | not yet measured | | |
-| Link input and output delay | 480 ps | not yet measured | | |
-| Crossbar output delay | 600 ps | not yet measured | | |
-| AHB input and output delay | 1.8 ns | not yet measured | | |
-| SLVT cells | at most 35% | not yet measured | | |
-| Idle standard-cell power | at most 15% of the sustained run's | not yet measured | | |
-| Static IR drop per rail | at most 3% (block share 1%) | not yet measured | | |
-| Global-route overflow | none | not yet measured | | |
-| Throughput | at least 32 grants per slot | not yet measured | | |
-| Uncontended latency | at most 18 cycles | not yet measured | | |
-| Placed instances | near 50,000, plus 16 SRAMs | not yet measured | | |
-| Utilization | 47% | not yet measured | | |
-| Outline | 3:2, long edges north and south | not yet measured | | |
+| Throughput | at least 32 grants per slot | 32.000 | cce7cc8 | bench `test=workload` |
+| Uncontended latency | at most 18 cycles | 15 | cce7cc8 | bench `test=latency` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -16.8 ps at global route (estimate) | 2063a04 | `e1_place` |
+| Hold at FF | 10 ps uncertainty | -6.9 ps with ideal clocks (estimate) | 2063a04 | `e1_place` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | 2063a04 | `e1_place` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC, judged by `signoff --early` only | cce7cc8 | CI |
+| Global-route overflow | none | 0 | 2063a04 | `e1_place` |
+| Placed instances | near 50,000 plus 16 SRAMs | 86,922 at ENGINES = 1 (see runs/synth_engines.rst) | 2063a04 | `e1_place` |
+| Utilization | 47% | 47.4% after global placement, 50.4% after repair | 2063a04 | `e1_place` |
+| Outline | 3:2, long edges north and south | 205.6 x 136.1 um core | 2063a04 | `e1_place` |
+| SLVT cells | at most 35% | 0% (LVT 26%, RVT 74%) | cce7cc8 | global-route database |
+| Static IR drop per rail | at most 3% | 0.99% VDD, 0.90% VSS (estimate, placement, default activity) | 2063a04 | `e1_place` |
+| Idle standard-cell power | at most 15% of the sustained run's | not measured | | |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | cce7cc8 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.5% | cce7cc8 | `signoff --only coverage` |
 
 ## Build and test
 
-The Makefile is not in the repository yet. Its planned targets are:
+`make` runs the flow stage by stage into `build/flow/`, one database per stage, and redoes a stage only when the
+content of its inputs changes:
 
-- `make synth`, synthesis
-- `make place`, floorplan, power grid, placement and scan stitching
-- `make signoff`, both revisions from a clean checkout to GDS, then sign-off and the project's own checks
+| Target | Stage |
+|---|---|
+| `make synth` | Yosys synthesis, clock gating and a cell count by unit |
+| `make floorplan` | outline, macro rows, pins, taps |
+| `make pdn` | power grid |
+| `make place` | scan flop swap, placement, chain stitching, repair |
+| `make grt` | global route and repair on its parasitics, layout and congestion pictures |
+| `make ci-place` | the shorter flow through global placement that CI runs |
 
-CI runs
+The test command, which CI runs, is
 
-    signoff run signoff/hasp_arb.toml --only lock,design,bench
+    signoff run signoff/hasp_arb.toml --only lock,design,bench,mutants -j 8
 
-Build output goes to `build/`, a link to a local cache that is never committed.
+and `.ci/run` adds the flow through global placement, `signoff run --early` on the placed database and the
+floorplan and scan check. The project's own checks are `scripts/check_floorplan.tcl` (floorplan and scan targets on
+a placed database), `scripts/xcheck` (four-state Icarus simulation after reset) and `scripts/scan_shift` (a shift
+through every chain of the stitched netlist).
 
 ## Tools
 
-- `signoff`, the installed command that is the project's sign-off tool (`signoff help`)
+- `signoff`, the installed command that is the project's sign-off tool (`signoff help`). Only its SIGNOFF PASS
+  counts as signed off.
 - Yosys 0.69, with `read_slang` built in
 - OpenROAD (26Q2 build), with the ASAP7 platform under `$FLOW_HOME/platforms/asap7` and `PDK_ROOT=/opt/pdk`
-- Verilator 5.046 for the testbench
-- Icarus Verilog 13.0 for the four-state reset simulation
-- KLayout 0.30.8
+- Verilator 5.046 for the testbench, Icarus Verilog 13.0 for the four-state and scan simulations
+- KLayout 0.30.8, and Debian's `tcllib` for the Tcl scripts
 
 ## Repository
 
@@ -60,17 +72,18 @@ Build output goes to `build/`, a link to a local cache that is never committed.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | simulation models of the kit's register file and clock gate |
 | `tb/` | testbench and reference model |
-| `sim/` | smoke simulation |
-| `tests/cases/` | test inputs written here |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts and the flow settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations and the locked limits |
+| `tests/` | inputs for the own checks, including damaged inputs that must fail |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface, design review and integration notes |
+| `runs/` | run table, run records and pictures |
 | `design.json` | design description read by sign-off |
-
-`runs/` (run table and records) and `eco/` (the class-1 rule) are added as that work lands.
 
 ## Status
 
-Not signed off. No run has been recorded in `runs/` yet.
+Not signed off. The design is placed and globally routed with timing within 17 ps at the slow corner (an estimate
+on global-route parasitics). Clock tree, detailed routing, GDS and the whole sign-off run are not done yet, and
+every check that needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size
+estimate; runs/synth_engines.rst gives the count by unit.
