@@ -17,8 +17,8 @@ placement or global-route parasitics, or on the typical-only SRAM view, not on a
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | cce7cc8 | bench `test=workload` |
-| Uncontended latency | at most 18 cycles | 15 | cce7cc8 | bench `test=latency` |
+| Throughput | at least 32 grants per slot | 32.000 | 80e1fd1 | bench `test=workload` |
+| Uncontended latency | at most 18 cycles | 15 | 80e1fd1 | bench `test=latency` |
 | Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -16.8 ps at global route (estimate) | 2063a04 | `e1_place` |
 | Hold at FF | 10 ps uncertainty | -6.9 ps with ideal clocks (estimate) | 2063a04 | `e1_place` |
 | AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | 2063a04 | `e1_place` |
@@ -30,8 +30,8 @@ placement or global-route parasitics, or on the typical-only SRAM view, not on a
 | SLVT cells | at most 35% | 0% (LVT 26%, RVT 74%) | cce7cc8 | global-route database |
 | Static IR drop per rail | at most 3% | 0.99% VDD, 0.90% VSS (estimate, placement, default activity) | 2063a04 | `e1_place` |
 | Idle standard-cell power | at most 15% of the sustained run's | not measured | | |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | cce7cc8 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.5% | cce7cc8 | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | 80e1fd1 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100%, 99.1% | 80e1fd1 | `signoff --only coverage` |
 
 ## Build and test
 
