@@ -21,7 +21,8 @@ export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS GRT
 export SYNTH_DIR REPORTS_DIR
 export SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 export TMPDIR := /tmp
-export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP HOLD_MARGIN_PS
+export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP \
+               CLOCK_GATE_LEAF_SINKS CLOCK_GATE_WEAK_SINKS CLOCK_GATE_STRONG_CELL REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS MACRO_CLOCK_LEVELS_UP HOLD_MARGIN_PS
 export ROUTE_REPAIR DETAIL_ROUTE_THREADS FILL_CELLS GDS_ALLOW_EMPTY
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -65,8 +66,9 @@ place: $(BUILD)/place.odb
 grt: $(BUILD)/grt.odb
 
 # SYNTHESIS
+# design.json also lists the bench runs, so the stamp holds its RTL file list rather than the file
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS))
+	$(call stamp,$(RTL_FILES) flow/synth.tcl,$(SYNTH_VARS) RTL_FILES)
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR) $(LOGS)
@@ -142,9 +144,10 @@ record:
 	  $(REPORTS_DIR)/$(STAGE)_metrics.txt | tee -a runs/runs.csv
 
 CTS_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS \
-               CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP
+               CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP \
+               CLOCK_GATE_LEAF_SINKS CLOCK_GATE_WEAK_SINKS CLOCK_GATE_STRONG_CELL REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS MACRO_CLOCK_LEVELS_UP
 ROUTE_VARS  := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
-               SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR FILL_CELLS DETAIL_ROUTE_THREADS
+               SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR FILL_CELLS DETAIL_ROUTE_THREADS REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
 FINISH_VARS := $(COMMON_VARS) FILL_CELLS
 GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
 
@@ -156,7 +159,7 @@ gds: $(BUILD)/final.gds
 
 # CLOCK TREE
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/cts.tcl flow/timing_report.tcl \
+	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/cts.tcl flow/clone_gates.tcl flow/timing_report.tcl \
 	  flow/clock_report.tcl,$(CTS_VARS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
@@ -194,10 +197,41 @@ $(BUILD)/final.gds: $(STAMPS)/gds.sha
 xcheck:
 	scripts/xcheck
 
-scan-sim: $(BUILD)/place.odb
-	scripts/scan_shift -odb $(BUILD)/place.odb -chains $(SCAN_CHAINS)
+SCAN_ODB ?= $(BUILD)/place.odb
+scan-sim:
+	scripts/scan_shift -odb $(SCAN_ODB) -chains $(SCAN_CHAINS)
+
+# SIGN-OFF
+# The whole run judges the routed database and GDS in both modes and at every corner, and the project's own
+# checks follow for what it does not measure. Each runs even when an earlier one fails.
+SIGNOFF_CORES ?= 8
+SIGNOFF_ARGS  ?=
+.PHONY: signoff
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
+	scripts/probe_bench -out $(BUILD)/probe || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# OWN CHECKS ON THE FINAL DATABASE
+# For targets that sign-off does not measure: SLVT share, outline and pin sides, skew and insertion delay with the
+# register file clock pins, and idle against workload standard-cell power. They read the parasitics that the
+# sign-off run extracts, one SPEF a corner, so that run comes first. Each runs even when an earlier one fails.
+SIGNOFF_OUT  ?= build/signoff/$(DESIGN)
+SIGNOFF_SPEF ?= $(SIGNOFF_OUT)/parasitics
+FINAL_ODB    ?= $(BUILD)/final.odb
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	scripts/check_layout -odb $(FINAL_ODB) || status=1; \
+	scripts/check_clock -odb $(FINAL_ODB) -slow_spef $(SIGNOFF_SPEF)/SS.spef -fast_spef $(SIGNOFF_SPEF)/FF.spef || status=1; \
+	scripts/idle_power -odb $(FINAL_ODB) -spef $(SIGNOFF_SPEF)/TT.spef || status=1; \
+	exit $$status

@@ -65,7 +65,9 @@
       "+test=registers",
       "+test=enables",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=drain",
+      "+test=snapshot"
     ]
   },
   "spec": "doc/interface.rst",

@@ -81,13 +81,15 @@ set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # CLOCK CROSSINGS
-# hclk to clk carries CONTROL, PORT_ENABLE and the snapshot request toggle into two-flop synchronizers. Their
+# hclk to clk carries CONTROL, PORT_ENABLE and the snapshot request level into two-flop synchronizers. Their
 # delay is bounded by one clk period so that a bit change reaches the first stage within a cycle.
 set_max_delay 1200 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The synchronizers resolve metastability, so a hold check across the crossing means nothing
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# clk to hclk carries STATUS.ready and the snapshot acknowledge into synchronizers, and the held snapshot that
-# the AHB side reads only after the acknowledge has crossed. All are bounded by one hclk period.
+# clk to hclk carries STATUS.ready, the core reset state and the snapshot acknowledge into synchronizers. The held
+# snapshot and the snapshot done flag change only with the acknowledge and are read only after it has crossed, so
+# one hclk period bounds them all.
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# The synchronizers resolve metastability and the held snapshot is stable when read, so hold means nothing here
+# The synchronizers resolve metastability, and the held snapshot and done flag are stable when read, so hold means
+# nothing here
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

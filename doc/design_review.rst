@@ -124,3 +124,52 @@ when that test or run passes.
        167.1 / 8 - 8.36 = 12.5 um with one.
      - The floorplan check on the chosen outline.
      - passes in CI on the placed database (cce7cc8)
+   * - R11
+     - ENGINES = 1, VOQ (1,5) holds 100 cells and nothing arrives. If the count refresh from the grant's returned
+       total reached u a slot late, u would read 0 in every fourth slot and a draining permutation would get 28
+       grants per slot instead of 32.
+     - serious
+     - None needed. The refresh of the grant issued at boundary s-2 enters the corrected count at phase 0 of slot
+       s, in time for that slot's filter, and the invariant is stated as an upper bound.
+     - ``test=drain``: 100 grants to (1,5) in 100 consecutive slots, and four draining permutations at exactly 32
+       grants in every slot.
+     - passes
+   * - R12
+     - The class-1 rule must put its three flops on existing clock-gate leaves after freeze. ``CONTROL`` was a
+       single flop with no gate of its own, the ``PORT_ENABLE`` gate opens only on writes to 0x004, and the enable
+       synchronizers were ungated.
+     - serious
+     - One gate in ``hclk`` clocks ``CONTROL`` and ``PORT_ENABLE`` and opens on a write to either and in AHB reset.
+       One gate in ``clk`` clocks the enable synchronizers and opens in every cycle out of core reset.
+     - ``test=registers`` and ``test=ahb_reset`` write, reset and read both registers through the shared gate.
+       The rule itself is not built yet.
+     - passes for the base
+   * - R13
+     - A ``SNAPSHOT`` write followed at once by a counter read. If the read could start before busy rose, or a
+       second write could toggle the request back, the read could return a mixture of old and new bits.
+     - serious
+     - Already held before this review: busy rose at the edge of the request, counter reads wait while busy, and a
+       second write could not reach the request. The four-phase handshake of R14 keeps both rules, and a second
+       write now waits and takes its own copy.
+     - ``test=snapshot``, and the probe run (``scripts/probe_bench``), which fails when the held data changes in
+       the data phase of a counter read.
+     - passes
+   * - R14
+     - Both toggles 0, a ``SNAPSHOT`` write sets the request and ``hresetn`` falls before the acknowledge returns.
+       In reset the request loaded the synchronized acknowledge, so the toggles formed a ring that copied again and
+       again, and a last copy could land in the first read after release.
+     - serious
+     - Four-phase handshake. A raised request stays until its acknowledge returns, no request is raised in reset,
+       and the core copies only on a rising request outside reset. Both resets together clear the request, which
+       sets the handshake after power-up.
+     - ``test=ahb_reset`` asserts AHB reset at 16 times across a handshake, with the probe. ``scripts/xcheck``
+       covers power-up.
+     - passes
+   * - R15
+     - Core reset begins and a ``SNAPSHOT`` write is accepted before ``STATUS.ready`` falls on the AHB side. The core
+       in reset acknowledged without copying, busy cleared and software read the old snapshot as new.
+     - serious
+     - The write waits until the acknowledge returns with a done flag that says whether the core copied. It gets
+       OKAY after a copy and ERROR otherwise.
+     - ``test=core_reset`` asserts core reset at 20 times around the request.
+     - passes

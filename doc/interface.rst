@@ -228,14 +228,25 @@ Offset   Register             Access  Contents
 Counters are 32 bits, wrap, count in ``clk`` and are cleared by core reset. ``SLOTS`` counts every boundary from
 boundary 17 on, so it reads the number of slots completed since the block became ready.
 
-Counters are read through a snapshot. A write of 1 to ``SNAPSHOT`` while ``STATUS.ready`` is 1 and
-``STATUS.busy`` is 0 sets busy and sends a request to the core, which copies all eleven counters in one cycle into
-held registers and acknowledges. Busy clears when the acknowledgement has crossed back. The counter registers
-return the held copy.
+Counters are read through a snapshot. The AHB side and the core exchange a four-phase handshake: a request level in
+``hclk``, and in ``clk`` an acknowledge level that follows the request and a done flag that says whether the core
+copied when its acknowledge rose. ``STATUS.busy`` is 1 while the request or the synchronized acknowledge is 1.
 
-* A write of 1 to ``SNAPSHOT`` while ``STATUS.ready`` is 0 gets the ERROR response. While busy it is ignored with
-  OKAY. A write of 0 does nothing.
-* A read of a counter while busy is held with wait states until busy clears, so it always returns a whole snapshot.
+* A write to ``SNAPSHOT`` always takes at least one wait state. Bit 0 of its data is sampled at the end of the first
+  data-phase cycle, so no response depends on ``ahb_hwdata`` within a cycle. A write of 0 then completes with OKAY
+  and does nothing.
+* A write of 1 while ``STATUS.ready`` is 0 at that edge gets the ERROR response.
+* A write of 1 while ready is 1 is held with wait states as long as busy is 1, so that it never joins a handshake
+  that is still returning. The slave then raises the request at the end of the second data-phase cycle or, after
+  such a wait, at the end of the cycle in which busy reads 0 (busy reads 1 from that edge), and keeps the write in
+  wait states until the acknowledge has crossed back. A core out of reset copies all eleven counters into the held
+  registers in one ``clk`` cycle when the request reaches it, and raises its acknowledge with done set. A core in
+  reset raises its acknowledge with done clear and copies nothing. The write then completes with OKAY if done is set
+  and with ERROR if it is clear, the request falls, and busy clears once the acknowledge has fallen and crossed
+  back.
+* Every copy is taken while the request is 1, so no copy falls inside a cycle in which busy reads 0.
+* A read of a counter while busy is held with wait states until busy clears, so it always returns a whole snapshot
+  and its data is stable for the whole of its data phase.
 * Counters read before the first snapshot return an undefined value.
 
 Resets
@@ -261,10 +272,18 @@ First transfer after AHB reset
   completes normally. No transfer is answered OKAY and lost.
 
 Snapshot across a reset
-  The held copy and the handshake synchronizers have no reset. While one side is in reset its toggle follows the
-  other side's synchronized toggle, so a reset alone never starts a copy, never leaves busy set and never leaves a
-  half-copied snapshot. A snapshot in flight when core reset is asserted either completes or is abandoned. In both
-  cases busy clears and the held copy is a whole snapshot (old or new).
+  The held copy and the handshake's synchronizers have no reset, and the core takes no copy while in reset.
+
+  * AHB reset alone drops a ``SNAPSHOT`` write still in its data phase, like any transfer. A request that is
+    already raised stays raised until its acknowledge returns and then falls, so the handshake completes, busy
+    clears and no further copy follows. No request is raised in reset, so an AHB reset never starts a copy.
+  * Core reset alone: a request that reaches the core in reset is acknowledged with done clear, so the waiting
+    ``SNAPSHOT`` write gets ERROR and the held copy keeps its earlier whole value. A copy taken before the reset
+    stands, and the write gets OKAY.
+  * Both resets at once (``hresetn`` low while the AHB side sees the core in reset): the request is cleared. With the
+    core in reset its acknowledge follows to 0 without a copy, so both levels and busy are 0 once the resets end.
+    This is what sets the handshake after power-up, which therefore needs both resets asserted together for at least
+    four ``hclk`` cycles and four ``clk`` cycles.
 
 Test mode
 ---------
@@ -287,3 +306,8 @@ Where requests meet
 * An AHB access during either reset, or in the first cycle after it ends. See `Resets`_.
 * A snapshot and counter updates. The copy is taken in one ``clk`` cycle, so counts of one cycle are either all in
   it or all out of it.
+* A ``SNAPSHOT`` write and a counter read in the next transfer. The write completes only after the copy, and the
+  read then waits while busy, so it returns the new snapshot.
+* Two ``SNAPSHOT`` writes in a row. The second waits until the first handshake has returned, and then takes its own
+  copy.
+* A ``SNAPSHOT`` write and the start of core reset. The write gets OKAY only if the copy was taken, else ERROR.

@@ -338,7 +338,11 @@ Clocks
 
 Two clocks enter on the west edge, ``clk`` at 1.2 ns for the core and ``hclk`` at 4.0 ns for the AHB slave. They are
 asynchronous. Only the enables, the ready level and the snapshot handshake cross between them, each through a
-``synchronizer``, and the held snapshot is read only after its handshake has crossed back.
+``synchronizer``, and the held snapshot is read only after its handshake has crossed back. The snapshot handshake is
+four-phase: a request level in ``hclk``, an acknowledge level and a done flag in ``clk``. The done flag changes only at
+the edge at which the acknowledge changes, so the AHB side reads it, like the held data, only after the acknowledge has
+crossed. A copy needs a rising request and a core out of reset, so no reset alone starts one, and the rules in reset
+are in the Hasp-ARB interface, section Resets.
 
 The ``clk`` tree serves the whole block. The SRAM clock pins (``rclk`` and ``wclk``, both on ``clk``) are kept off the
 separate macro tree that the tree builder would make and join the register tree next to their bank flops, because the
@@ -351,6 +355,11 @@ Clock gating
 * Coarse gates are written in the RTL through the ``clock_gate`` wrapper, one per engine, one per bank pipeline and one
   per group of count rows.
 * Fine gates come from Yosys ``clockgate`` on register enables, for groups of four flops or more.
+* Two RTL gates are kept as leaves for the class-1 rule, whose new flops must join an existing gate after netlist
+  freeze. In ``hclk``, one gate clocks ``CONTROL`` and ``PORT_ENABLE`` together and opens on a write to either
+  register and in AHB reset, so a later ``CONTROL`` bit is loaded by every write to offset 0x000 and cleared by
+  reset. In ``clk``, one gate clocks the enable synchronizers and opens in every cycle out of core reset, so a later
+  synchronizer on it samples continuously. Each leaf has room for the three flops of the rule.
 * All gates are ICGx cells with ``scan_en`` on the test enable. Yosys ties the test enable of the gates it inserts low,
   so the scan step connects every ICGx SE pin to ``scan_en`` by query, and the scan check fails on a tied one.
 

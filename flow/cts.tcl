@@ -22,10 +22,19 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+source [file join [file dirname [info script]] clone_gates.tcl]
+global_connect
+detailed_placement
+
 # CLOCK TREE
+# The tree builder puts the clock gates on a tree of their own, as it does macros, and delays the
+# ungated registers to meet the gated ones. The gates are clustered like registers, so that their tree
+# is no deeper than the register tree.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -repair_clock_nets
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr none -repair_clock_nets
 
 # MACROS ON THE REGISTER TREE
 # Each leaf of a root net is a tree net that drives flops directly. Clock gates end the walk, since a
@@ -90,6 +99,24 @@ foreach entry $macro_clock_pins {
   if {$best_net eq "NULL"} {
     error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+
+  # The macro's pins load its leaf more than a flop does, and its inputs need more hold than a flop's, so it
+  # is hung one buffer above the leaf, next to the bank flops but a stage earlier
+  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS_UP)} {incr level} {
+    set upper_net NULL
+    foreach term [$best_net getITerms] {
+      set driver [$term getInst]
+      if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set upper_net [[$driver findITerm A] getNet]
+      }
+    }
+    if {$upper_net eq "NULL"} {
+      break
+    }
+    set best_net $upper_net
+    lassign [driver_location $best_net] x y
+    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  }
   $iterm connect $best_net
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best_net getName] [expr {$best_distance / double([$block getDefUnits])}]]
@@ -109,10 +136,13 @@ report_worst_slack -min -digits 1
 # TIMING REPAIR
 # Both corners are loaded, so setup is judged at the slow one and hold at the fast one
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design
 if {$::env(CTS_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
+    -max_iterations $::env(REPAIR_ITERATIONS)
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
+    -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
 global_connect
 
 # DETAILED PLACEMENT

@@ -26,13 +26,15 @@ MIN_BUFFER           ?= BUFx2_ASAP7_75t_L A Y
 
 # FLOORPLAN
 # Utilization counts standard cells and macros over the core, on the scan netlist as global
-# placement leaves it. Until RTL freeze the core follows the synthesized area times the growth
-# to that netlist (scan flops for plain ones); CORE_WIDTH and CORE_HEIGHT then fix it.
+# placement leaves it. Until RTL freeze the core followed the synthesized area times the growth
+# to that netlist (scan flops for plain ones). At freeze the placed netlist held 9,845 um2 of cells
+# and 3,745 um2 of macros, which at 47% gives 28,915 um2. The outline below is the nearest on the
+# 0.432 by 2.16 um grid with a 3:2 die: core 209.52 x 138.24 um (46.9%), die 213.84 x 142.56 um.
 CORE_UTILIZATION       ?= 47
 PLACED_GROWTH          ?= 1.05
 CORE_ASPECT            ?= 1.5
-CORE_WIDTH             ?=
-CORE_HEIGHT            ?=
+CORE_WIDTH             ?= 209.52
+CORE_HEIGHT            ?= 138.24
 CORE_MARGIN            ?= 2.16
 MACRO_HALO             ?= 1.0 0.54
 TAP_CELL               ?= TAPCELL_ASAP7_75t_R
@@ -65,8 +67,9 @@ SUPPLY_V                 ?= 0.63
 
 # GLOBAL ROUTE
 # Critical nets are routed first and repair aims 30 ps past zero, so that the second route after
-# repair keeps most of its gain
-GRT_ADJUSTMENTS     ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# repair keeps most of its gain. M6 and M7 keep a smaller reserve, since the macro grid's straps
+# already take their tracks over the macro pin edges, where the first route overflowed on M6.
+GRT_ADJUSTMENTS     ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
 GRT_CRITICAL_NETS   ?= 10
 GRT_SETUP_MARGIN_PS ?= 30
 
@@ -76,8 +79,22 @@ CTS_BUFFERS          ?= BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 20
 CTS_CLUSTER_DIAMETER ?= 40
 MACRO_CLOCK_PINS     ?= rclk wclk
+# On leaves of the register tree the macros were clocked 4 to 59 ps after their bank flops, and their inputs
+# missed hold by 45 to 96 ps before repair
+MACRO_CLOCK_LEVELS_UP ?= 1
+# A gate with more registers than a leaf cluster is copied once per cluster, and a leaf of more than a few
+# registers gets a stronger gate
+CLOCK_GATE_LEAF_SINKS  ?= 20
+CLOCK_GATE_WEAK_SINKS  ?= 8
+CLOCK_GATE_STRONG_CELL ?= ICGx4_ASAP7_75t_L
+# Repair works through this share of the failing endpoints, for at most this many iterations. On the
+# first tree 300 iterations took 13 minutes and reached -46 ps, and the next 100 gained nothing.
+REPAIR_TNS_PERCENT   ?= 20
+REPAIR_ITERATIONS    ?= 300
+# Hold repair on the first tree added 1,500 buffers in 900 iterations and 9 minutes
+HOLD_REPAIR_ITERATIONS ?= 1000
 CTS_REPAIR_SETUP     ?= 1
-HOLD_MARGIN_PS       ?= 20
+HOLD_MARGIN_PS       ?= 10
 
 # ROUTING
 ROUTE_REPAIR         ?= 1

@@ -2,6 +2,7 @@
 module ahb_slave (
   input  logic         hclk,
   input  logic         hresetn_sync,
+  input  logic         scan_en,
   input  logic         ahb_hsel,
   input  logic [11:0]  ahb_haddr,
   input  logic [1:0]   ahb_htrans,
@@ -15,6 +16,7 @@ module ahb_slave (
   input  logic         ready_sync,
   input  logic         core_reset_sync,
   input  logic         snapshot_acknowledge_sync,
+  input  logic         snapshot_done,
   input  logic [351:0] snapshot_data,
   output logic         control_enable,
   output logic [31:0]  port_enable,
@@ -29,6 +31,12 @@ module ahb_slave (
   localparam logic [3:0] FIRST_COUNTER = 4'd4;
   localparam logic [3:0] LAST_COUNTER = 4'd14;
 
+  // Steps of a SNAPSHOT write in its data phase
+  localparam logic [1:0] SNAPSHOT_SAMPLE = 2'd0;
+  localparam logic [1:0] SNAPSHOT_QUEUE = 2'd1;
+  localparam logic [1:0] SNAPSHOT_HANDSHAKE = 2'd2;
+  localparam logic [1:0] SNAPSHOT_RESPOND = 2'd3;
+
   logic        in_reset;
   logic        selected;
   logic        unmapped;
@@ -41,11 +49,18 @@ module ahb_slave (
   logic        error_second;         // second cycle of an ERROR response
   logic        busy;
   logic        counter_read;
+  logic        snapshot_write;
+  logic [1:0]  snapshot_step;
+  logic        snapshot_refused;     // the write ends with ERROR
+  logic        snapshot_wait;
   logic        snapshot_error;
   logic        error;
   logic        reset_wait;
   logic        busy_wait;
   logic        write_done;
+  logic        register_write;
+  logic        register_gate;
+  logic        register_clk;
   logic [31:0] counter_word;
   logic [31:0] read_word;
 
@@ -87,17 +102,17 @@ module ahb_slave (
   end
 
   // RESPONSE
-  // A SNAPSHOT write of 1 while the core is not ready is an error, which depends on the write data
-  // of this cycle, so ahb_hresp and ahb_hreadyout have a combinational path from ahb_hwdata[0].
-  assign busy = snapshot_request != snapshot_acknowledge_sync;
+  assign busy = snapshot_request || snapshot_acknowledge_sync;
   assign counter_read = !data_write && !data_illegal && data_register >= FIRST_COUNTER;
-  assign snapshot_error = data_write && !data_illegal && data_register == SNAPSHOT && !ready_sync && ahb_hwdata[0];
+  assign snapshot_write = data_phase && data_write && !data_illegal && data_register == SNAPSHOT;
+  assign snapshot_wait = snapshot_write && snapshot_step != SNAPSHOT_RESPOND;
+  assign snapshot_error = snapshot_write && snapshot_step == SNAPSHOT_RESPOND && snapshot_refused;
   assign error = data_phase && (data_illegal || snapshot_error);
   assign reset_wait = data_phase && reset_capture;
   assign busy_wait = data_phase && counter_read && busy;
 
   // In reset only a transfer captured at the last edge waits, and nothing gets ERROR
-  assign ahb_hreadyout = in_reset ? !reset_wait : (error_second || !(error || busy_wait));
+  assign ahb_hreadyout = in_reset ? !reset_wait : (error_second || !(error || busy_wait || snapshot_wait));
   assign ahb_hresp = !in_reset && (error_second || error);
 
   always_ff @(posedge hclk) begin
@@ -107,31 +122,78 @@ module ahb_slave (
       error_second <= error && !error_second;
   end
 
-  // REGISTER WRITES
-  assign write_done = data_phase && data_write && !in_reset && !error;
-
+  // SNAPSHOT WRITE
+  // Bit 0 of the data is taken at the end of the first data-phase cycle, so that no response
+  // depends on ahb_hwdata within a cycle. A write dropped by AHB reset leaves its request to
+  // finish the handshake on its own.
   always_ff @(posedge hclk) begin
     if (in_reset)
-      control_enable <= 1'b0;
-    else if (write_done && data_register == CONTROL)
-      control_enable <= ahb_hwdata[0];
+      snapshot_step <= SNAPSHOT_SAMPLE;
+    else begin
+      case (snapshot_step)
+        SNAPSHOT_SAMPLE:
+          if (snapshot_write)
+            snapshot_step <= (ahb_hwdata[0] && ready_sync) ? SNAPSHOT_QUEUE : SNAPSHOT_RESPOND;
+        SNAPSHOT_QUEUE:
+          if (!busy)
+            snapshot_step <= SNAPSHOT_HANDSHAKE;
+        SNAPSHOT_HANDSHAKE:
+          if (snapshot_acknowledge_sync)
+            snapshot_step <= SNAPSHOT_RESPOND;
+        SNAPSHOT_RESPOND:
+          if (!snapshot_refused || error_second)
+            snapshot_step <= SNAPSHOT_SAMPLE;
+      endcase
+    end
   end
 
+  // The done flag crosses without a synchronizer. It changed with the acknowledge, so it has been
+  // stable for at least one hclk cycle once the synchronized acknowledge is 1, and is read only then.
   always_ff @(posedge hclk) begin
-    if (in_reset)
-      port_enable <= 32'd0;
-    else if (write_done && data_register == PORT_ENABLE)
-      port_enable <= ahb_hwdata;
+    if (snapshot_step == SNAPSHOT_SAMPLE && snapshot_write)
+      snapshot_refused <= ahb_hwdata[0] && !ready_sync;
+    else if (snapshot_step == SNAPSHOT_HANDSHAKE && snapshot_acknowledge_sync)
+      snapshot_refused <= !snapshot_done;
   end
 
   // SNAPSHOT REQUEST
-  // In reset the toggle follows the core, which a reset alone never disturbs. With both sides in
-  // reset it is cleared instead, so the handshake starts from a known state after power-up.
+  // A request falls once its acknowledge has crossed back, in AHB reset too, so a reset alone
+  // neither starts a copy nor leaves busy set. With the core also in reset it is cleared at
+  // once, which sets the handshake after power-up.
   always_ff @(posedge hclk) begin
+    if (snapshot_acknowledge_sync || (in_reset && core_reset_sync))
+      snapshot_request <= 1'b0;
+    else if (!in_reset && snapshot_step == SNAPSHOT_QUEUE && !busy)
+      snapshot_request <= 1'b1;
+  end
+
+  // REGISTER WRITES
+  assign write_done = data_phase && data_write && !in_reset && !error;
+  assign register_write = write_done && (data_register == CONTROL || data_register == PORT_ENABLE);
+
+  // CONTROL and PORT_ENABLE share one gate that opens on a write to either and in reset, so a
+  // later CONTROL bit can join it without a gate of its own.
+  assign register_gate = in_reset || register_write;
+
+  clock_gate u_register_gate (
+    .clk         (hclk),
+    .enable      (register_gate),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  always_ff @(posedge register_clk) begin
     if (in_reset)
-      snapshot_request <= snapshot_acknowledge_sync && !core_reset_sync;
-    else if (write_done && data_register == SNAPSHOT && ahb_hwdata[0] && ready_sync && !busy)
-      snapshot_request <= !snapshot_request;
+      control_enable <= 1'b0;
+    else if (register_write && data_register == CONTROL)
+      control_enable <= ahb_hwdata[0];
+  end
+
+  always_ff @(posedge register_clk) begin
+    if (in_reset)
+      port_enable <= 32'd0;
+    else if (register_write && data_register == PORT_ENABLE)
+      port_enable <= ahb_hwdata;
   end
 
   // READ DATA

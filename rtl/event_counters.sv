@@ -13,6 +13,7 @@ module event_counters (
   input  logic [31:0]  event_grant_underflow,
   input  logic         snapshot_request_sync,
   output logic         snapshot_acknowledge,
+  output logic         snapshot_done,
   output logic [351:0] snapshot_data
 );
 
@@ -130,11 +131,19 @@ module event_counters (
   end
 
   // SNAPSHOT
-  // The acknowledge follows the request, in reset too, so a reset alone never starts or hangs a copy.
-  assign copy = !reset_q && (snapshot_request_sync != snapshot_acknowledge);
+  // The acknowledge follows the request in reset too, so a handshake never hangs. The done flag changes
+  // only at the edge at which the acknowledge changes, which lets the AHB side read it like the held data.
+  assign copy = snapshot_request_sync && !snapshot_acknowledge && !reset_q;
 
   always_ff @(posedge clk) begin
     snapshot_acknowledge <= snapshot_request_sync;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!snapshot_request_sync)
+      snapshot_done <= 1'b0;
+    else if (!snapshot_acknowledge)
+      snapshot_done <= !reset_q;
   end
 
   clock_gate u_snapshot_gate (

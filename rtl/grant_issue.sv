@@ -32,6 +32,8 @@ module grant_issue (
   logic              issue_load;
   logic              held_load;
   logic              edge_clear;
+  logic              issue_any;           // a bit of issue_valid is set, from phase 0 on
+  logic              held_any;
   logic              ready_slot;
   logic              output_load;
   logic              grant_load;
@@ -56,8 +58,15 @@ module grant_issue (
   assign boundary = phase == 2'd3;
 
   // The issue register and its copy load at a boundary only while edges are on their way.
-  assign issue_load = boundary & (upstream_enable | |issue_valid);
-  assign held_load = boundary & (|issue_valid | |held_valid);
+  // Both registers change only at a boundary, so a copy of their OR taken a cycle later is still
+  // exact at the next one. That keeps the wide OR off the clock-gate enables.
+  always_ff @(posedge clk) begin
+    issue_any <= |issue_valid;
+    held_any <= |held_valid;
+  end
+
+  assign issue_load = boundary & (upstream_enable | issue_any);
+  assign held_load = boundary & (issue_any | held_any);
   assign edge_clear = phase == 2'd0 & |issue_new_edge;
 
   // ISSUE REGISTER

@@ -36,6 +36,7 @@ module hasp_arb #(
   logic                  hresetn_sync;
 
   // Crossings
+  logic                  enable_clk;
   logic                  control_enable;
   logic [31:0]           port_enable;
   logic                  control_enable_sync;
@@ -46,6 +47,7 @@ module hasp_arb #(
   logic                  snapshot_request_sync;
   logic                  snapshot_acknowledge;
   logic                  snapshot_acknowledge_sync;
+  logic                  snapshot_done;
   logic [351:0]          snapshot_data;
 
   // Slot timing
@@ -120,8 +122,17 @@ module hasp_arb #(
   );
 
   // CLOCK DOMAIN CROSSINGS
+  // The enable synchronizers stop in core reset. The gate stays as a leaf that later synchronizers
+  // in clk can join.
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (!core_reset),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
   synchronizer #(.WIDTH(33)) u_enable_sync (
-    .clk (clk),
+    .clk (enable_clk),
     .d   ({port_enable, control_enable}),
     .q   ({port_enable_sync, control_enable_sync})
   );
@@ -318,6 +329,7 @@ module hasp_arb #(
     .event_grant_underflow (event_grant_underflow),
     .snapshot_request_sync (snapshot_request_sync),
     .snapshot_acknowledge  (snapshot_acknowledge),
+    .snapshot_done         (snapshot_done),
     .snapshot_data         (snapshot_data)
   );
 
@@ -325,6 +337,7 @@ module hasp_arb #(
   ahb_slave u_ahb (
     .hclk                      (hclk),
     .hresetn_sync              (hresetn_sync),
+    .scan_en                   (scan_en),
     .ahb_hsel                  (ahb_hsel),
     .ahb_haddr                 (ahb_haddr),
     .ahb_htrans                (ahb_htrans),
@@ -338,6 +351,7 @@ module hasp_arb #(
     .ready_sync                (ready_sync),
     .core_reset_sync           (core_reset_sync),
     .snapshot_acknowledge_sync (snapshot_acknowledge_sync),
+    .snapshot_done             (snapshot_done),
     .snapshot_data             (snapshot_data),
     .control_enable            (control_enable),
     .port_enable               (port_enable),

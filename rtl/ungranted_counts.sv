@@ -140,10 +140,12 @@ module ungranted_counts #(
     logic [ENGINES-1:0][31:0]   edge_here;
     logic [31:0]                refresh_here;
     logic                       refresh_arrival;
+    logic [ENGINES-1:0]         refresh_edge;     // [source], an edge of the refreshed VOQ
     logic [1:0]                 refresh_taken;
     logic [1:0][ENGINES:0][1:0] refresh_outcome;  // [arrival][edges taken]
     logic [1:0]                 refresh_count;
     logic                       held_arrival;
+    logic [ENGINES:0]           held_edge;        // [holder], an edge of the VOQ granted last
     logic [2:0]                 held_edges;
     logic [3:0]                 held_gain;
 
@@ -166,29 +168,32 @@ module ungranted_counts #(
         .index    (edge_column[s][i]),
         .selected (edge_here[s])
       );
+
+      assign refresh_edge[s] = edge_flag[s][i] & (edge_column[s][i] == refresh_column[i]);
+    end
+
+    for (genvar h = 0; h <= ENGINES; h++) begin : holder
+      assign held_edge[h] = holder_valid[h][i] & (holder_column[h][i] == held_column[i]);
     end
 
     // Refreshed count for phase 0
     // Every outcome is formed from the registered value ahead of phase 0, and the matches in phase 0 pick one.
-    always_comb begin
-      for (int arrived = 0; arrived < 2; arrived++) begin
-        for (int taken = 0; taken <= ENGINES; taken++) begin
-          if (4'(refresh_value[i]) + 4'(arrived) < 4'(taken))
-            refresh_outcome[arrived][taken] = 2'd0;
-          else if (4'(refresh_value[i]) + 4'(arrived) - 4'(taken) > 4'd3)
-            refresh_outcome[arrived][taken] = 2'd3;
-          else
-            refresh_outcome[arrived][taken] = 2'(4'(refresh_value[i]) + 4'(arrived) - 4'(taken));
-        end
+    for (genvar arrived = 0; arrived < 2; arrived++) begin : outcome_arrival
+      for (genvar taken = 0; taken <= ENGINES; taken++) begin : outcome_taken
+        logic [4:0] remainder;  // borrow in bit 4
+
+        assign remainder = {1'b0, 4'(refresh_value[i]) + 4'(arrived)} - 5'(taken);
+        assign refresh_outcome[arrived][taken] = remainder[4] ? 2'd0 : (remainder[3:0] > 4'd3) ? 2'd3 : remainder[1:0];
       end
     end
 
+    // Icarus takes a variable index only in the last dimension of a packed array, so the arrival picks a row
     always_comb begin
       refresh_arrival = arrival_now[i] & (arrival_column[i] == refresh_column[i]);
       refresh_taken = '0;
       for (int s = 0; s < ENGINES; s++)
-        refresh_taken = refresh_taken + 2'(edge_flag[s][i] & (edge_column[s][i] == refresh_column[i]));
-      refresh_count = refresh_outcome[refresh_arrival][refresh_taken];
+        refresh_taken = refresh_taken + 2'(refresh_edge[s]);
+      refresh_count = refresh_arrival ? refresh_outcome[1][refresh_taken] : refresh_outcome[0][refresh_taken];
     end
 
     // Refresh value for the next slot, formed in phase 1
@@ -196,7 +201,7 @@ module ungranted_counts #(
       held_arrival = arrival_valid[i] & (arrival_column[i] == held_column[i]);
       held_edges = '0;
       for (int h = 0; h <= ENGINES; h++)
-        held_edges = held_edges + 3'(holder_valid[h][i] & (holder_column[h][i] == held_column[i]));
+        held_edges = held_edges + 3'(held_edge[h]);
       held_gain = total[i] + 4'(held_arrival);
       if (held_gain < 4'(held_edges))
         refresh_next[i] = 3'd0;
@@ -214,6 +219,9 @@ module ungranted_counts #(
       logic               four;
       logic               odd;
       logic [1:0]         updated;
+      logic [ENGINES-1:0] edge_taken;      // [source]
+      logic [ENGINES-1:0] free;            // [engine], both ends now
+      logic [ENGINES-1:0] free_start;      // [engine], both ends at the start of the slot
       logic [ENGINES-1:0] tile_request;
 
       // Corrected count
@@ -221,10 +229,14 @@ module ungranted_counts #(
       // logic leaves those cases out.
       assign arrival = arrival_here[j];
 
+      for (genvar s = 0; s < ENGINES; s++) begin : edge_source
+        assign edge_taken[s] = edge_here[s][j];
+      end
+
       always_comb begin
         taken = '0;
         for (int s = 0; s < ENGINES; s++)
-          taken = taken + 2'(edge_here[s][j]);
+          taken = taken + 2'(edge_taken[s]);
       end
 
       assign two_or_more = count[i][j][1] | (count[i][j][0] & arrival);
@@ -240,12 +252,17 @@ module ungranted_counts #(
 
       // Filter
       // Engines are allotted by their phase-0 matching, and a request goes out only while both ends are still free.
+      for (genvar k = 0; k < ENGINES; k++) begin : engine_free
+        assign free[k] = row_free[k][i] & column_free[k][j];
+        assign free_start[k] = row_free_start[k][i] & column_free_start[k][j];
+      end
+
       always_comb begin
         logic [2:0] allowed;   // thermometer of further engines the count allows
         allowed = {&corrected[i][j], corrected[i][j][1], nonzero[i][j]};
         for (int k = 0; k < ENGINES; k++) begin
-          tile_request[k] = row_free[k][i] & column_free[k][j] & allowed[0];
-          if (row_free_start[k][i] & column_free_start[k][j])
+          tile_request[k] = free[k] & allowed[0];
+          if (free_start[k])
             allowed = allowed >> 1;
         end
       end
@@ -317,8 +334,14 @@ module ungranted_counts #(
 
   assign occupied[ENGINES] = 1'b0;
 
+  // The last engine starts every slot empty and gains edges only in a slot that formed requests, which
+  // activity covers to the boundary, so its own OR is left out of the enables.
+  assign occupied[ENGINES-1] = 1'b0;
+
   for (genvar k = 0; k < ENGINES; k++) begin : engine_clock
-    assign occupied[k] = |engine_input_valid[32*k +: 32];
+    if (k < ENGINES - 1) begin : held_edges
+      assign occupied[k] = |engine_input_valid[32*k +: 32];
+    end
     assign engine_enable[k] = activity | occupied[k] | occupied[k+1];
   end
 

@@ -35,3 +35,28 @@ Unchecked
 - The spread between neighbouring settings (c, 10% against 20%) is as large as the gain, so the
   choice rests on two placements only.
 - The extra cells of the margin are few (86,837 cells against 86,784 without it).
+
+Latest RTL
+----------
+
+The RTL edits that followed (version d, 82,742 placed cells) placed at -3.1 ps and -6.6 ps TNS, but
+the first global route read -271.6 ps with these settings and -249.9 ps without the critical nets.
+That route has 1,005,299 um of wire, against 831,045 um on the first placement, and 10 overflowing
+cells::
+
+    M2              674255        374623           55.56%             1 /  0 /  1
+    M6              500008         76862           15.37%             1 /  0 /  9
+    Total          3981194       1441203           36.20%             2 /  0 / 10
+
+Repair starts from 867 violating endpoints there (831 without the critical nets). It had reached
+-0.2 ps with the critical nets and +16.6 ps without them, each before the second route, and both
+runs were stopped after 90 minutes in ``repair_timing``, which works through every violating
+endpoint (``-repair_tns 100``). A smaller share of endpoints would bound that time at this size.
+
+The longer wiring of version d at the same utilization is the next thing to understand, before the
+outline is fixed.
+
+Version d is the RTL of commit 80e1fd1. Its placement was repeated on that commit with the same
+figures (82,742 cells, -3.1 ps). Later edits that folded reset into the load enables of the engine, the
+count rows and the issue register, so that synthesis could gate them, were never placed or tested and
+are not in the repository.

@@ -20,3 +20,4 @@ grt,-47.1,-875.0,-6.8,0,,10198.7,2063a04-dirty,e1_rtl_c
 grt,-12.8,-76.4,-6.8,0,,10209.1,2063a04-dirty,e1_rtl_c_critical_10_margin_30
 grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30
 route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt
+place,-3.1,-6.6,-8.3,,,9845.5,2063a04-dirty,e1_rtl_d

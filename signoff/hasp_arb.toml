@@ -39,7 +39,8 @@ reason = "scan flops, their chains and the clock gates' test enables are put in 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.control_enable_reg", "u_ahb.port_enable[*]_reg"]
-reason = "CONTROL.enable and PORT_ENABLE are levels that take effect at a slot boundary, and each bit reaches clk through its own two-flop synchronizer"
+gated_by = ["core_reset_reg"]
+reason = "CONTROL.enable and PORT_ENABLE are levels that take effect at a slot boundary, and each bit reaches clk through its own two-flop synchronizer, whose clock gate closes in core reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -49,13 +50,18 @@ reason = "STATUS.ready and the core reset state are levels, each reaching hclk t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.snapshot_request_reg", "u_counters.snapshot_acknowledge_reg"]
-reason = "the snapshot request and acknowledge are toggles, each crossing through a two-flop synchronizer"
+reason = "the snapshot request and acknowledge are the levels of a four-phase handshake, each crossing through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot_data[*]_reg"]
 to = ["ahb_hrdata"]
-reason = "the held snapshot is loaded only on a new request, and the AHB read mux passes it only while no request is outstanding, which the acknowledge synchronizer tells"
+reason = "the held snapshot is loaded only at the edge at which the acknowledge rises, and the AHB read mux passes it only while busy is 0, that is while the request and the synchronized acknowledge are both 0"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_done_reg"]
+reason = "the done flag changes only at the edge at which the acknowledge changes, and the AHB side loads it into the response only once the synchronized acknowledge is 1"
 
 # RESETS
 [[crossing]]

@@ -14,13 +14,25 @@ package hasp_arb_scoreboard_pkg;
   localparam bit [11:0] COUNTER_ADDRESS = 12'h010;
   localparam bit [11:0] LAST_ADDRESS = COUNTER_ADDRESS + 12'(4 * (COUNTERS - 1));
 
+  localparam real HCLK_PERIOD_NS = 4.0;
+
   localparam int EXPECT_OKAY = 0;
   localparam int EXPECT_ERROR = 1;
+  localparam int EXPECT_ANY = 2;     // the test judges the response
+
+  localparam realtime FOREVER = 1.0e15;
 
   localparam int SNAPSHOT_SLACK_EDGES = 2;   // the counting edge of each event is not specified
   localparam realtime READY_SETTLE_NS = 24.0;   // core ready crossing into hclk, after the core's own reset
 
   typedef enum int {TRAFFIC_NONE, TRAFFIC_UNIFORM, TRAFFIC_RANDOM} traffic_t;
+
+  // WHITE-BOX PROBE
+  // Set only when the snapshot probe is compiled in. It reaches inside the design, so it stays out of the
+  // sign-off bench and out of gate-level runs, and every check that uses it has a port-level counterpart.
+  bit probe_present = 1'b0;
+  int probe_errors = 0;
+  realtime probe_copy_times [$];     // times at which the held snapshot changed
 
   typedef struct {
     int cycle;
@@ -43,6 +55,9 @@ package hasp_arb_scoreboard_pkg;
     bit error;
     int waits;
     int error_waits;
+    realtime start_time;       // address-phase edge
+    realtime end_time;         // edge that ends the data phase
+    bit dropped;               // data phase cut short by AHB reset
   } ahb_item_t;
 
   function automatic ahb_item_t new_item(bit [11:0] address, bit write, bit [31:0] write_data);
@@ -61,6 +76,9 @@ package hasp_arb_scoreboard_pkg;
     item.error = 1'b0;
     item.waits = 0;
     item.error_waits = 0;
+    item.start_time = 0;
+    item.end_time = 0;
+    item.dropped = 1'b0;
     return item;
   endfunction
 
@@ -78,6 +96,10 @@ package hasp_arb_scoreboard_pkg;
     return legal(item) && !item.write && item.address >= COUNTER_ADDRESS;
   endfunction
 
+  function automatic bit snapshot_write(ahb_item_t item);
+    return legal(item) && item.write && item.address == SNAPSHOT_ADDRESS;
+  endfunction
+
   class hasp_arb_scoreboard #(int ENGINES = 2);
 
     hasp_arb_model #(.ENGINES(ENGINES)) model;
@@ -89,8 +111,10 @@ package hasp_arb_scoreboard_pkg;
     bit [31:0] shadow_ports;
 
     // SNAPSHOTS
+    real clk_period_ns;
     bit snapshot_outstanding;
-    realtime snapshot_write_time;
+    realtime busy_until;           // last address phase in which STATUS.busy may still read 1
+    int copies_seen;
     bit held_valid;
     bit [31:0] held [COUNTERS];
     bit last_model_ready;
@@ -122,8 +146,10 @@ package hasp_arb_scoreboard_pkg;
       report_limit = 20;
       shadow_control = 0;
       shadow_ports = '0;
+      clk_period_ns = 1.2;
       snapshot_outstanding = 0;
-      snapshot_write_time = 0;
+      busy_until = FOREVER;
+      copies_seen = 0;
       held_valid = 0;
       for (int r = 0; r < COUNTERS; r++)
         held[r] = 0;
@@ -331,38 +357,117 @@ package hasp_arb_scoreboard_pkg;
 
     // AHB RESPONSES AND REGISTER VALUES
 
+    // Bound in hclk cycles for a level to reach the core and return: two synchronizer flops and the
+    // acknowledge flop in clk, then two synchronizer flops and the response in hclk, with a cycle of
+    // alignment on each side.
+    function int handshake_cycles();
+      return int'($ceil(4.0 * clk_period_ns / HCLK_PERIOD_NS)) + 4;
+    endfunction
+
     function void complete(ahb_item_t item);
       string name = $sformatf("AHB %0s 0x%03h", item.write ? "write" : "read", item.address);
-
       bit expect_error = item.expect_response == EXPECT_ERROR || (transfer(item) && !legal(item));
+      bit judged = item.expect_response != EXPECT_ANY || (transfer(item) && !legal(item));
+
+      // A transfer cut short by AHB reset has no response, and a raised request may still be out
+      if (item.dropped) begin
+        if (snapshot_write(item) && item.write_data[0]) begin
+          snapshot_outstanding = 1'b1;
+          busy_until = FOREVER;
+        end
+        return;
+      end
 
       if (item.error && item.error_waits != 1)
         fail($sformatf("%s: ERROR response of %0d low-ready cycles, not one", name, item.error_waits));
-      if (!expect_error && item.error)
+      if (judged && !expect_error && item.error)
         fail($sformatf("%s: ERROR response where OKAY was expected", name));
-      if (expect_error && !item.error)
+      if (judged && expect_error && !item.error)
         fail($sformatf("%s: OKAY response where ERROR was expected", name));
-      if ((!legal(item) || item.error) && item.waits > item.error_waits)
-        fail($sformatf("%s: %0d wait states on a transfer without effect", name, item.waits));
-      if (!counter_read(item) && !item.waits_allowed && item.waits > item.error_waits)
-        fail($sformatf("%s: %0d wait states on a transfer other than a counter read", name, item.waits));
+
+      if (snapshot_write(item)) begin
+        check_snapshot_write(item, name);
+      end else begin
+        if ((!legal(item) || item.error) && item.waits > item.error_waits)
+          fail($sformatf("%s: %0d wait states on a transfer without effect", name, item.waits));
+        if (!counter_read(item) && !item.waits_allowed && item.waits > item.error_waits)
+          fail($sformatf("%s: %0d wait states on a transfer other than a counter read or SNAPSHOT write", name,
+                         item.waits));
+        if (counter_read(item) && !item.waits_allowed && item.waits > 0) begin
+          if (item.start_time > busy_until)
+            fail($sformatf("%s: %0d wait states with no snapshot handshake in flight", name, item.waits));
+          else if (item.waits > 2 * handshake_cycles())
+            fail($sformatf("%s: %0d wait states, more than two handshakes take", name, item.waits));
+        end
+      end
 
       if (legal(item) && item.write && !item.error) begin
         if (item.address == CONTROL_ADDRESS)
           shadow_control = item.write_data[0];
         if (item.address == PORT_ENABLE_ADDRESS)
           shadow_ports = item.write_data;
-        if (item.address == SNAPSHOT_ADDRESS && item.write_data[0] && !snapshot_outstanding) begin
-          snapshot_outstanding = 1'b1;
-          snapshot_write_time = $realtime;
+      end
+    endfunction
+
+    // A write of 1 may spend the first data-phase cycle and one more before its request rises, then waits for
+    // the acknowledge, and for an earlier handshake to return if one may still be out
+    function void check_snapshot_write(ahb_item_t item, string name);
+      int extra = item.waits_allowed ? 2 : 0;
+      int limit = 2 + extra + handshake_cycles() * (item.start_time <= busy_until ? 2 : 1);
+      bit not_ready = !model.ready() && ready_change_time < item.start_time - READY_SETTLE_NS;
+
+      if (item.waits == 0)
+        fail($sformatf("%s: completed without a wait state", name));
+      if (!item.write_data[0]) begin
+        if (item.waits > 1 + extra)
+          fail($sformatf("%s of 0: %0d wait states, expected 1", name, item.waits));
+        return;
+      end
+
+      if (item.waits > limit)
+        fail($sformatf("%s: %0d wait states, more than the %0d that the handshake allows", name, item.waits, limit));
+      if (!item.error && item.waits < 2)
+        fail($sformatf("%s: OKAY after %0d wait state, before any acknowledge could return", name, item.waits));
+      if (item.error && not_ready && item.start_time > busy_until && item.waits != 2 + extra)
+        fail($sformatf("%s: ERROR while not ready after %0d wait states, expected one before the ERROR cycle",
+                       name, item.waits));
+
+      if (!(item.error && not_ready))
+        snapshot_outstanding = 1'b1;
+      busy_until = item.end_time + handshake_cycles() * HCLK_PERIOD_NS;
+      settle_copies(item.start_time + HCLK_PERIOD_NS, item.end_time, item.error ? 0 : 1, name);
+    endfunction
+
+    // Probe copies up to to_time must fall at or after from_time and number expected
+    function void settle_copies(realtime from_time, realtime to_time, int expected, string context_name);
+      int found = 0;
+      if (!probe_present)
+        return;
+      while (probe_copy_times.size() != 0 && probe_copy_times[0] <= to_time) begin
+        realtime copy_time = probe_copy_times.pop_front();
+        if (copy_time < from_time) begin
+          fail($sformatf("%s: the held snapshot changed at %0t, outside every SNAPSHOT handshake", context_name,
+                         copy_time));
+        end else begin
+          found++;
+          copies_seen++;
         end
       end
+      if (found != expected)
+        fail($sformatf("%s: %0d copies between %0t and %0t, expected %0d", context_name, found, from_time, to_time,
+                       expected));
+    endfunction
+
+    function void final_copies();
+      foreach (probe_copy_times[n])
+        fail($sformatf("the held snapshot changed at %0t, after the last SNAPSHOT handshake", probe_copy_times[n]));
+      probe_copy_times.delete();
     endfunction
 
     // Registers with known values are checked here, counters by the snapshot checks
     function void check_read(ahb_item_t item);
       bit [31:0] data = item.read_data;
-      if (item.write || item.error || !legal(item))
+      if (item.write || item.error || item.dropped || !legal(item))
         return;
       case (item.address)
         CONTROL_ADDRESS:
@@ -375,7 +480,7 @@ package hasp_arb_scoreboard_pkg;
           if (data != 0)
             fail($sformatf("SNAPSHOT read 0x%08h, expected 0", data));
         STATUS_ADDRESS:
-          check_status(data);
+          check_status(item);
         default: begin
           int r = (item.address - COUNTER_ADDRESS) / 4;
           if (held_valid && !snapshot_outstanding && data != held[r])
@@ -384,7 +489,8 @@ package hasp_arb_scoreboard_pkg;
       endcase
     endfunction
 
-    function void check_status(bit [31:0] data);
+    function void check_status(ahb_item_t item);
+      bit [31:0] data = item.read_data;
       if (data[31:2] != 0)
         fail($sformatf("STATUS read 0x%08h has reserved bits set", data));
       if ($realtime - ready_change_time > READY_SETTLE_NS && data[0] != model.ready())
@@ -392,8 +498,14 @@ package hasp_arb_scoreboard_pkg;
                        model.ready() ? "ready" : "not ready", ready_change_time));
       if (data[1] && !snapshot_outstanding)
         fail("STATUS.busy read 1 with no snapshot outstanding");
-      if (!data[1] && snapshot_outstanding)
+      else if (data[1] && item.start_time > busy_until)
+        fail($sformatf("STATUS.busy still 1 more than %0d hclk cycles after the SNAPSHOT write completed",
+                       handshake_cycles()));
+      if (!data[1]) begin
         snapshot_outstanding = 1'b0;
+        if (busy_until > item.start_time)
+          busy_until = item.start_time;
+      end
     endfunction
 
     // A whole snapshot taken between the SNAPSHOT write and the clearing of busy, or the held one

@@ -10,7 +10,6 @@ module hasp_arb_tb;
   // Kept equal to the default of hasp_arb, which the bench may not override
   localparam int ENGINES = 1;
 
-  localparam real HCLK_PERIOD_NS = 4.0;
   localparam real HCLK_FIRST_RISE_NS = 2.3;  // keeps every hclk edge at least 0.1 ns from a clk edge
   localparam int BUSY_POLL_LIMIT = 40;
   localparam int WAIT_STATE_LIMIT = 64;
@@ -186,6 +185,14 @@ module hasp_arb_tb;
       edges_out_of_reset <= edges_out_of_reset + 1;
   end
 
+  task automatic random_traffic(int load, int overrun, int hot, int hot_output);
+    sb.traffic_mode = TRAFFIC_RANDOM;
+    sb.load_percent = load;
+    sb.overrun_percent = overrun;
+    sb.hot_percent = hot;
+    sb.hot_output = hot_output;
+  endtask
+
   // Runs the queued items back to back, each address phase in the data phase of the one before.
   task automatic ahb_run(bit immediate);
     int next = 0;
@@ -201,6 +208,7 @@ module hasp_arb_tb;
       bit accepted;
       bit continues;
       bit in_reset;
+      bit reset_low;
       realtime settle;
 
       settle = next_hclk_rise - 0.5 - $realtime;
@@ -211,10 +219,15 @@ module hasp_arb_tb;
       accepted = ahb_hready;
       continues = burst_open;
       in_reset = !hresetn || edges_out_of_reset < 2;
+      reset_low = !hresetn;
 
       @(posedge hclk);
       if (active >= 0) begin
+        if (reset_low || !hresetn)
+          ahb_items[active].dropped = 1'b1;
         if (!ready) begin
+          if (ahb_items[active].error && !ahb_items[active].dropped)
+            sb.fail($sformatf("AHB 0x%03h: a wait state after the first ERROR cycle", ahb_items[active].address));
           ahb_items[active].waits++;
           if (ahb_items[active].waits > WAIT_STATE_LIMIT) begin
             sb.fail($sformatf("AHB 0x%03h: more than %0d wait states", ahb_items[active].address, WAIT_STATE_LIMIT));
@@ -227,10 +240,11 @@ module hasp_arb_tb;
             ahb_items[active].error_waits++;
           end
         end else begin
-          if (response != ahb_items[active].error)
+          if (response != ahb_items[active].error && !ahb_items[active].dropped)
             sb.fail($sformatf("AHB 0x%03h: hresp %0d in the last data-phase cycle after %0d ERROR cycles",
                               ahb_items[active].address, response, ahb_items[active].error_waits));
           ahb_items[active].read_data = read_data;
+          ahb_items[active].end_time = $realtime;
           sb.complete(ahb_items[active]);
           active = -1;
         end
@@ -238,6 +252,7 @@ module hasp_arb_tb;
       if (next < ahb_items.size() && (accepted || ahb_items[next].ready_low)) begin
         ahb_items[next].continued = continues;
         ahb_items[next].waits_allowed = in_reset;
+        ahb_items[next].start_time = $realtime;
         if (!ahb_items[next].ready_low)
           active = next;
         next++;
@@ -263,10 +278,18 @@ module hasp_arb_tb;
     ahb_finished++;
   end
 
-  task automatic ahb_execute(bit immediate = 0);
+  task automatic ahb_start(bit immediate = 0);
     ahb_immediate = immediate;
     ahb_started++;
+  endtask
+
+  task automatic ahb_wait();
     wait (ahb_finished == ahb_started);
+  endtask
+
+  task automatic ahb_execute(bit immediate = 0);
+    ahb_start(immediate);
+    ahb_wait();
   endtask
 
   task automatic write_register(bit [11:0] address, bit [31:0] data, int expect_response = EXPECT_OKAY);
@@ -301,11 +324,14 @@ module hasp_arb_tb;
 
   // SNAPSHOTS
 
+  int busy_polls;
+
   task automatic wait_not_busy();
     bit [31:0] data;
     for (int poll = 0; poll < BUSY_POLL_LIMIT; poll++) begin
       /*verilator unroll_disable*/
       read_register(STATUS_ADDRESS, data);
+      busy_polls = poll;
       if (!data[1]) begin
         sb.snapshot_outstanding = 1'b0;
         return;
@@ -314,32 +340,48 @@ module hasp_arb_tb;
     sb.fail("STATUS.busy did not clear");
   endtask
 
-  task automatic read_counters(output bit [31:0] values [COUNTERS]);
-    ahb_items.delete();
+  function automatic void push_counter_reads();
     for (int r = 0; r < COUNTERS; r++) begin
       ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
       if (r > 0)
-        ahb_items[r].trans = 2'b11;
+        ahb_items[$].trans = 2'b11;
     end
-    ahb_execute();
+  endfunction
+
+  function automatic void collect_counters(int first, output bit [31:0] values [COUNTERS]);
     for (int r = 0; r < COUNTERS; r++)
-      values[r] = ahb_items[r].read_data;
+      values[r] = ahb_items[first + r].read_data;
+  endfunction
+
+  task automatic read_counters(output bit [31:0] values [COUNTERS], input bit immediate = 0);
+    ahb_items.delete();
+    push_counter_reads();
+    ahb_execute(immediate);
+    collect_counters(0, values);
   endtask
 
-  task automatic take_snapshot(string context_name);
-    bit [31:0] values [COUNTERS];
-    bit [31:0] data;
-    realtime from_time;
+  // The copy falls after the first data-phase cycle of the write and before the write completes
+  function automatic void judge_write(bit [31:0] values [COUNTERS], ahb_item_t write, string context_name);
+    sb.judge_snapshot(values, write.start_time + HCLK_PERIOD_NS, write.end_time, 1'b0, context_name);
+  endfunction
 
-    wait_not_busy();
-    write_register(SNAPSHOT_ADDRESS, 32'h1);
-    from_time = sb.snapshot_write_time;
-    read_register(STATUS_ADDRESS, data);
-    if (!data[1])
+  // A write while busy waits on its own, so no poll of STATUS comes first. The STATUS read in the next transfer
+  // still sees the acknowledge, which cannot have fallen and crossed back by then.
+  task automatic take_snapshot(string context_name);
+    ahb_item_t write;
+    bit [31:0] values [COUNTERS];
+
+    ahb_items.delete();
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_execute();
+    write = ahb_items[0];
+    sb.check_read(ahb_items[1]);
+    if (!ahb_items[1].read_data[1])
       sb.fail("STATUS.busy not set right after the SNAPSHOT write");
     wait_not_busy();
     read_counters(values);
-    sb.judge_snapshot(values, from_time, $realtime, 1'b0, context_name);
+    judge_write(values, write, context_name);
   endtask
 
   task automatic check_counters_exact(string context_name);
@@ -404,9 +446,10 @@ module hasp_arb_tb;
     bit [31:0] data;
     int polls = 0;
 
+    // Both resets together for at least four cycles of each clock clear the snapshot handshake
     rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (3) @(posedge hclk);
+    repeat (5) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1'b1;
     repeat (8) @(negedge clk);
@@ -712,11 +755,7 @@ module hasp_arb_tb;
   endtask
 
   task automatic test_enables();
-    sb.traffic_mode = TRAFFIC_RANDOM;
-    sb.load_percent = 60;
-    sb.overrun_percent = 0;
-    sb.hot_percent = 20;
-    sb.hot_output = 5;
+    random_traffic(60, 0, 20, 5);
     set_enables(1'b1, 32'hFFFF_FFFF);
     for (int n = 0; n < 120; n++) begin
       bit [31:0] ports;
@@ -921,12 +960,8 @@ module hasp_arb_tb;
     read_register(STATUS_ADDRESS, data);
     expect_held_counters(0, COUNTERS - 1);
 
-    // Counters under traffic, a SNAPSHOT write of 0, and a second one while busy
-    sb.traffic_mode = TRAFFIC_RANDOM;
-    sb.load_percent = 50;
-    sb.overrun_percent = 5;
-    sb.hot_percent = 10;
-    sb.hot_output = 31;
+    // Counters under traffic, a SNAPSHOT write of 0, and two writes in a row
+    random_traffic(50, 5, 10, 31);
     set_enables(1'b1, 32'hFFFF_FFFF);
     wait_cycles(200);
     write_register(SNAPSHOT_ADDRESS, 32'h0);
@@ -937,7 +972,8 @@ module hasp_arb_tb;
 
     for (int variant = 0; variant < 4; variant++) begin
       bit [31:0] values [COUNTERS];
-      realtime from_time;
+      ahb_item_t write;
+      int status_index = variant >= 2 ? 2 : 1;
       /*verilator unroll_disable*/
       wait_not_busy();
       ahb_items.delete();
@@ -949,22 +985,17 @@ module hasp_arb_tb;
         for (int r = 0; r < COUNTERS; r++)
           ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
       ahb_execute();
-      from_time = sb.snapshot_write_time;
-      if (!ahb_items[variant >= 2 ? 2 : 1].read_data[1])
+      write = ahb_items[status_index - 1];
+      sb.check_read(ahb_items[status_index]);
+      if (!ahb_items[status_index].read_data[1])
         sb.fail("STATUS.busy not set right after the SNAPSHOT write");
       if (variant % 2 == 0) begin
-        // Two transfers after the write the copy cannot have crossed back yet
-        int first = variant >= 2 ? 3 : 2;
-        if (variant == 0 && ahb_items[first].waits == 0)
-          sb.fail("a counter read while busy got no wait state");
-        for (int r = 0; r < COUNTERS; r++)
-          values[r] = ahb_items[first + r].read_data;
-        sb.snapshot_outstanding = 1'b0;
-        sb.judge_snapshot(values, from_time, $realtime, 1'b0, "counter reads while busy");
+        collect_counters(status_index + 1, values);
+        judge_write(values, write, "counter reads after STATUS");
       end else begin
         wait_not_busy();
         read_counters(values);
-        sb.judge_snapshot(values, from_time, $realtime, 1'b0, "snapshot while busy");
+        judge_write(values, write, variant >= 2 ? "snapshot after two writes" : "snapshot after one write");
       end
       wait_cycles(50);
     end
@@ -975,8 +1006,8 @@ module hasp_arb_tb;
 
   // Writes and illegal accesses to counters while busy complete at once
   task automatic writes_while_busy();
+    ahb_item_t write;
     bit [31:0] values [COUNTERS];
-    realtime from_time;
 
     wait_not_busy();
     ahb_items.delete();
@@ -990,12 +1021,12 @@ module hasp_arb_tb;
     for (int r = 1; r < COUNTERS; r++)
       ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b1, 32'h0));
     ahb_execute();
-    from_time = sb.snapshot_write_time;
+    write = ahb_items[0];
     if (!ahb_items[1].read_data[1])
       sb.fail("STATUS.busy not set right after the SNAPSHOT write");
     wait_not_busy();
     read_counters(values);
-    sb.judge_snapshot(values, from_time, $realtime, 1'b0, "writes to counters while busy");
+    judge_write(values, write, "writes to counters while busy");
   endtask
 
   // SEQ beats inside and outside bursts, with BUSY beats and a stretched bus between them
@@ -1118,15 +1149,7 @@ module hasp_arb_tb;
   endtask
 
   task automatic test_core_reset();
-    bit [31:0] data;
-    bit [31:0] values [COUNTERS];
-    realtime from_time;
-
-    sb.traffic_mode = TRAFFIC_RANDOM;
-    sb.load_percent = 70;
-    sb.overrun_percent = 0;
-    sb.hot_percent = 10;
-    sb.hot_output = 2;
+    random_traffic(70, 0, 10, 2);
     set_enables(1'b1, 32'hFFFF_FFFF);
     wait_cycles(300);
     take_snapshot("earlier core reset");
@@ -1152,21 +1175,7 @@ module hasp_arb_tb;
     wait_cycles(400);
     take_snapshot("after core reset");
 
-    // In the middle of a snapshot, at several points of the handshake
-    for (int delay = 0; delay < 6; delay++) begin
-      /*verilator unroll_disable*/
-      wait_not_busy();
-      write_register(SNAPSHOT_ADDRESS, 32'h1);
-      from_time = sb.snapshot_write_time;
-      repeat (delay) @(negedge clk);
-      core_reset(20, 1'b0);
-      wait_not_busy();
-      read_counters(values);
-      sb.judge_snapshot(values, from_time, $realtime, 1'b1, "core reset during a snapshot");
-      while (!model.ready())
-        @(negedge clk);
-      wait_cycles(200);
-    end
+    core_reset_against_snapshot();
 
     // In the middle of reading one
     take_snapshot("earlier a split read");
@@ -1177,6 +1186,185 @@ module hasp_arb_tb;
       @(negedge clk);
     wait_cycles(100);
     end_run();
+  endtask
+
+  // SNAPSHOT writes against the start of core reset. Offsets count from the edge that ends the write's first
+  // data-phase cycle (the request edge). The request rises there or one hclk cycle later, and a core out of
+  // reset copies within reach_limit of it. rst_n always falls 50 ps after a falling clk edge, so that the
+  // design's asynchronous reset and the model's reset edge fall in one clk cycle, and the start of the write
+  // is picked among three hclk cycles to bring the offset within 0.2 ns of the one asked for.
+  task automatic core_reset_against_snapshot();
+    real offsets [20] = '{-16.0, -11.0, -8.0, -6.0, -4.6, -3.4, -2.2, -1.0, -0.4, 0.2, 0.8, 1.4, 2.0, 2.6, 3.2,
+                          4.4, 6.0, 7.6, 9.2, 12.0};
+    realtime reach_limit = HCLK_PERIOD_NS + 5 * clk_period_ns;
+
+    take_snapshot("earlier core reset against a SNAPSHOT write");
+    for (int n = 0; n < 20; n++) begin
+      ahb_item_t write;
+      bit [31:0] values [COUNTERS];
+      bit copied = 1'b0;
+      realtime start_time;
+      realtime request_edge;
+      realtime first_fall;
+      realtime reset_time;
+      realtime best = FOREVER;
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      @(negedge hclk);
+      first_fall = last_clk_rise + clk_period_ns / 2.0;
+      for (int k = 0; k < 3; k++) begin
+        realtime start_k = $realtime + (4 + k) * HCLK_PERIOD_NS;
+        realtime edge_k = start_k + 1.5 * HCLK_PERIOD_NS;
+        realtime reset_k = first_fall + clk_period_ns * $ceil((edge_k + offsets[n] - first_fall) / clk_period_ns) +
+                           0.05;
+        if (reset_k - edge_k - offsets[n] < best) begin
+          best = reset_k - edge_k - offsets[n];
+          start_time = start_k;
+          request_edge = edge_k;
+          reset_time = reset_k;
+        end
+      end
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      ahb_items[0].expect_response = EXPECT_ANY;
+      fork
+        begin
+          #(start_time - $realtime);
+          ahb_execute(1'b1);
+        end
+        begin
+          #(reset_time - $realtime);
+          rst_n = 1'b0;
+          wait_cycles(20);
+          rst_n = 1'b1;
+        end
+      join
+      write = ahb_items[0];
+
+      wait_not_busy();
+      read_counters(values);
+      for (int r = 0; r < COUNTERS; r++)
+        copied |= values[r] != sb.held[r];
+      $display("core reset %0.2f ns from the request edge: %0s after %0d wait states, %0s",
+               reset_time - request_edge, write.error ? "ERROR" : "OKAY", write.waits,
+               copied ? "new snapshot" : "earlier snapshot kept");
+      if (write.error && copied)
+        sb.fail($sformatf("core reset %0.2f ns from the request edge: ERROR, but the counters changed",
+                          reset_time - request_edge));
+      if (!write.error && !copied)
+        sb.fail($sformatf("core reset %0.2f ns from the request edge: OKAY, but the earlier snapshot is kept",
+                          reset_time - request_edge));
+      if (reset_time < request_edge && !write.error)
+        sb.fail($sformatf("core reset %0.2f ns before the request rose, and the write got OKAY",
+                          request_edge - reset_time));
+      if (reset_time > request_edge + reach_limit && write.error)
+        sb.fail($sformatf("core reset %0.2f ns after the request rose, and the write got ERROR",
+                          reset_time - request_edge));
+      if (copied)
+        sb.judge_snapshot(values, request_edge, reset_time, 1'b0, "copy before core reset");
+
+      while (!model.ready())
+        @(negedge clk);
+      wait_cycles(60 + 7 * n % 40);
+    end
+  endtask
+
+  // Holds hresetn low over the given number of rising hclk edges and releases it at a falling one
+  task automatic pulse_ahb_reset(int hclk_cycles);
+    hresetn = 1'b0;
+    sb.shadow_control = 1'b0;
+    sb.shadow_ports = '0;
+    @(posedge hclk);
+    repeat (hclk_cycles) begin
+      #(HCLK_PERIOD_NS / 2.0);
+      if (!ahb_hreadyout || ahb_hresp)
+        sb.fail("hreadyout low or hresp high during AHB reset");
+      @(posedge hclk);
+    end
+    @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  // AHB reset against a SNAPSHOT handshake: before the request rises, while the write waits for the
+  // acknowledge, and after the write has completed. The request rises at the end of the first data-phase
+  // cycle or one cycle later, so a reset between those edges may or may not leave a copy. The enables stay 0,
+  // so the reset changes nothing the core sees, and the counters still move with slots and dropped arrivals.
+  task automatic ahb_reset_against_snapshot();
+    real offsets [12] = '{1.7, 3.2, 4.3, 5.1, 6.6, 7.3, 9.4, 10.2, 12.7, 14.3, 17.1, 21.5};
+    real tails [4] = '{0.3, 1.9, 4.6, 7.7};
+
+    set_enables(1'b0, 32'h0);
+    take_snapshot("earlier AHB reset against a handshake");
+    for (int n = 0; n < 16; n++) begin
+      ahb_item_t write;
+      bit [31:0] values [COUNTERS];
+      bit [31:0] again [COUNTERS];
+      bit copied = 1'b0;
+      bit raised;
+      bit unsure;
+      int expected;
+      realtime address_edge;
+      realtime reset_time;
+      realtime read_time;
+      string name;
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      @(negedge hclk);
+      address_edge = $realtime + HCLK_PERIOD_NS / 2.0;
+      if (n < 12) begin
+        ahb_items[0].expect_response = EXPECT_ANY;
+        fork
+          ahb_execute(1'b1);
+          begin
+            #(address_edge + offsets[n] - $realtime);
+            reset_time = $realtime;
+            pulse_ahb_reset(1 + n % 4);
+          end
+        join
+      end else begin
+        ahb_execute(1'b1);
+        #(tails[n - 12]);
+        reset_time = $realtime;
+        pulse_ahb_reset(1 + n % 4);
+      end
+      write = ahb_items[0];
+      raised = reset_time > address_edge + 2 * HCLK_PERIOD_NS;
+      unsure = !raised && reset_time > address_edge + HCLK_PERIOD_NS;
+      name = $sformatf("AHB reset %0.1f ns after the address phase of a SNAPSHOT write", reset_time - address_edge);
+
+      // The first transfer meets the slave still in reset and is held
+      read_counters(values, 1'b1);
+      read_time = $realtime;
+      wait_not_busy();
+      if (busy_polls > 2 * sb.handshake_cycles())
+        sb.fail($sformatf("%s: STATUS.busy read 1 in %0d polls", name, busy_polls));
+      for (int r = 0; r < COUNTERS; r++)
+        copied |= values[r] != sb.held[r];
+      $display("%s: %0s after %0d wait states, %0s", name,
+               write.dropped ? "dropped" : write.error ? "ERROR" : "OKAY", write.waits,
+               copied ? "new snapshot" : "earlier snapshot kept");
+      if (!write.dropped && write.error)
+        sb.fail($sformatf("%s: ERROR response", name));
+      if (copied != raised && !unsure)
+        sb.fail($sformatf("%s: %0s, but the request had %0s", name, copied ? "new snapshot" : "no new snapshot",
+                          raised ? "risen" : "not risen"));
+      expected = write.dropped && copied ? 1 : 0;
+      sb.settle_copies(address_edge + HCLK_PERIOD_NS, read_time, expected, name);
+      if (copied)
+        sb.judge_snapshot(values, address_edge + HCLK_PERIOD_NS, write.dropped ? read_time : write.end_time, 1'b0,
+                          name);
+
+      // No copy follows once busy has cleared
+      wait_cycles(100);
+      read_counters(again);
+      for (int r = 0; r < COUNTERS; r++)
+        if (again[r] != values[r])
+          sb.fail($sformatf("%s: counter %0d read %0d after it, then %0d with no SNAPSHOT write", name, r,
+                            values[r], again[r]));
+      sb.settle_copies(read_time, $realtime, 0, name);
+    end
   endtask
 
   // Lowers hresetn just after a phase-2 edge, so that a clear at the fall and one at the next hclk edge
@@ -1198,14 +1386,7 @@ module hasp_arb_tb;
   endtask
 
   task automatic test_ahb_reset();
-    bit [31:0] values [COUNTERS];
-    realtime from_time;
-
-    sb.traffic_mode = TRAFFIC_RANDOM;
-    sb.load_percent = 70;
-    sb.overrun_percent = 0;
-    sb.hot_percent = 10;
-    sb.hot_output = 9;
+    random_traffic(70, 0, 10, 9);
     set_enables(1'b1, 32'hFFFF_FFFF);
     wait_cycles(300);
     take_snapshot("earlier AHB reset");
@@ -1232,23 +1413,8 @@ module hasp_arb_tb;
     expect_held_counters(0, COUNTERS - 1);
     take_snapshot("after AHB reset");
 
-    // In the middle of a snapshot
-    for (int delay = 0; delay < 4; delay++) begin
-      /*verilator unroll_disable*/
-      wait_not_busy();
-      write_register(SNAPSHOT_ADDRESS, 32'h1);
-      from_time = sb.snapshot_write_time;
-      repeat (delay) @(negedge hclk);
-      ahb_reset(3);
-      @(negedge hclk);
-      hresetn = 1'b1;
-      set_enables(1'b1, 32'hFFFF_FFFF);
-      sb.snapshot_outstanding = 1'b1;
-      wait_not_busy();
-      read_counters(values);
-      sb.judge_snapshot(values, from_time, $realtime, 1'b1, "AHB reset during a snapshot");
-      wait_cycles(100);
-    end
+    ahb_reset_against_snapshot();
+    set_enables(1'b1, 32'hFFFF_FFFF);
 
     // In the middle of reading one
     take_snapshot("earlier a split read");
@@ -1262,11 +1428,236 @@ module hasp_arb_tb;
     end_run();
   endtask
 
+  // Grants at each xbar_load until per_slot * slots cells have gone, then eight more loads that must be empty.
+  // Loads before the first grant are not counted.
+  task automatic count_drain(string name, int per_slot, int slots);
+    int counts [$];
+    int total = 0;
+    int waited = 0;
+    int empty_after = 0;
+    int low = PORTS;
+    int high = 0;
+
+    while ((total < per_slot * slots || empty_after < 8) && waited < 4 * (slots + 60)) begin
+      /*verilator unroll_disable*/
+      @(negedge clk);
+      waited++;
+      if (xbar_load) begin
+        int grants = $countones(link_gnt_valid);
+        if (total >= per_slot * slots)
+          empty_after++;
+        if (grants != 0 || counts.size() != 0)
+          counts.push_back(grants);
+        total += grants;
+      end
+    end
+
+    if (counts.size() < slots + 8) begin
+      sb.fail($sformatf("drain %s: %0d grants in %0d loads, expected %0d in %0d", name, total, counts.size(),
+                        per_slot * slots, slots));
+    end else begin
+      for (int n = 0; n < counts.size(); n++) begin
+        int expected = n < slots ? per_slot : 0;
+        if (n < slots) begin
+          low = counts[n] < low ? counts[n] : low;
+          high = counts[n] > high ? counts[n] : high;
+        end
+        if (counts[n] != expected)
+          sb.fail($sformatf("drain %s: slot %0d of the drain has %0d grants, expected %0d", name, n, counts[n],
+                            expected));
+      end
+    end
+    $display("drain %s: %0d grants in %0d slots, %0d to %0d per slot, %0.3f on average", name, total, slots, low,
+             high, real'(total) / real'(slots));
+  endtask
+
+  // Backlogs drained with nothing arriving, where every slot must carry its full share of grants
+  task automatic test_drain();
+    int permutations [4] = '{1, 7, 16, 31};
+
+    probe_engines();
+
+    // One VOQ with 100 cells
+    set_enables(1'b0, 32'hFFFF_FFFF);
+    for (int n = 0; n < 100; n++)
+      sb.send_at(model.cycle + 4 + 4 * n, 1, 5, n % CLASSES);
+    while (!sb.queues_empty())
+      @(negedge clk);
+    wait_cycles(12);
+    write_register(CONTROL_ADDRESS, 32'h1);
+    count_drain("VOQ (1,5)", 1, 100);
+    sb.expect_granted(1, 5, 100, "drain VOQ (1,5)");
+
+    // Every input with 20 cells for output (i + k) mod 32
+    foreach (permutations[m]) begin
+      int base;
+      /*verilator unroll_disable*/
+      set_enables(1'b0, 32'hFFFF_FFFF);
+      base = model.cycle + 8;
+      for (int p = 0; p < PORTS; p++)
+        for (int n = 0; n < 20; n++)
+          sb.send_at(base + 4 * n + p % 4, p, (p + permutations[m]) % PORTS, (n + p) % CLASSES);
+      while (!sb.queues_empty())
+        @(negedge clk);
+      wait_cycles(12);
+      write_register(CONTROL_ADDRESS, 32'h1);
+      count_drain($sformatf("permutation i to i+%0d", permutations[m]), PORTS, 20);
+    end
+    end_run();
+  endtask
+
+  // A SNAPSHOT write and the transfers right after it, with cells flowing
+  task automatic test_snapshot();
+    ahb_item_t write;
+    bit [31:0] values [COUNTERS];
+    bit [31:0] earlier [COUNTERS];
+    int copies;
+
+    random_traffic(80, 5, 10, 12);
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(200);
+    take_snapshot("first snapshot");
+
+    // Counter reads in the transfer right after the write, at every alignment of hclk to the slot
+    for (int n = 0; n < 20; n++) begin
+      int first = (3 * n) % COUNTERS;
+      /*verilator unroll_disable*/
+      wait_cycles(n % 7);
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      for (int k = 0; k < COUNTERS; k++)
+        ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * ((first + k) % COUNTERS)), 1'b0, 0));
+      ahb_execute();
+      if (ahb_items[1].waits == 0)
+        sb.fail("the counter read right after a SNAPSHOT write got no wait state");
+      for (int k = 0; k < COUNTERS; k++)
+        values[(first + k) % COUNTERS] = ahb_items[1 + k].read_data;
+      if (values[SLOTS] == sb.held[SLOTS])
+        sb.fail($sformatf("the counter reads right after a SNAPSHOT write returned the earlier SLOTS, %0d",
+                          values[SLOTS]));
+      judge_write(values, ahb_items[0], "counter reads right after a SNAPSHOT write");
+    end
+
+    // Two and three writes in a row, each taking its own copy once the handshake before it has returned
+    for (int n = 0; n < 6; n++) begin
+      int writes = n < 4 ? 2 : 3;
+      /*verilator unroll_disable*/
+      wait_cycles(n);
+      copies = sb.copies_seen;
+      ahb_items.delete();
+      for (int w = 0; w < writes; w++)
+        ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, n % 2 == 0 ? 32'h1 : 32'hFFFF_FFFF));
+      if (n % 2 == 0) begin
+        push_counter_reads();
+      end else begin
+        ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+        for (int r = 0; r < COUNTERS; r++)
+          ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * r), 1'b0, 0));
+      end
+      ahb_execute();
+      if (n % 2 == 1) begin
+        sb.check_read(ahb_items[writes]);
+        if (!ahb_items[writes].read_data[1])
+          sb.fail("STATUS.busy not set right after the last of several SNAPSHOT writes");
+      end
+      collect_counters(writes + n % 2, values);
+      judge_write(values, ahb_items[writes - 1], $sformatf("%0d SNAPSHOT writes in a row", writes));
+      if (probe_present && sb.copies_seen - copies != writes)
+        sb.fail($sformatf("%0d SNAPSHOT writes in a row took %0d copies", writes, sb.copies_seen - copies));
+      $display("%0d SNAPSHOT writes in a row: %0d, %0d%0s wait states", writes, ahb_items[0].waits,
+               ahb_items[1].waits, writes > 2 ? $sformatf(", %0d", ahb_items[2].waits) : "");
+    end
+
+    // Two writes with the counters read after each
+    for (int n = 0; n < 3; n++) begin
+      /*verilator unroll_disable*/
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      push_counter_reads();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      push_counter_reads();
+      ahb_execute();
+      collect_counters(1, earlier);
+      collect_counters(COUNTERS + 2, values);
+      judge_write(earlier, ahb_items[0], "first of two SNAPSHOT writes");
+      judge_write(values, ahb_items[COUNTERS + 1], "second of two SNAPSHOT writes");
+      if (values[SLOTS] == earlier[SLOTS])
+        sb.fail("two SNAPSHOT writes returned the same SLOTS");
+    end
+
+    // Writes of 0, alone and right after a write of 1
+    wait_not_busy();
+    copies = sb.copies_seen;
+    ahb_items.delete();
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h0));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'hFFFF_FFFE));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    push_counter_reads();
+    ahb_execute();
+    sb.check_read(ahb_items[1]);
+    sb.check_read(ahb_items[3]);
+    if (ahb_items[1].read_data[1] || ahb_items[3].read_data[1])
+      sb.fail("a SNAPSHOT write of 0 set busy");
+    collect_counters(4, values);
+    for (int r = 0; r < COUNTERS; r++)
+      if (values[r] != sb.held[r])
+        sb.fail($sformatf("counter %0d read %0d after SNAPSHOT writes of 0, the held snapshot has %0d", r, values[r],
+                          sb.held[r]));
+    sb.settle_copies(ahb_items[0].start_time, $realtime, 0, "SNAPSHOT writes of 0");
+
+    ahb_items.delete();
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h0));
+    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+    ahb_execute();
+    write = ahb_items[0];
+    sb.check_read(ahb_items[2]);
+    wait_not_busy();
+    read_counters(values);
+    judge_write(values, write, "a write of 1 and a write of 0");
+    sb.settle_copies(write.end_time, $realtime, 0, "a write of 0 after a write of 1");
+
+    // STATUS.busy from before the write until the handshake has returned
+    for (int n = 0; n < 4; n++) begin
+      int ones = 0;
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      wait_cycles(n);
+      ahb_items.delete();
+      ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      for (int k = 0; k < 2 * sb.handshake_cycles(); k++)
+        ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
+      ahb_execute();
+      for (int k = 2; k < ahb_items.size(); k++)
+        sb.check_read(ahb_items[k]);
+      if (ahb_items[0].read_data[1])
+        sb.fail("STATUS.busy read 1 before the SNAPSHOT write");
+      if (!ahb_items[2].read_data[1])
+        sb.fail("STATUS.busy not set right after the SNAPSHOT write");
+      for (int k = 2; k < ahb_items.size(); k++) begin
+        ones += ahb_items[k].read_data[1];
+        if (ahb_items[k].read_data[1] && !ahb_items[k - 1].read_data[1] && k > 2)
+          sb.fail("STATUS.busy rose again after it had cleared");
+      end
+      if (ahb_items[$].read_data[1])
+        sb.fail($sformatf("STATUS.busy still 1 after %0d reads", ahb_items.size() - 2));
+      $display("STATUS.busy read 1 in %0d of the STATUS reads after a SNAPSHOT write of %0d wait states", ones,
+               ahb_items[1].waits);
+      write = ahb_items[1];
+      read_counters(values);
+      judge_write(values, write, "snapshot after STATUS polls");
+    end
+
+    end_run();
+  endtask
+
   // MAIN
   // Each test runs in its own process, which keeps the generated code of every process small
   bit started = 1'b0;
   string tests [$] = '{"workload", "idle", "latency", "review", "core_reset", "ahb_reset", "registers", "enables",
-                       "overflow", "random"};
+                       "overflow", "random", "drain", "snapshot"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1277,6 +1668,8 @@ module hasp_arb_tb;
 
     model = new();
     sb = new(model);
+    if (!$value$plusargs("period_ns=%f", sb.clk_period_ns))
+      sb.clk_period_ns = 1.2;
     link_req_valid = '0;
     link_req_output = '0;
     link_req_class = '0;
@@ -1292,10 +1685,11 @@ module hasp_arb_tb;
   end
 
   task automatic finish_run();
-    if (sb.errors + model.errors == 0) begin
+    sb.final_copies();
+    if (sb.errors + model.errors + probe_errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors", sb.errors + model.errors);
+      $display("%0d errors", sb.errors + model.errors + probe_errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -1388,6 +1782,22 @@ module hasp_arb_tb;
     wait (started);
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drain") begin
+      test_drain();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "snapshot") begin
+      test_snapshot();
       finish_run();
     end
   end

@@ -49,12 +49,23 @@ content of its inputs changes:
 
 The test command, which CI runs, is
 
-    signoff run signoff/hasp_arb.toml --only lock,design,bench,mutants -j 8
+    signoff run signoff/hasp_arb.toml --only lock,design,bench,coverage,mutants -j 8
 
-and `.ci/run` adds the flow through global placement, `signoff run --early` on the placed database and the
-floorplan and scan check. The project's own checks are `scripts/check_floorplan.tcl` (floorplan and scan targets on
-a placed database), `scripts/xcheck` (four-state Icarus simulation after reset) and `scripts/scan_shift` (a shift
-through every chain of the stitched netlist).
+and `.ci/run` adds the bench with the snapshot probe, the flow through global placement, `signoff run --early` on
+the placed database and the floorplan and scan check, and runs each own check once on a damaged input.
+
+`make signoff` builds the design to GDS, runs the whole `signoff run signoff/hasp_arb.toml` in both modes and at
+every corner, and then the project's own checks. These are
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.tcl` | floorplan and scan targets on a placed database |
+| `scripts/scan_shift` | a shift through every chain of the stitched netlist |
+| `scripts/xcheck` | no control output unknown after reset, in a four-state Icarus simulation |
+| `scripts/probe_bench` | the bench with a probe that fails when the held snapshot changes under a counter read |
+| `scripts/check_layout` | SLVT share, utilization, outline and pin sides of the final database |
+| `scripts/check_clock` | insertion delay and skew of both clocks, with the macro clock pins |
+| `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
 
 ## Tools
 
