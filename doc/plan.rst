@@ -260,7 +260,11 @@ ENGINES  Instances  Cells um2  Core um2      W x H um        Channel um    Field
 =======  =========  =========  ============  ==============  ============  ============
 
 The outline is fixed at RTL freeze from the placed scan netlist of the chosen ``ENGINES`` and does not move after that.
-Chosen outline: not yet fixed.
+The RTL was frozen at commit b4bb6c6. The outline was computed from the placed scan netlist of the commit before it
+(80e1fd1, 9,845 um2 of cells after placement repair, 3,745 um2 of macros), which gives 28,915 um2 of core at 47%.
+On the 0.432 by 2.16 um grid with a 3:2 die that is a core of 209.52 x 138.24 um (28,964 um2) in a die of
+213.84 x 142.56 um. The frozen RTL placed on it with 9,978 um2 of cells besides the taps after placement repair, which
+with taps and macros is 47.9% of the core (run ``e4_frozen``). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -462,6 +466,24 @@ Hierarchy
 The block is one flat level with no hardened sub-block. Sign-off times it whole, and no flat-timing script across a
 hierarchy is needed.
 
+
+Verification
+------------
+
+The testbench checks every grant, crossbar load and register access against a cycle-exact reference model, on the
+runs that design.json lists. The probe bench adds a white-box check that the held snapshot never changes under a
+counter read. Sign-off's mutation check leaves three mutants alive at commit b4bb6c6, and we found no port-level
+effect for any of them:
+
+* ``u_enable_gate`` always open. The enable synchronizers then also sample during core reset, but their outputs are
+  used only in phase 3, and from cycle 1 on they match those of the gated version.
+* ``sched_enable_slot`` reset to 1. It is used only together with ``port_enable_slot``, which is 0 until boundary 1
+  in both versions, so no request can form before both hold the synchronized values.
+* The load condition of ``refresh_column`` inverted. The column is read only at phase 0 of a slot with a refresh, and
+  the value that it copies changes only at a boundary, so it holds the same value at phase 0 either way.
+
+These arguments come from reading the RTL and from the twelve main runs passing on each mutant. They are not
+proved formally.
 
 Class-1 rule (ECO)
 ------------------

@@ -100,23 +100,6 @@ foreach entry $macro_clock_pins {
     error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 
-  # The macro's pins load its leaf more than a flop does, and its inputs need more hold than a flop's, so it
-  # is hung one buffer above the leaf, next to the bank flops but a stage earlier
-  for {set level 0} {$level < $::env(MACRO_CLOCK_LEVELS_UP)} {incr level} {
-    set upper_net NULL
-    foreach term [$best_net getITerms] {
-      set driver [$term getInst]
-      if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        set upper_net [[$driver findITerm A] getNet]
-      }
-    }
-    if {$upper_net eq "NULL"} {
-      break
-    }
-    set best_net $upper_net
-    lassign [driver_location $best_net] x y
-    set best_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-  }
   $iterm connect $best_net
   puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best_net getName] [expr {$best_distance / double([$block getDefUnits])}]]

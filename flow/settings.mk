@@ -79,9 +79,6 @@ CTS_BUFFERS          ?= BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     ?= 20
 CTS_CLUSTER_DIAMETER ?= 40
 MACRO_CLOCK_PINS     ?= rclk wclk
-# On leaves of the register tree the macros were clocked 4 to 59 ps after their bank flops, and their inputs
-# missed hold by 45 to 96 ps before repair
-MACRO_CLOCK_LEVELS_UP ?= 1
 # A gate with more registers than a leaf cluster is copied once per cluster, and a leaf of more than a few
 # registers gets a stronger gate
 CLOCK_GATE_LEAF_SINKS  ?= 20

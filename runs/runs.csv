@@ -21,3 +21,4 @@ grt,-12.8,-76.4,-6.8,0,,10209.1,2063a04-dirty,e1_rtl_c_critical_10_margin_30
 grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30
 route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt
 place,-3.1,-6.6,-8.3,,,9845.5,2063a04-dirty,e1_rtl_d
+place,-11.5,-13.9,-7.9,,,9977.6,b4bb6c6,e4_frozen

@@ -1027,6 +1027,39 @@ module hasp_arb_tb;
     wait_not_busy();
     read_counters(values);
     judge_write(values, write, "writes to counters while busy");
+
+    // The acknowledge is still returning in the transfer right after the write, so busy is 1 there
+    for (int n = 0; n < COUNTERS + 4; n++) begin
+      ahb_item_t follower;
+      string name;
+      /*verilator unroll_disable*/
+      wait_not_busy();
+      wait_cycles(n % 3);
+      ahb_items.delete();
+      ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+      case (n - COUNTERS)
+        0: ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'h2, 1'b1, 32'hFFFF_FFFF));
+        1: begin
+          ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'h8, 1'b0, 0));
+          ahb_items[$].size = 3'd0;
+        end
+        2: ahb_items.push_back(new_item(12'h03C, 1'b1, 32'hFFFF_FFFF));
+        3: ahb_items.push_back(new_item(12'h03C, 1'b0, 0));
+        default: ahb_items.push_back(new_item(COUNTER_ADDRESS + 12'(4 * n), 1'b1, n % 2 == 1 ? 32'h0 : 32'hFFFF_FFFF));
+      endcase
+      ahb_execute();
+      write = ahb_items[0];
+      follower = ahb_items[1];
+      name = $sformatf("AHB %0s 0x%03h right after a SNAPSHOT write", follower.write ? "write" : "read",
+                       follower.address);
+      if (!legal(follower) && follower.waits != 1)
+        sb.fail($sformatf("%s: %0d low-ready cycles, an ERROR response has one", name, follower.waits));
+      if (legal(follower) && follower.waits != 0)
+        sb.fail($sformatf("%s: %0d wait states on a write to a read-only register", name, follower.waits));
+      wait_not_busy();
+      read_counters(values);
+      judge_write(values, write, name);
+    end
   endtask
 
   // SEQ beats inside and outside bursts, with BUSY beats and a stretched bus between them
