@@ -265,6 +265,8 @@ The RTL was frozen at commit b4bb6c6. The outline was computed from the placed s
 On the 0.432 by 2.16 um grid with a 3:2 die that is a core of 209.52 x 138.24 um (28,964 um2) in a die of
 213.84 x 142.56 um. The frozen RTL placed on it with 9,978 um2 of cells besides the taps after placement repair, which
 with taps and macros is 47.9% of the core (run ``e4_frozen``). From the freeze on, an RTL change needs a reason from a report, a review or a failing test.
+The one change since took the registers with load enables out from behind the coarse clock gates, for the clock
+tree of run ``e5_nested_gates``. That RTL places at 9,795 um2, 47.3% of the core.
 
 Macro rows and channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,6 +361,11 @@ Clock gating
 * Coarse gates are written in the RTL through the ``clock_gate`` wrapper, one per engine, one per bank pipeline and one
   per group of count rows.
 * Fine gates come from Yosys ``clockgate`` on register enables, for groups of four flops or more.
+* No register with a load enable of its own is clocked behind a coarse gate. Synthesis would give it a second gate
+  in series, and the tree builder delays every other register to meet the deepest gated branch. Such registers run
+  from ``clk`` with the coarse enable in their load condition (run ``e5_nested_gates``).
+* The flow copies each gate that drives more than 20 registers once per cluster of its registers and places each
+  copy at its cluster's centre, so that every gate drives one leaf of the tree.
 * Two RTL gates are kept as leaves for the class-1 rule, whose new flops must join an existing gate after netlist
   freeze. In ``hclk``, one gate clocks ``CONTROL`` and ``PORT_ENABLE`` together and opens on a write to either
   register and in AHB reset, so a later ``CONTROL`` bit is loaded by every write to offset 0x000 and cleared by

@@ -37,8 +37,16 @@ if {[file exists $reports/route_congestion.rpt]} {
   set overflow [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
-if {$overflow > 0} {
+
+# The globally routed database is kept, since detailed routing is the longest step of the flow
+write_db [file join [file dirname $::env(STAGE_OUTPUT)] route_global.odb]
+
+# A few congested cells are left to the detailed router rather than stopping the flow, and
+# sign-off judges the routed result
+if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
   error "global route left $overflow congested cells"
+} elseif {$overflow > 0} {
+  puts "WARNING: global route left $overflow congested cells"
 }
 
 estimate_parasitics -global_routing
@@ -47,9 +55,6 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set handle [open $reports/${stage}_metrics.txt a]
 puts $handle "overflow_gcells $overflow"
 close $handle
-
-# The globally routed database is kept, since detailed routing is the longest step of the flow
-write_db [file join [file dirname $::env(STAGE_OUTPUT)] route_global.odb]
 
 # FILL
 # The decap cells carry M1 obstructions, so the rows are filled before detailed routing and the

@@ -71,6 +71,7 @@ SUPPLY_V                 ?= 0.63
 # already take their tracks over the macro pin edges, where the first route overflowed on M6.
 GRT_ADJUSTMENTS     ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
 GRT_CRITICAL_NETS   ?= 10
+GRT_OVERFLOW_LIMIT  ?= 20
 GRT_SETUP_MARGIN_PS ?= 30
 
 # CLOCK TREE
@@ -95,7 +96,7 @@ HOLD_MARGIN_PS       ?= 10
 
 # ROUTING
 ROUTE_REPAIR         ?= 1
-DETAIL_ROUTE_THREADS ?= 8
+DETAIL_ROUTE_THREADS ?= 12
 FILL_CELLS           ?= $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                         DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

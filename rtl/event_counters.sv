@@ -37,8 +37,6 @@ module event_counters (
   logic [5:0]          increment [1:COUNTERS-1];
   logic [31:0]         slot_counter;
   logic [31:0]         counter [1:COUNTERS-1];
-  logic                counter_gate;
-  logic                counter_clk;
   logic                copy;
   logic                snapshot_clk;
 
@@ -101,7 +99,6 @@ module event_counters (
   end
 
   // SLOT COUNTER
-  // Counts every slot, so it stays outside the event counters' clock gate.
   always_ff @(posedge clk) begin
     if (reset_q)
       slot_counter <= 32'd0;
@@ -110,19 +107,12 @@ module event_counters (
   end
 
   // EVENT COUNTERS
-  assign counter_gate = reset_q || (|pending_q[COUNTERS-1:1]);
-
-  clock_gate u_counter_gate (
-    .clk         (clk),
-    .enable      (counter_gate),
-    .test_enable (scan_en),
-    .gated_clk   (counter_clk)
-  );
-
+  // Each counter runs from clk on its own load enable. A shared gate in front of them would put the
+  // per-counter gates that synthesis adds in series with it and deepen the whole clock tree.
   for (genvar k = 1; k < COUNTERS; k++) begin : g_counter
     assign increment[k] = 6'(quarter_count_q[k][0]) + 6'(quarter_count_q[k][1]) + 6'(quarter_count_q[k][2]) + 6'(quarter_count_q[k][3]);
 
-    always_ff @(posedge counter_clk) begin
+    always_ff @(posedge clk) begin
       if (reset_q)
         counter[k] <= 32'd0;
       else if (pending_q[k])

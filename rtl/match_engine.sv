@@ -23,6 +23,7 @@ module match_engine (
 );
 
   logic              reset_q;
+  logic              engine_gate;
   logic              engine_clk;
   logic              first_grant;
   logic              grant_step;
@@ -50,9 +51,13 @@ module match_engine (
   always_ff @(posedge clk)
     reset_q <= reset;
 
+  assign engine_gate = reset_q | clock_enable;
+
+  // Registers with a load enable of their own run from clk with the gate enable in their condition. Synthesis
+  // gives them a clock gate of their own, which behind this one would deepen the whole clock tree.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reset_q | clock_enable),
+    .enable      (engine_gate),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
@@ -92,8 +97,8 @@ module match_engine (
         grant_valid[j] <= column_valid;
     end
 
-    always_ff @(posedge engine_clk) begin
-      if (grant_step)
+    always_ff @(posedge clk) begin
+      if (engine_gate && grant_step)
         grant_input[j] <= column_index;
     end
 
@@ -197,11 +202,11 @@ module match_engine (
       first_edge <= accept_valid;
   end
 
-  always_ff @(posedge engine_clk) begin
-    if (boundary) begin
+  always_ff @(posedge clk) begin
+    if (engine_gate && boundary) begin
       matched_output <= shift_input_output;
       matched_input <= shift_output_input;
-    end else if (first_accept) begin
+    end else if (engine_gate && first_accept) begin
       matched_output <= next_matched_output;
       matched_input <= next_matched_input;
     end

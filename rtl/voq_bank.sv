@@ -108,8 +108,10 @@ module voq_bank (
       op_valid_q <= read_enable;
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    if (read_enable) begin
+  // The operation fields have a load enable of their own, so they run from clk. Their clock gate from
+  // synthesis would otherwise sit behind the pipeline gate.
+  always_ff @(posedge clk) begin
+    if (pipeline_enable && read_enable) begin
       op_grant_q <= phase[1];
       op_local_q <= phase[0];
       op_class_q <= phase[0] ? arrival_class[3:2] : arrival_class[1:0];

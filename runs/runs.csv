@@ -22,3 +22,6 @@ grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30
 route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt
 place,-3.1,-6.6,-8.3,,,9845.5,2063a04-dirty,e1_rtl_d
 place,-11.5,-13.9,-7.9,,,9977.6,b4bb6c6,e4_frozen
+cts,-71.4,-7513.7,-132.7,,,11035.3,b4bb6c6,e4_frozen
+place,8.6,0.0,-8.3,,,9794.5,b4bb6c6-dirty,e5_nested_gates
+cts,3.0,0.0,-69.8,,,10627.2,b4bb6c6-dirty,e5_nested_gates
