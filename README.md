@@ -17,21 +17,21 @@ placement or global-route parasitics, or on the typical-only SRAM view, not on a
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | 80e1fd1 | bench `test=workload` |
-| Uncontended latency | at most 18 cycles | 15 | 80e1fd1 | bench `test=latency` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -16.8 ps at global route (estimate) | 2063a04 | `e1_place` |
-| Hold at FF | 10 ps uncertainty | -6.9 ps with ideal clocks (estimate) | 2063a04 | `e1_place` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | 2063a04 | `e1_place` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC, judged by `signoff --early` only | cce7cc8 | CI |
-| Global-route overflow | none | 0 | 2063a04 | `e1_place` |
-| Placed instances | near 50,000 plus 16 SRAMs | 86,922 at ENGINES = 1 (see runs/synth_engines.rst) | 2063a04 | `e1_place` |
-| Utilization | 47% | 47.4% after global placement, 50.4% after repair | 2063a04 | `e1_place` |
-| Outline | 3:2, long edges north and south | 205.6 x 136.1 um core | 2063a04 | `e1_place` |
-| SLVT cells | at most 35% | 0% (LVT 26%, RVT 74%) | cce7cc8 | global-route database |
-| Static IR drop per rail | at most 3% | 0.99% VDD, 0.90% VSS (estimate, placement, default activity) | 2063a04 | `e1_place` |
-| Idle standard-cell power | at most 15% of the sustained run's | not measured | | |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 95% | 80e1fd1 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100%, 99.1% | 80e1fd1 | `signoff --only coverage` |
+| Throughput | at least 32 grants per slot | 32.000 | ba0a901 | bench `test=workload` |
+| Uncontended latency | at most 18 cycles | 15 | ba0a901 | bench `test=latency` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS +3.0 ps after the clock tree (estimate) | ba0a901 | `e5_nested_gates` |
+| Hold at FF | 10 ps uncertainty | -69.8 ps after the clock tree and bounded repair (estimate) | ba0a901 | `e5_nested_gates` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met after the clock tree (estimate) | ba0a901 | `e5_nested_gates` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; `signoff --early` passes | b4bb6c6 | `e4_frozen` placement |
+| Global-route overflow | none | see the routing stage of `e5_nested_gates` | | |
+| Placed instances | near 50,000 plus 16 SRAMs | 82,634 after placement, 88,497 after the clock tree | ba0a901 | `e5_nested_gates` |
+| Utilization | 47% | 47.3% after placement repair, taps and macros included | ba0a901 | `e5_nested_gates` |
+| Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
+| SLVT cells | at most 35% | 0% | ba0a901 | `e5_nested_gates` |
+| Static IR drop per rail | at most 3% | 1.14% (estimate, placement, default activity) | b4bb6c6 | `e4_frozen` |
+| Idle standard-cell power | at most 15% of the sustained run's | 9.2% (estimate, placed netlist of 80e1fd1, no tree) | 80e1fd1 | `scripts/idle_power -estimate` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | ba0a901 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 100%, 98.8% | ba0a901 | `signoff --only coverage` |
 
 ## Build and test
 
@@ -94,7 +94,9 @@ every corner, and then the project's own checks. These are
 
 ## Status
 
-Not signed off. The design is placed and globally routed with timing within 17 ps at the slow corner (an estimate
-on global-route parasitics). Clock tree, detailed routing, GDS and the whole sign-off run are not done yet, and
-every check that needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size
-estimate; runs/synth_engines.rst gives the count by unit.
+Not signed off. The RTL was frozen at commit b4bb6c6, and changed once since, at ba0a901, to take registers with
+their own load enables out from behind the coarse clock gates (runs/e5_nested_gates.rst). The outline was fixed at
+freeze. The design is placed and has its clock tree, with setup met and hold 70 ps short at that stage (estimates on
+placement parasitics). Detailed routing, GDS and the whole sign-off run are not done yet, and every check that
+needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size estimate;
+runs/synth_engines.rst gives the count by unit.
