@@ -479,8 +479,8 @@ Verification
 
 The testbench checks every grant, crossbar load and register access against a cycle-exact reference model, on the
 runs that design.json lists. The probe bench adds a white-box check that the held snapshot never changes under a
-counter read. Sign-off's mutation check leaves three mutants alive at commit b4bb6c6, and we found no port-level
-effect for any of them:
+counter read. Sign-off's mutation check leaves these mutants alive, and we found no port-level effect for any of
+them:
 
 * ``u_enable_gate`` always open. The enable synchronizers then also sample during core reset, but their outputs are
   used only in phase 3, and from cycle 1 on they match those of the gated version.
@@ -488,6 +488,8 @@ effect for any of them:
   in both versions, so no request can form before both hold the synchronized values.
 * The load condition of ``refresh_column`` inverted. The column is read only at phase 0 of a slot with a refresh, and
   the value that it copies changes only at a boundary, so it holds the same value at phase 0 either way.
+* The load condition of a bank's ``op_local_q`` inverted (at ba0a901). It only picks which of the bank's two
+  overflow-event bits is set, and ``COUNT_OVERFLOW`` adds both, so the count at the port is the same.
 
 These arguments come from reading the RTL and from the twelve main runs passing on each mutant. They are not
 proved formally.

@@ -25,3 +25,4 @@ place,-11.5,-13.9,-7.9,,,9977.6,b4bb6c6,e4_frozen
 cts,-71.4,-7513.7,-132.7,,,11035.3,b4bb6c6,e4_frozen
 place,8.6,0.0,-8.3,,,9794.5,b4bb6c6-dirty,e5_nested_gates
 cts,3.0,0.0,-69.8,,,10627.2,b4bb6c6-dirty,e5_nested_gates
+route_global,-39.1,-1464.9,-42.3,0,,10784.7,ba0a901,e5_nested_gates
