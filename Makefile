@@ -216,6 +216,15 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# PICTURE
+# The README's layout picture, drawn from a database of the flow
+PICTURE_ODB ?= $(BUILD)/route_global.odb
+PICTURE_PNG ?= runs/layout.png
+.PHONY: picture
+picture:
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) $(OPENROAD_GUI) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/picture.log; exit 1; }
+
 clean-flow:
 	rm -rf $(BUILD)
 

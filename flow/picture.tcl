@@ -1,0 +1,21 @@
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 480.0}]
+
+# CELLS AND MACROS
+# Wires are left out, since at this size they hide the placement
+gui::clear_highlights -1
+gui::clear_selections
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)

@@ -6,9 +6,10 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Placed layout: bank macros along the north and south edges, the crosspoint logic between them](runs/e1_place_layout.png)
+![Globally routed layout: bank macros along the north and south edges, the crosspoint logic between them](runs/e5_route_global_layout.png)
 
-The picture is the placed design of run `e1_place` (commit 2063a04), 205.6 by 136.1 um of core.
+The picture is the globally routed design of run `e5_nested_gates` (commit ba0a901), 213.84 by 142.56 um of die,
+drawn by `make picture`.
 
 ## Targets
 
@@ -19,11 +20,11 @@ placement or global-route parasitics, or on the typical-only SRAM view, not on a
 |---|---|---|---|---|
 | Throughput | at least 32 grants per slot | 32.000 | ba0a901 | bench `test=workload` |
 | Uncontended latency | at most 18 cycles | 15 | ba0a901 | bench `test=latency` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS +3.0 ps after the clock tree (estimate) | ba0a901 | `e5_nested_gates` |
-| Hold at FF | 10 ps uncertainty | -69.8 ps after the clock tree and bounded repair (estimate) | ba0a901 | `e5_nested_gates` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met after the clock tree (estimate) | ba0a901 | `e5_nested_gates` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -39.1 ps, TNS -1.46 ns at global route (estimate) | ba0a901 | `e5_nested_gates` |
+| Hold at FF | 10 ps uncertainty | -42.3 ps at global route after bounded repair (estimate) | ba0a901 | `e5_nested_gates` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | ba0a901 | `e5_nested_gates` |
 | Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; `signoff --early` passes | b4bb6c6 | `e4_frozen` placement |
-| Global-route overflow | none | see the routing stage of `e5_nested_gates` | | |
+| Global-route overflow | none | 0 | ba0a901 | `e5_nested_gates` |
 | Placed instances | near 50,000 plus 16 SRAMs | 82,634 after placement, 88,497 after the clock tree | ba0a901 | `e5_nested_gates` |
 | Utilization | 47% | 47.3% after placement repair, taps and macros included | ba0a901 | `e5_nested_gates` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
@@ -96,7 +97,7 @@ every corner, and then the project's own checks. These are
 
 Not signed off. The RTL was frozen at commit b4bb6c6, and changed once since, at ba0a901, to take registers with
 their own load enables out from behind the coarse clock gates (runs/e5_nested_gates.rst). The outline was fixed at
-freeze. The design is placed and has its clock tree, with setup met and hold 70 ps short at that stage (estimates on
-placement parasitics). Detailed routing, GDS and the whole sign-off run are not done yet, and every check that
+freeze. The design is routed globally with no overflow, 39 ps short of setup and 42 ps short of hold on
+global-route parasitics (estimates). Detailed routing, GDS and the whole sign-off run are not done yet, and every check that
 needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size estimate;
 runs/synth_engines.rst gives the count by unit.
