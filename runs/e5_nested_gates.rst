@@ -62,3 +62,32 @@ Unchecked
 - Skew inside ``clk`` is still about 170 ps, now set by the register-file clock pins (468 ps at
   ``g_bank[13]``'s ``rclk``) against the earliest link registers.
 - Hold repair stopped at its bound with the worst miss at a register-file address input.
+
+Routing
+-------
+
+The routing stage of ``e5_nested_gates`` routed globally with no overflow after seven of the
+router's extra iterations, with M6 and M7 keeping a 10% reserve in place of 25%. Repair on
+global-route parasitics then ran to its bounds, with the router in incremental mode, and ended with
+these warnings::
+
+    [INFO RSZ-0094] Found 292 endpoints with setup violations.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1286 endpoints with hold violations.
+
+================================== ===================
+figure (global-route parasitics)    ``e5_nested_gates``
+================================== ===================
+setup WNS, slow (ps)                -39.1
+setup TNS (ps)                      -1,464.9
+hold WNS, slow / fast (ps)          -22.8 / -42.3
+cells                               90,613
+``clk`` latency, slow (ps)          301 to 483
+macro minus bank flop clock (ps)    -2 to +98
+worst clock pin slew (ps)           157
+================================== ===================
+
+The worst setup paths are the engine's accept step, from a grant decoder's index register through the
+accept arbiter to the grant pointers and the issue register, 20 to 22 cells deep. Detailed routing
+on 12 threads went from 36,401 violations after its first pass to 7,404, 6,149, and 223 by the
+twelfth iteration, an hour in.
