@@ -23,14 +23,15 @@ placement or global-route parasitics, or on the typical-only SRAM view, not on a
 | Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -39.1 ps, TNS -1.46 ns at global route (estimate) | ba0a901 | `e5_nested_gates` |
 | Hold at FF | 10 ps uncertainty | -42.3 ps at global route after bounded repair (estimate) | ba0a901 | `e5_nested_gates` |
 | AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | ba0a901 | `e5_nested_gates` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; `signoff --early` passes | b4bb6c6 | `e4_frozen` placement |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; `signoff --early` passes with the built tree | ba0a901 | `e5_nested_gates` global route |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 348 to 465 ps at SS with the macro pins, 117 ps spread (estimate) | ba0a901 | `scripts/check_clock -estimate` on the global route |
 | Global-route overflow | none | 0 | ba0a901 | `e5_nested_gates` |
 | Placed instances | near 50,000 plus 16 SRAMs | 82,634 after placement, 88,497 after the clock tree | ba0a901 | `e5_nested_gates` |
 | Utilization | 47% | 47.3% after placement repair, taps and macros included | ba0a901 | `e5_nested_gates` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% | ba0a901 | `e5_nested_gates` |
+| SLVT cells | at most 35% | 0% of 90,613 (LVT 28.2%, RVT 71.8%) | ba0a901 | `scripts/check_layout` on the global route |
 | Static IR drop per rail | at most 3% | 1.14% (estimate, placement, default activity) | b4bb6c6 | `e4_frozen` |
-| Idle standard-cell power | at most 15% of the sustained run's | 9.2% (estimate, placed netlist of 80e1fd1, no tree) | 80e1fd1 | `scripts/idle_power -estimate` |
+| Idle standard-cell power | at most 15% of the sustained run's | 14.2%, 4.67 of 32.90 mW (estimate, placement parasitics, typical) | ba0a901 | `scripts/idle_power -estimate` on the global route |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | ba0a901 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100%, 98.8% | ba0a901 | `signoff --only coverage` |
 
