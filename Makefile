@@ -23,7 +23,7 @@ export SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 export TMPDIR := /tmp
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP \
                CLOCK_GATE_LEAF_SINKS CLOCK_GATE_WEAK_SINKS CLOCK_GATE_STRONG_CELL REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS HOLD_MARGIN_PS
-export ROUTE_REPAIR DETAIL_ROUTE_THREADS FILL_CELLS GDS_ALLOW_EMPTY
+export ROUTE_REPAIR DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
@@ -146,13 +146,16 @@ record:
 CTS_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS \
                CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP \
                CLOCK_GATE_LEAF_SINKS CLOCK_GATE_WEAK_SINKS CLOCK_GATE_STRONG_CELL REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
-ROUTE_VARS  := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
-               SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR FILL_CELLS DETAIL_ROUTE_THREADS REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS GRT_OVERFLOW_LIMIT
+ROUTE_GLOBAL_VARS := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
+               SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS \
+               GRT_OVERFLOW_LIMIT
+ROUTE_VARS  := $(COMMON_VARS) FILL_CELLS DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERATIONS
 FINISH_VARS := $(COMMON_VARS) FILL_CELLS
 GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
 
-.PHONY: cts route final gds
+.PHONY: cts route-global route final gds
 cts: $(BUILD)/cts.odb
+route-global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -165,14 +168,20 @@ $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_openroad,$(BUILD)/place.odb,cts)
 
-# ROUTING
-# Also writes $(BUILD)/route_global.odb ahead of detailed routing
-$(STAMPS)/route.sha: $(BUILD)/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts.odb $(FUNC_SDC) flow/load.tcl flow/route.tcl flow/timing_report.tcl \
-	  flow/clock_report.tcl,$(ROUTE_VARS))
+# GLOBAL ROUTE AFTER THE TREE
+$(STAMPS)/route_global.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(FUNC_SDC) flow/load.tcl flow/route_global.tcl flow/timing_report.tcl \
+	  flow/clock_report.tcl,$(ROUTE_GLOBAL_VARS))
+
+$(BUILD)/route_global.odb: $(STAMPS)/route_global.sha
+	$(call run_openroad,$(BUILD)/cts.odb,route_global)
+
+# DETAILED ROUTE
+$(STAMPS)/route.sha: $(BUILD)/route_global.odb FORCE
+	$(call stamp,$(BUILD)/route_global.odb $(FUNC_SDC) flow/load.tcl flow/route.tcl,$(ROUTE_VARS))
 
 $(BUILD)/route.odb: $(STAMPS)/route.sha
-	$(call run_openroad,$(BUILD)/cts.odb,route)
+	$(call run_openroad,$(BUILD)/route_global.odb,route)
 
 # FINISHING
 # Also writes $(BUILD)/final.def, final.v and final.spef

@@ -97,6 +97,9 @@ HOLD_MARGIN_PS       ?= 10
 # ROUTING
 ROUTE_REPAIR         ?= 1
 DETAIL_ROUTE_THREADS ?= 12
+# In e5_nested_gates the router had 190 violations left after 16 iterations and lost about five an
+# iteration after that, at over two minutes each
+DETAIL_ROUTE_ITERATIONS ?= 24
 FILL_CELLS           ?= $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                         DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 

@@ -47,6 +47,13 @@ content of its inputs changes:
 | `make pdn` | power grid |
 | `make place` | scan flop swap, placement, chain stitching, repair |
 | `make grt` | global route and repair on its parasitics, layout and congestion pictures |
+| `make cts` | clock gates copied to the leaves, clock tree, repair at both corners |
+| `make route-global` | global route after the tree, and bounded repair on its parasitics |
+| `make route` | fill and detailed route, stopped at a bound of iterations |
+| `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
+| `make gds` | GDS streamed with KLayout |
+| `make signoff` | the whole sign-off run and the own checks |
+| `make picture` | the layout picture of a database |
 | `make ci-place` | the shorter flow through global placement that CI runs |
 
 The test command, which CI runs, is
