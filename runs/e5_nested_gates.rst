@@ -90,4 +90,8 @@ worst clock pin slew (ps)           157
 The worst setup paths are the engine's accept step, from a grant decoder's index register through the
 accept arbiter to the grant pointers and the issue register, 20 to 22 cells deep. Detailed routing
 on 12 threads went from 36,401 violations after its first pass to 7,404, 6,149, and 223 by the
-twelfth iteration, an hour in.
+twelfth iteration, an hour in. After that it lost about five violations an iteration at over two
+minutes each, and read 174 at its 34th iteration, two hours in, when this record was written. No
+routed database, DRC report or GDS exists from this run. The flow now stops the detailed router at 24
+iterations and leaves the remaining markers to sign-off, and the next step is to read those markers
+by layer and rule before the run is repeated.

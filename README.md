@@ -106,6 +106,7 @@ every corner, and then the project's own checks. These are
 Not signed off. The RTL was frozen at commit b4bb6c6, and changed once since, at ba0a901, to take registers with
 their own load enables out from behind the coarse clock gates (runs/e5_nested_gates.rst). The outline was fixed at
 freeze. The design is routed globally with no overflow, 39 ps short of setup and 42 ps short of hold on
-global-route parasitics (estimates). Detailed routing, GDS and the whole sign-off run are not done yet, and every check that
+global-route parasitics (estimates). Detailed routing did not converge in the time it had (174 violations after 34 iterations), so GDS and the whole
+sign-off run are not done yet, and every check that
 needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size estimate;
 runs/synth_engines.rst gives the count by unit.
