@@ -3,7 +3,8 @@ Hasp-ARB integration notes
 
 Hasp-ARB goes to the chip top as a hard block, flat and one level, with its 16 SRAM macros inside. The control-link
 PCS abuts its north and south edges, and its east edge drives the crossbar drivers across the die. It is delivered in
-two revisions with the same outline and pins, the base ``hasp_arb`` and the class-1 rule ECO ``hasp_arb_eco``.
+two revisions with the same outline and pins, the base ``hasp_arb`` and the class-1 rule ECO ``hasp_arb_eco``. The
+outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um with a 2.16 um margin).
 
 The block is not signed off yet. Figures that a run must give are marked as not yet measured, and items still open
 are marked open.
@@ -69,7 +70,14 @@ Clocks and resets
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
 does. Each clock must run while its reset is released, and ``clk`` must run through the 64-cycle bank sweep that
-follows. In ``shift`` the reset synchronizers are bypassed, and the tester drives both resets straight to the flops.
+follows. At power-up both resets must be asserted together for at least four cycles of each clock, which sets the
+snapshot handshake. In ``shift`` the reset synchronizers are bypassed, and the tester drives both resets straight to
+the flops.
+
+A ``SNAPSHOT`` write holds the AHB bus with wait states until the core has copied the counters, five wait states at
+the nominal clocks, and a counter read right after it waits a few more cycles while the handshake returns. A
+``SNAPSHOT`` write that meets core reset ends with ERROR, and software should then wait for ``STATUS.ready`` and
+write again.
 
 
 Port timing
@@ -174,7 +182,6 @@ The bit position is fixed by the ECO patch (open).
 Open items
 ----------
 
-* ``ENGINES`` and the outline dimensions, set at the first synthesis and at RTL freeze.
 * The pin order along each edge.
 * The M9 strap pitch and offset, to be matched to the chip grid.
 * The chip's own IR-drop limit, taken here as 3% per rail.
