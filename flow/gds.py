@@ -55,5 +55,8 @@ for cell in stream.each_cell():
 if errors:
     sys.exit(1)
 
-stream.write(gds_file)
+# The flow writes to a temporary name first, so the format is given rather than taken from the suffix
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+stream.write(gds_file, save_options)
 print(f"{gds_file}: {sum(1 for _ in stream.each_cell())} cells")
