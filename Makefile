@@ -137,10 +137,11 @@ ci-place: $(BUILD)/pdn.odb
 STAGE ?= grt
 record:
 	@test -n "$(RUN)" || { echo "record needs RUN=name"; exit 1; }
-	@test -f runs/runs.csv || echo "stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run" > runs/runs.csv
+	@test -f runs/runs.csv || echo "stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run,hold_slow_ps,hold_fast_ps" > runs/runs.csv
 	@awk -v stage=$(STAGE) -v commit=$$(git describe --always --dirty) -v run=$(RUN) \
-	  '{value[$$1] = $$2} END {printf "%s,%s,%s,%s,%s,%s,%s,%s,%s\n", stage, value["wns_ps"], value["tns_ps"], \
-	  value["hold_ps"], value["overflow_gcells"], value["drc_markers"], value["area_um2"], commit, run}' \
+	  '{value[$$1] = $$2} END {printf "%s,%s,%s,%s,%s,%s,%s,%s,%s,%s,%s\n", stage, value["wns_ps"], value["tns_ps"], \
+	  value["hold_ps"], value["overflow_gcells"], value["drc_markers"], value["area_um2"], commit, run, \
+	  value["hold_slow_ps"], value["hold_fast_ps"]}' \
 	  $(REPORTS_DIR)/$(STAGE)_metrics.txt | tee -a runs/runs.csv
 
 CTS_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS SETUP_MARGIN_PS HOLD_MARGIN_PS \
@@ -229,9 +230,10 @@ signoff: $(BUILD)/final.gds
 # The README's layout picture, drawn from a database of the flow
 PICTURE_ODB ?= $(BUILD)/route_global.odb
 PICTURE_PNG ?= runs/layout.png
+PICTURE_WIRES ?= 0
 .PHONY: picture
 picture:
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) $(OPENROAD_GUI) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIRES=$(PICTURE_WIRES) $(OPENROAD_GUI) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 clean-flow:

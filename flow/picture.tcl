@@ -18,4 +18,16 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
+# ROUTING
+# A routed database is drawn with its signal and clock wires, and the supply grid left out
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 960.0}]
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+}
 save_image -area $area -resolution $resolution $::env(PICTURE_PNG)

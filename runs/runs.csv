@@ -1,28 +1,29 @@
-stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run
-place,-6.2,-38.7,-8.3,,,10240.6,8422e41-dirty,e1_first
-grt,-197.7,-54857.5,-7.4,0,,10240.6,8422e41-dirty,e1_first
-place,-72.2,-9423.7,-8.3,,,9866.3,8422e41-dirty,e1_no_timing_driven
-grt,-96.4,-8599.0,-7.4,0,,10087.6,8422e41-dirty,e1_grt_adjust_025
-place,-4.3,-9.5,-8.3,,,10350.1,8422e41-dirty,e1_density_045
-grt,-91.4,-5962.3,-7.4,0,,10357.6,8422e41-dirty,e1_density_045
-place,-3.2,-10.8,-7.9,,,10203.2,2063a04,e1_place
-grt,-16.8,-393.5,-6.9,0,,10216.3,2063a04,e1_place
-place,-4.7,-28.4,-8.1,,,9999.9,2063a04,e1_density_055
-grt,-75.3,-4825.6,-6.8,0,,10005.2,2063a04,e1_density_055
-cts,-288.7,-24449.6,-179.0,,,,2063a04-dirty,e2_cts_run2_before_repair
-cts,-274.0,-13939.8,-175.8,,,,2063a04-dirty,e2_cts_tree_only
-place,-2.4,-6.7,-8.1,,,10188.2,2063a04-dirty,e1_rtl_b
-grt,-67.6,-1782.7,-7.4,0,,10191.2,2063a04-dirty,e1_rtl_b
-grt,-29.1,-306.5,-7.4,0,,10191.9,2063a04-dirty,e1_rtl_b_critical_10
-grt,-35.1,-215.9,-7.4,0,,10194.3,2063a04-dirty,e1_rtl_b_margin_30
-place,-2.6,-2.9,-7.8,,,10184.8,2063a04-dirty,e1_rtl_c
-grt,-47.1,-875.0,-6.8,0,,10198.7,2063a04-dirty,e1_rtl_c
-grt,-12.8,-76.4,-6.8,0,,10209.1,2063a04-dirty,e1_rtl_c_critical_10_margin_30
-grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30
-route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt
-place,-3.1,-6.6,-8.3,,,9845.5,2063a04-dirty,e1_rtl_d
-place,-11.5,-13.9,-7.9,,,9977.6,b4bb6c6,e4_frozen
-cts,-71.4,-7513.7,-132.7,,,11035.3,b4bb6c6,e4_frozen
-place,8.6,0.0,-8.3,,,9794.5,b4bb6c6-dirty,e5_nested_gates
-cts,3.0,0.0,-69.8,,,10627.2,b4bb6c6-dirty,e5_nested_gates
-route_global,-39.1,-1464.9,-42.3,0,,10784.7,ba0a901,e5_nested_gates
+stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,run,hold_slow_ps,hold_fast_ps
+place,-6.2,-38.7,-8.3,,,10240.6,8422e41-dirty,e1_first,,
+grt,-197.7,-54857.5,-7.4,0,,10240.6,8422e41-dirty,e1_first,,
+place,-72.2,-9423.7,-8.3,,,9866.3,8422e41-dirty,e1_no_timing_driven,,
+grt,-96.4,-8599.0,-7.4,0,,10087.6,8422e41-dirty,e1_grt_adjust_025,,
+place,-4.3,-9.5,-8.3,,,10350.1,8422e41-dirty,e1_density_045,,
+grt,-91.4,-5962.3,-7.4,0,,10357.6,8422e41-dirty,e1_density_045,,
+place,-3.2,-10.8,-7.9,,,10203.2,2063a04,e1_place,,
+grt,-16.8,-393.5,-6.9,0,,10216.3,2063a04,e1_place,,
+place,-4.7,-28.4,-8.1,,,9999.9,2063a04,e1_density_055,,
+grt,-75.3,-4825.6,-6.8,0,,10005.2,2063a04,e1_density_055,,
+cts,-288.7,-24449.6,-179.0,,,,2063a04-dirty,e2_cts_run2_before_repair,,
+cts,-274.0,-13939.8,-175.8,,,,2063a04-dirty,e2_cts_tree_only,,
+place,-2.4,-6.7,-8.1,,,10188.2,2063a04-dirty,e1_rtl_b,,
+grt,-67.6,-1782.7,-7.4,0,,10191.2,2063a04-dirty,e1_rtl_b,,
+grt,-29.1,-306.5,-7.4,0,,10191.9,2063a04-dirty,e1_rtl_b_critical_10,,
+grt,-35.1,-215.9,-7.4,0,,10194.3,2063a04-dirty,e1_rtl_b_margin_30,,
+place,-2.6,-2.9,-7.8,,,10184.8,2063a04-dirty,e1_rtl_c,,
+grt,-47.1,-875.0,-6.8,0,,10198.7,2063a04-dirty,e1_rtl_c,,
+grt,-12.8,-76.4,-6.8,0,,10209.1,2063a04-dirty,e1_rtl_c_critical_10_margin_30,,
+grt,-47.4,-870.7,-6.8,0,,10210.9,2063a04-dirty,e1_rtl_c_critical_20_margin_30,,
+route_global,-272.4,-52133.2,-178.9,0,,10513.2,2063a04-dirty,e2_tree_only_grt,,
+place,-3.1,-6.6,-8.3,,,9845.5,2063a04-dirty,e1_rtl_d,,
+place,-11.5,-13.9,-7.9,,,9977.6,b4bb6c6,e4_frozen,,
+cts,-71.4,-7513.7,-132.7,,,11035.3,b4bb6c6,e4_frozen,,
+place,8.6,0.0,-8.3,,,9794.5,b4bb6c6-dirty,e5_nested_gates,,
+cts,3.0,0.0,-69.8,,,10627.2,b4bb6c6-dirty,e5_nested_gates,,
+route_global,-39.1,-1464.9,-42.3,0,,10784.7,ba0a901,e5_nested_gates,-22.8,-42.3
+signoff,-77.5,-7347.1,-42.9,0,147,10784.7,cf6b85a,e6_route,-13.2,-42.9

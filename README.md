@@ -6,34 +6,38 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Globally routed layout: bank macros along the north and south edges, the crosspoint logic between them](runs/e5_route_global_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e6_route_layout.png)
 
-The picture is the globally routed design of run `e5_nested_gates` (commit ba0a901), 213.84 by 142.56 um of die,
-drawn by `make picture`.
+The picture is the detailed route of run `e6_route` (commit cf6b85a), 213.84 by 142.56 um of die, with signal and
+clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
 
 ## Targets
 
-Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well. Figures marked as estimates rest on
-placement or global-route parasitics, or on the typical-only SRAM view, not on a sign-off run.
+Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Sign-off figures come from the
+whole `signoff run` on the detailed route of `e6_route`, whose recorded verdict was SIGNOFF OPEN (runs/e6_route.rst). Paths
+through the register files and the power figures rest on their typical-only view and are estimates.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | ba0a901 | bench `test=workload` |
-| Uncontended latency | at most 18 cycles | 15 | ba0a901 | bench `test=latency` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | WNS -39.1 ps, TNS -1.46 ns at global route (estimate) | ba0a901 | `e5_nested_gates` |
-| Hold at FF | 10 ps uncertainty | -42.3 ps at global route after bounded repair (estimate) | ba0a901 | `e5_nested_gates` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met at global route (estimate) | ba0a901 | `e5_nested_gates` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; `signoff --early` passes with the built tree | ba0a901 | `e5_nested_gates` global route |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 348 to 465 ps at SS with the macro pins, 117 ps spread (estimate) | ba0a901 | `scripts/check_clock -estimate` on the global route |
+| Throughput | at least 32 grants per slot | 32.000 | cf6b85a | sign-off bench `test=workload` |
+| Uncontended latency | at most 18 cycles | 15 | cf6b85a | sign-off bench `test=latency` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | not met: WNS -77.5 ps, TNS -7.35 ns, 293 endpoints | cf6b85a | sign-off, `e6_route` |
+| Hold | 10 ps uncertainty | not met: -13.2 ps at SS, -33.4 ps at TT, -42.9 ps at FF | cf6b85a | sign-off, `e6_route` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met (only `clk` paths miss) | cf6b85a | sign-off, `e6_route` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | cf6b85a | sign-off, `e6_route` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | not met: slew 113 ps (233 pins), port registers 70.7 ps (22 of 1,109) | cf6b85a | sign-off, `e6_route` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 334 to 467 ps at SS, 134 ps spread; 207 to 295 ps at FF | cf6b85a | `scripts/check_clock` on the sign-off parasitics |
 | Global-route overflow | none | 0 | ba0a901 | `e5_nested_gates` |
-| Placed instances | near 50,000 plus 16 SRAMs | 82,634 after placement, 88,497 after the clock tree | ba0a901 | `e5_nested_gates` |
-| Utilization | 47% | 47.3% after placement repair, taps and macros included | ba0a901 | `e5_nested_gates` |
+| Detailed route | no violations | not met: 147 Rect Only markers on 23 clock trunk nets | cf6b85a | `e6_route` |
+| Layout rules | the kit's deck | not met: 627 markers in 66 of 330 windows, in the trunk wires and the M5 to M8 power vias | cf6b85a | sign-off, `e6_route` |
+| Placed instances | near 50,000 plus 16 SRAMs | 90,613 after routing | cf6b85a | sign-off, `e6_route` |
+| Utilization | 47% at placement | 47.3% after placement repair; 50.7% routed (cells and macros over the core) | cf6b85a | `e5_nested_gates`, sign-off `e6_route` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 90,613 (LVT 28.2%, RVT 71.8%) | ba0a901 | `scripts/check_layout` on the global route |
-| Static IR drop per rail | at most 3% | 1.14% (estimate, placement, default activity) | b4bb6c6 | `e4_frozen` |
-| Idle standard-cell power | at most 15% of the sustained run's | 14.2%, 4.67 of 32.90 mW (estimate, placement parasitics, typical) | ba0a901 | `scripts/idle_power -estimate` on the global route |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | ba0a901 | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 100%, 98.8% | ba0a901 | `signoff --only coverage` |
+| SLVT cells | at most 35% | 0% of 90,613 (LVT 28.2%, RVT 71.8%) | cf6b85a | `scripts/check_layout` on the final database |
+| Static IR drop per rail | at most 3% | 0.98% (6.85 mV; estimate, register file power from its typical view) | cf6b85a | sign-off, `e6_route` |
+| Idle standard-cell power | at most 15% of the sustained run's | not met: 15.03%, 5.178 of 34.445 mW at TT (estimate) | cf6b85a | `scripts/idle_power` on the sign-off parasitics |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | cf6b85a | sign-off, `e6_route` |
+| Coverage | 90% of lines and branches | 100%, 98.8% | cf6b85a | sign-off, `e6_route` |
 
 ## Build and test
 
@@ -53,7 +57,7 @@ content of its inputs changes:
 | `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
 | `make gds` | GDS streamed with KLayout |
 | `make signoff` | the whole sign-off run and the own checks |
-| `make picture` | the layout picture of a database |
+| `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make ci-place` | the shorter flow through global placement that CI runs |
 
 The test command, which CI runs, is
@@ -75,6 +79,8 @@ every corner, and then the project's own checks. These are
 | `scripts/check_layout` | SLVT share, utilization, outline and pin sides of the final database |
 | `scripts/check_clock` | insertion delay and skew of both clocks, with the macro clock pins |
 | `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
+
+`scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records.
 
 ## Tools
 
@@ -105,8 +111,10 @@ every corner, and then the project's own checks. These are
 
 Not signed off. The RTL was frozen at commit b4bb6c6, and changed once since, at ba0a901, to take registers with
 their own load enables out from behind the coarse clock gates (runs/e5_nested_gates.rst). The outline was fixed at
-freeze. The design is routed globally with no overflow, 39 ps short of setup and 42 ps short of hold on
-global-route parasitics (estimates). Detailed routing did not converge in the time it had (174 violations after 34 iterations), so GDS and the whole
-sign-off run are not done yet, and every check that
-needs them is open in `signoff/pending`. The placed design is 1.7 times the specification's size estimate;
-runs/synth_engines.rst gives the count by unit.
+freeze. The design is routed in detail and streamed to GDS, and the whole sign-off run has judged it in both modes
+(runs/e6_route.rst, runs/signoff.csv). Function, equivalence, structure, crossings, placement, grid, IR drop, LVS
+and power pass. Setup misses by 77.5 ps in the engine's accept step, hold by up to 42.9 ps, the clock tree misses
+the slew and port-register bars, one `scan_en` branch misses the slew limit, and the router and the kit's deck find
+markers on the double-width clock trunk wires and at the power grid's stacked vias. Each stands in
+`signoff/pending` with its figure, as does idle power at 15.03% against 15%. The placed design is 1.7 times the
+specification's size estimate; runs/synth_engines.rst gives the count by unit.
