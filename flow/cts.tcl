@@ -119,7 +119,11 @@ report_worst_slack -min -digits 1
 # TIMING REPAIR
 # Both corners are loaded, so setup is judged at the slow one and hold at the fast one
 set_dont_use $::env(DONT_USE_CELLS)
+# As at placement, scan_en and test_mode are free while repair buffers their nets, which now reach the
+# copied clock gates
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$::env(CTS_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_iterations $::env(REPAIR_ITERATIONS)
@@ -134,9 +138,11 @@ optimize_mirroring
 check_placement -verbose
 
 # TRUNK RULE
-# Nets that drive only tree buffers are the trunk, and they get double width and spacing
+# Nets that drive only tree buffers are the trunk, and they get double spacing. A double width breaks the
+# kit's rule that M4 and M5 wires be an odd multiple of the minimum width, and its notches at vias are not
+# rectangles.
 set trunk_layers [string map {- :} $::env(CLOCK_ROUTING_LAYERS)]
-create_ndr -name clock_trunk -spacing [list $trunk_layers *2] -width [list $trunk_layers *2]
+create_ndr -name clock_trunk -spacing [list $trunk_layers *2]
 set trunk_nets 0
 foreach net [sta::find_all_clk_nets] {
   set loads 0

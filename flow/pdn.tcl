@@ -21,7 +21,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep V6 and V7 cuts 46 nm apart and V8 cuts 57 nm apart, as the rules ask
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Eight rows keep the stacked M6 and M7 pads under the 640 nm limit across the wide M8 straps
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -30,7 +31,7 @@ define_pdn_grid -name macro -macro -cells $::env(MACROS) -voltage_domains CORE -
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(MACRO_STRAP_PITCH) -offset 0.6
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}
-add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macro -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
 

@@ -21,7 +21,10 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 if {$::env(ROUTE_REPAIR)} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  # As at placement, scan_en and test_mode are free while repair buffers their nets
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns $::env(REPAIR_TNS_PERCENT) \
     -max_iterations $::env(REPAIR_ITERATIONS)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
