@@ -30,7 +30,10 @@ if {$::env(ROUTE_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+  # The rerouted nets can leave a few congested cells, which the overflow limit below judges rather than
+  # the router's own error
+  grt::set_allow_congestion 1
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
   global_connect
 }
 
