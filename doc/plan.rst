@@ -141,6 +141,15 @@ against the 16,000 planned, and the counts with their filter at 34,000 against 1
 exceeds the estimate. The first placement (run e1_place) confirmed 86,922 cells. The record is
 runs/synth_engines.rst.
 
+Planned size
+~~~~~~~~~~~~
+
+The specification's estimate of about 50,000 placed instances cannot be reached by any engine count. Without engines
+the block is about 43,000 cells, and each engine adds about 40,000 (27,000 in the engine and 13,000 to 19,000 in the
+request filter that serves it). The design is neither padded nor cut to meet the figure, so the planned size is the
+count measured at ``ENGINES`` = 1: about 82,000 synthesized instances (81,833 on the frozen RTL) and about 91,000
+placed ones (90,613 in the detailed route of run e6_route). The sign-off limit of 100,000 cells stands for that size.
+
 
 Timing budgets
 --------------

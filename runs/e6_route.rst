@@ -53,11 +53,12 @@ drc            M4.W.3 (88) and M5.W.3 (14), double-width trunk wires on M4 and M
                (66 of 330 windows judged)
 ============== =====================================================================================
 
-Equivalence, RTL against netlist, structure, crossings, placement, macros, grid, antenna, power, IR
+Equivalence, RTL against netlist, structure, crossings, placement, macros, grid, power, IR
 drop, LVS (metal and vias traced to the cells' pins), corners, parasitics, gate-level simulation,
 bench, coverage and mutants passed. The own checks on the final database read 0% SLVT, a 1.500
 outline, pins on their sides, a ``clk`` tree of 334 to 467 ps at SS with the macro pins, and idle
-power at 15.03% of the sustained run's (5.178 of 34.445 mW at TT), just over the limit.
+power at 15.03% of the sustained run's (5.178 of 34.445 mW at TT), just over the limit. The antenna check was not
+applicable, since the kit has no antenna rules, as the verdict line says.
 
 The setup misses are the engine's accept step again, 16 to 20 cells from a grant decoder's index
 register to the grant pointers and the issue register. On extracted parasitics the long nets of the

@@ -74,3 +74,7 @@ min = 32.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 30486
