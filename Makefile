@@ -255,3 +255,6 @@ own-checks:
 	scripts/check_clock -odb $(FINAL_ODB) -slow_spef $(SIGNOFF_SPEF)/SS.spef -fast_spef $(SIGNOFF_SPEF)/FF.spef || status=1; \
 	scripts/idle_power -odb $(FINAL_ODB) -spef $(SIGNOFF_SPEF)/TT.spef || status=1; \
 	exit $$status
+
+# CLASS PRIORITY REVISION
+include eco/eco.mk

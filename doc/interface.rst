@@ -311,3 +311,72 @@ Where requests meet
 * Two ``SNAPSHOT`` writes in a row. The second waits until the first handshake has returned, and then takes its own
   copy.
 * A ``SNAPSHOT`` write and the start of core reset. The write gets OKAY only if the copy was taken, else ERROR.
+
+Class 1 priority (revision hasp_arb_eco)
+----------------------------------------
+
+The revision hasp_arb_eco is delivered beside the base and has the same ports. It adds bit 1 of ``CONTROL``,
+``class_priority``. While the bit is set, a grant serves class 1 ahead of class 0 in a VOQ that holds 1,024 or
+more class-1 cells. With the bit clear the revision behaves exactly as the base at every port and register, cycle
+for cycle.
+
+=======  ===========  ====  ==================  ======  ==========  =============================================
+Offset   Register     Bits  Field               Access  Reset       Contents
+=======  ===========  ====  ==================  ======  ==========  =============================================
+0x000    ``CONTROL``  0     ``enable``          RW      0, hresetn  scheduling, as in the base
+0x000    ``CONTROL``  1     ``class_priority``  RW      0, hresetn  class 1 first at 1,024 or more class-1 cells
+0x000    ``CONTROL``  31:2                      RO      0           read 0, writes ignored
+=======  ===========  ====  ==================  ======  ==========  =============================================
+
+A write to ``CONTROL`` sets both bits from ``ahb_hwdata[1:0]``, and a read returns them in bits 1:0.
+
+Class choice
+  A grant of VOQ (i,j) serves class 1 if ``class_priority`` governs it as 1 and Q(i,j,1) is 1,024 or more.
+  Otherwise it serves the lowest-numbered class whose count is not zero, as in the base. The count is the one
+  that the grant's bank operation reads, so it includes an arrival accepted at the same boundary. The served
+  class is the one that is decremented, carried in ``link_gnt_class`` and counted in ``GRANTS_CLASS0`` to
+  ``GRANTS_CLASS3``. The remaining total T, the grant timing and the crossbar configuration do not depend on it.
+
+The class served by a grant with class 0 empty and not empty:
+
+==========  ==========  =======================  =======================
+Q(i,j,0)    Q(i,j,1)    ``class_priority`` = 0   ``class_priority`` = 1
+==========  ==========  =======================  =======================
+0           1,023       1                        1
+0           1,024       1                        1
+0           1,025       1                        1
+1 or more   1,023       0                        0
+1 or more   1,024       0                        1
+1 or more   1,025       0                        1
+==========  ==========  =======================  =======================
+
+Classes 2 and 3 are served only while classes 0 and 1 are both empty. Each grant takes one cell, so a VOQ that
+holds three class-0 and 1,025 class-1 cells, with the bit set and nothing arriving, is served class 1, 1, 0, 0, 0
+and then class 1 again.
+
+Timing of a change
+  ``class_priority`` reaches ``clk`` through its own two-flop synchronizer, beside those of the enables and on
+  the same clock gate, which is closed in core reset. It has no slot register. The matching issued at boundary s
+  is read by the banks in phases 2 and 3 of slot s, and each grant's class is chosen in the next cycle: cycle
+  4s+3 for input 2b and cycle 4s+4 for input 2b+1. The choice takes the synchronizer output of that cycle, which
+  is the register value from before the rising edge of ``clk`` that starts the bank read, cycle 4s+2 for an even
+  input and cycle 4s+3 for an odd input.
+
+A change of the bit therefore takes effect grant by grant. Every grant of the matching issued at boundary s
+follows a new value if the register holds it before the edge that starts cycle 4s+2, and none does if it changes
+after the edge that starts cycle 4s+3. A change between those two edges reaches the odd inputs of that matching
+and not the even ones. The scheduling enable that governs slot s is sampled before the edge that starts cycle
+4s-2, so a single write of 0x3 to ``CONTROL`` applies the new bit to every grant of the first matching that the
+enable lets through.
+
+Resets
+  * AHB reset alone clears ``class_priority`` with ``enable`` and ``PORT_ENABLE`` at the first rising edge of
+    ``hclk`` at which ``hresetn`` is low, and the synchronizer passes the 0 on within two ``clk`` cycles. Edges
+    already in an engine or in the issue register are still granted, each with the value that the rule above
+    gives it. The VOQ counts stay, so once the enables are written again grants serve class 0 first until
+    ``class_priority`` is set again.
+  * Core reset alone keeps ``class_priority``, like every AHB register, and reads return it during the reset.
+    The VOQ counts are cleared, so the bit acts again only after a VOQ has received 1,024 class-1 cells.
+  * An access in the first cycle after either reset ends follows `Resets`_. A ``CONTROL`` write whose address
+    phase falls before the AHB logic leaves reset is held with wait states and then performed, so its bit 1
+    takes effect like that of any later write.
