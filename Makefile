@@ -256,5 +256,8 @@ own-checks:
 	scripts/idle_power -odb $(FINAL_ODB) -spef $(SIGNOFF_SPEF)/TT.spef || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 # CLASS PRIORITY REVISION
 include eco/eco.mk

@@ -7,41 +7,102 @@ two revisions with the same outline and pins, the base ``hasp_arb`` and the clas
 outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um with a 2.16 um margin).
 
 The block is not signed off yet. Figures that a run must give are marked as not yet measured, and items still open
-are marked open.
+are marked open. The figures below that come from a layout were taken from the detailed route of run ``e6_route``
+through the view build and read-back of run ``e7_views``. They will move with the signed-off layout.
 
 
 Views
 -----
 
+``make views`` writes the views of one revision into ``build/views/REVISION/``, and every file name starts with the
+revision's name. The cell is ``hasp_arb`` in every view of both revisions, so the top can swap one for the other.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 48
+   :widths: 14 22 64
 
    * - View
-     - Contents
-     - Notes
+     - File
+     - Contents and notes
    * - GDS
-     - layout of each revision
-     - The SRAMs are ASAP7 ``fakeregfile_64x64`` abstracts with no layout of their own, and they are empty cells in
-       the GDS.
-   * - LEF
-     - abstract with outline, pins, obstructions and the M9 supply pins
-     - the same for both revisions
-   * - Liberty
-     - timing model of each revision at the slow, typical and fast corners
-     - one file per corner. Figures that rest on the SRAM's typical-only view are estimates, and the models inherit
-       that.
+     - ``REVISION.gds``
+     - layout as streamed by the flow. The SRAMs are ASAP7 ``fakeregfile_64x64`` abstracts with no layout of their
+       own, and they are empty cells in the GDS.
    * - Netlist
-     - final Verilog netlist of each revision, scan included
-     -
+     - ``REVISION.v``
+     - final Verilog netlist, scan, fill and tap cells included
    * - SPEF
-     - parasitics of each revision, one file per corner
-     - for flat timing at the top
+     - ``REVISION_SS.spef``, ``REVISION_FF.spef``
+     - parasitics for flat timing at the top, the slow corner's file for SS and TT. The kit's extraction rules hold a
+       single process corner, so both files come from one extraction and differ in nothing.
+   * - LEF
+     - ``REVISION.lef``
+     - abstract with outline, signal pins, the M9 supply pins and obstructions over the whole outline on M1 to M8.
+       M9 carries the supply pins and no obstruction.
+   * - Liberty
+     - ``REVISION_SS.lib``, ``_TT``, ``_FF``
+     - timing model of the ``func`` mode at each corner, written in a session of its own with only that corner
+       loaded (see `Timing models`_)
    * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
-     - the constraints that sign-off reads
+     - ``REVISION_func.sdc``, ``REVISION_shift.sdc``
+     - the block's port budgets, clocks and case analysis as the top reads them with the model (see `Port timing`_)
 
-The Makefile builds these views from the routed database of each revision. None has been built yet.
+The integrator also gets the block's own constraints, ``constraints/func.sdc`` and ``constraints/shift.sdc``, which
+are the ones that sign-off reads. Their input and output delays refer to a register clock pin inside the block, so
+they serve only flat timing of the block itself.
+
+
+Outline and pins
+----------------
+
+The macro is 213.84 x 142.56 um with its origin at the lower left corner. All 831 signal pins sit on the outline,
+one rectangle each, and the LEF records their order along each edge. The counts below are read back from the LEF.
+
+=====  ======================================================================================  ====  ====  ====  ====
+Edge   Ports                                                                                   M4    M5    M6    M7
+=====  ======================================================================================  ====  ====  ====  ====
+North  ``link_req_*`` and ``link_gnt_*`` of ports 0 to 15 (256 pins)                                 160         96
+South  ``link_req_*`` and ``link_gnt_*`` of ports 16 to 31 (256 pins)                                112         144
+East   ``xbar_config``, ``xbar_load`` (193 pins)                                                           193
+West   ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``,        18          108
+       ``scan_in``, ``scan_out`` (126 pins)
+=====  ======================================================================================  ====  ====  ====  ====
+
+Each VOQ bank sits between the link pins of its two ports. Inside the block signals use M1 to M7, and M8 and M9 carry
+its supply. The LEF obstructs M1 to M8 over the whole outline, so the top routes no signal over the block and reaches
+its pins only at the edge.
+
+
+Supply and IR drop
+------------------
+
+VDD and VSS are single nets with no power switching. Their pins are the block's vertical M9 straps, 1.6 um wide and
+full height, ten per net at a pitch of 21.6 um.
+
+=====  ====================================  ======
+Net    Strap left edges (um)                 Straps
+=====  ====================================  ======
+VSS    4.36 + 21.6 k, k = 0 to 9              10
+VDD    6.96 + 21.6 k, k = 0 to 9              10
+=====  ====================================  ======
+
+The top feeds the straps from above. The SRAMs take their supply from the block's grid through their M4 pins.
+
+Static drop adds across the levels of the chip. The block's share is 1% of the supply per rail, from its M9 pins down
+to the cell rails and macro pins, at the typical corner with the workload's power and each SRAM at 1.5 mW. With the
+specification's 3% per rail as the chip limit, that leaves 2% to the chip grid and bumps down to the M9 pins. The
+chip limit is taken from the block specification and is still to be confirmed for the chip (open).
+
+==========================  ==========================  ==============================================
+Figure                      Plan estimate               Measured
+==========================  ==========================  ==============================================
+Block power, sustained      about 64 mW                 not yet measured
+Static drop per rail        about 0.56% (3.9 mV)        0.98% (6.85 mV), sign-off on run ``e6_route``
+==========================  ==========================  ==============================================
+
+The measured drop uses the register files' stated 1.5 mW, so it is an estimate (see `Estimates`_). It lies just
+inside the block's share, and the drop of the grid with fewer M5 to M8 cuts that came after run ``e6_route`` has not
+been computed yet (open).
 
 
 Clocks and resets
@@ -56,10 +117,10 @@ Clocks and resets
      - Notes
    * - ``clk``
      - 1.2 ns (833.33 MHz) in ``func``, 10 ns in ``shift``
-     - core clock, enters on the west edge
+     - core clock, enters on the west edge on M4 at y = 110.3 um
    * - ``hclk``
      - 4.0 ns in ``func``, 10 ns in ``shift``
-     - AHB clock, asynchronous to ``clk``, enters on the west edge
+     - AHB clock, asynchronous to ``clk``, enters on the west edge on M6 at y = 70.8 um
    * - ``rst_n``
      - active low, asserted at any time
      - released through a synchronizer inside. The block leaves reset on the fourth ``clk`` edge after release and
@@ -68,11 +129,32 @@ Clocks and resets
      - active low, asserted at any time
      - released through a synchronizer inside. The AHB logic leaves reset two ``hclk`` edges after release.
 
+Each clock pin drives its own tree inside the block, with the SRAM clock pins on the ``clk`` register tree. The
+insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
+arrival is the average over the registers of the time midway between their early and late arrivals, with the
+sign-off derates. It is the point that the port budgets count from.
+
+======  ======  ==========================  ================
+Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
+======  ======  ==========================  ================
+clk     SS      258 to 429                  336.7
+clk     TT      204 to 334                  262.7
+clk     FF      172 to 281                  220.5
+hclk    SS      96 to 131                   105.0
+hclk    TT      72 to 93                    78.9
+hclk    FF      59 to 73                    64.2
+======  ======  ==========================  ================
+
+Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port, which gives
+380.1, 286.4 and 235.6 ps for ``clk``. The top drives the pin with its own cells, so the figures above are the ones to
+use with the model.
+
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
 does. Each clock must run while its reset is released, and ``clk`` must run through the 64-cycle bank sweep that
 follows. At power-up both resets must be asserted together for at least four cycles of each clock, which sets the
 snapshot handshake. In ``shift`` the reset synchronizers are bypassed, and the tester drives both resets straight to
-the flops.
+the flops. Both resets are asynchronous inputs, so the top needs only to bound their delay, to one ``clk`` period for
+``rst_n`` and one ``hclk`` period for ``hresetn``.
 
 A ``SNAPSHOT`` write holds the AHB bus with wait states until the core has copied the counters, five wait states at
 the nominal clocks, and a counter read right after it waits a few more cycles while the handshake returns. A
@@ -93,53 +175,74 @@ Ports                         Mode   Input delay      Output delay     Load
 all ports                     shift  0 to 3.0 ns      0 to 3.0 ns      as func
 ============================  =====  ===============  ===============  ========
 
-Every input is driven by a BUFx4_ASAP7_75t_R in the block's constraints. The link ports, the crossbar ports and scan
-chains 0 to 15 are timed to ``clk``, the AHB ports and scan chain 16 to ``hclk``. In ``func`` the scan budget is
-360 ps for the ``clk`` chains and 1.2 ns for the ``hclk`` chain, and ``test_mode`` and ``scan_en`` must be held at 0.
+The link ports, the crossbar ports and scan chains 0 to 15 are timed to ``clk``, the AHB ports and scan chain 16 to
+``hclk``. In ``func`` the scan budget is 360 ps for the ``clk`` chains and 1.2 ns for the ``hclk`` chain, and
+``test_mode`` and ``scan_en`` must be held at 0. In ``shift`` both are held at 1.
 
-The block counts these budgets from the mean clock arrival at its port registers. Every link and crossbar output comes
-straight from a flop, and every link input goes straight to one. The Liberty models carry the block's clock insertion
-delay, so the top times its side to the block's clock pins.
+The block counts these budgets from the mean clock arrival at its registers. Every link and crossbar output comes
+straight from a flop, and every link input goes straight to one. The block's own constraints drive every input with a
+BUFx4_ASAP7_75t_R.
 
+The model times its ports from its clock pins, so the mode constraints in the views (``REVISION_func.sdc`` and
+``REVISION_shift.sdc``) add the mean arrival of the corner to each input delay and take it off each output delay.
+Each file begins with the arrival table that the models measured. A session names its corner in the Tcl variable
+``views_corner`` (or, under sign-off, ``SIGNOFF_CORNER``) before it reads the file. The files also hold the clocks,
+the loads, the case analysis of the mode, the reset bounds and the bound of one ``hclk`` period on the held snapshot,
+whose ``clk`` registers reach ``ahb_hrdata``.
 
-Pins
-----
-
-=====  ======================================================================================  ======
-Edge   Ports                                                                                   Layers
-=====  ======================================================================================  ======
-North  ``link_req_*`` and ``link_gnt_*`` of ports 0 to 15                                      M5, M7
-South  ``link_req_*`` and ``link_gnt_*`` of ports 16 to 31                                     M5, M7
-East   ``xbar_config``, ``xbar_load``                                                          M4, M6
-West   ``ahb_*``, ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``test_mode``, ``scan_en``,        M4, M6
-       ``scan_in``, ``scan_out``
-=====  ======================================================================================  ======
-
-Each VOQ bank sits between the link pins of its two ports. The order of the pins along each edge is set by the pin
-placement and recorded in the LEF (open). Inside the block signals use M1 to M7, and M8 and M9 carry its supply. The
-top routes no signal over the block.
+The model must be timed with propagated clocks, which the mode constraints set. With ideal clocks OpenSTA takes the
+model's insertion delay off its checks and arcs, and the budgets no longer line up.
 
 
-Supply and IR drop
-------------------
+Timing models
+-------------
 
-VDD and VSS are single nets with no power switching. Their pins are the block's vertical M9 straps, 2.0 um wide at a
-pitch of 21.6 um per net over the full height (plan figures). The top feeds them from above. The SRAMs take their
-supply from the block's grid through their M4 pins.
+Each model is written by ``write_timing_model`` from the routed block with its extracted parasitics, under the
+``func`` constraints without their driving cells and port loads, one corner a session. With several corners in one
+session the fast model would get the slow corner's clock-to-output. A driving cell on the clock port would be counted
+into every arc, and the SDC's port loads would be counted twice, once inside the arc and once by the top's load.
 
-Static drop adds across the levels of the chip. The block's share is 1% of the supply per rail, from its M9 pins down
-to the cell rails and macro pins, at the typical corner with the workload's power and each SRAM at 1.5 mW. With the
-specification's 3% per rail as the chip limit, that leaves 2% to the chip grid and bumps down to the M9 pins. The
-chip limit is taken from the block specification and is still to be confirmed for the chip (open).
+* Inputs have one setup and one hold value against their clock, independent of slew.
+* Outputs have one clock-to-output arc against their clock, a table over load, which stands for the late path.
+* The model carries no derate. Every figure is the block's timing without the 5% (10% on the SRAMs) that sign-off
+  applies.
+* ``test_mode`` and ``scan_en`` have no arcs, since the ``func`` constraints hold them constant. ``VDD`` and ``VSS``
+  appear as inputs without arcs.
+* ``rst_n`` and ``hresetn`` have a setup arc only. Their bound in the mode constraints is a ``set_max_delay``, which
+  the model's check does not take up, so they show as unconstrained endpoints of the model.
 
-==========================  ==========================  =================
-Figure                      Plan estimate               Measured
-==========================  ==========================  =================
-Block power, sustained      about 64 mW                 not yet measured
-Static drop per rail        about 0.56% (3.9 mV)        not yet measured
-==========================  ==========================  =================
+No port path passes through a register file. Inputs end at flops, and outputs start at flops.
 
-The measured figures will come from the power and drop analysis of the routed run of each revision.
+Read back in OpenSTA in a wrapper, every model gave the same setup and hold as the flat block without derates, to
+0.1 ps at every port and corner, and a clock-to-output 0.2 to 1.2 ps below the block's late one. Against the block as
+sign-off times it, with derates, the model is optimistic, and the top must leave the margins below.
+
+
+Margins at the boundary
+-----------------------
+
+The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat block
+with the sign-off derates (run ``e7_views``). Hold at the outputs is the gap between the model's single arc and the
+block's early clock-to-output.
+
+=======================  ======================  ======  ======  ======
+Ports                    Check at the top        SS      TT      FF
+=======================  ======================  ======  ======  ======
+``link_req_*``           hold into the block     31 ps   23 ps   19 ps
+``scan_in``              hold into the block     29 ps   22 ps   18 ps
+``ahb_*`` inputs         hold into the block     13 ps   9 ps    7 ps
+``link_gnt_*``           hold from the block     49 ps   36 ps   29 ps
+``xbar_*``               hold from the block     48 ps   36 ps   29 ps
+``scan_out``             hold from the block     66 ps   49 ps   38 ps
+``ahb_h*`` outputs       hold from the block     498 ps  333 ps  245 ps
+inputs, all              setup into the block    29 ps   22 ps   19 ps
+outputs, all             setup from the block    42 ps   29 ps   23 ps
+=======================  ======================  ======  ======  ======
+
+The top must keep at least these margins at the boundary, at each corner it closes. Every AHB output has paths of
+very different length behind its one arc (``ahb_hreadyout`` reads 246 ps early and 790 ps late at SS with derates),
+so hold from them must not be judged from the model at all. Time them flat with the netlist and its SPEF, or give the AHB master's capture a hold
+margin of 498 ps at SS.
 
 
 Scan and test
@@ -157,6 +260,8 @@ open. The scan flops (SDFH) have only an inverted output, so a cell holds the bi
 each cell ahead of it, and ``scan_out`` gives the last cell's bit inverted. The test program takes the inversion of
 each cell from its position in the chain. Chain lengths and order come from scan stitching after placement (open).
 
+The models are written in ``func`` only, so at the top they give the scan ports their functional arcs and
+``scan_en`` none. Shift at the top is timed with the ``shift`` mode constraints on the same model (open, see below).
 Capture is not yet timed as a mode of its own (open).
 
 
@@ -170,22 +275,57 @@ Revision          Sign-off configuration          Function
 ``hasp_arb_eco``  ``signoff/hasp_arb_eco.toml``   adds the class-1 rule behind a new ``CONTROL`` bit, reset to 0
 ================  ==============================  ====================================================================
 
-Both revisions have the same outline, pins, LEF and supply, and both are signed off at the same targets. The ECO adds
-or moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
-netlist, SPEF and Liberty differ from the base. The base ships until the storage customer qualifies the rule.
+Both revisions have the same outline, pins and supply, and both are signed off at the same targets. The ECO adds or
+moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
+netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make views`` writes a
+LEF for each revision, and with the pins unchanged the two are expected to be equal (not yet compared). The base ships
+until the storage customer qualifies the rule.
 
-With the rule's bit at 0 the ECO revision behaves as the base. The plan puts the rule on ``CONTROL`` bit 1, which the
-base reads as 0 and ignores on write, so software can tell the revisions apart by writing the bit and reading it back.
-The bit position is fixed by the ECO patch (open).
+With the rule's bit at 0 the ECO revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
+ignores writes to it, so software can tell the revisions apart by writing the new bit and reading it back. The bit,
+its reset and the slot from which a change takes effect are given in *Hasp-ARB interface*, section "Class 1 priority
+(revision hasp_arb_eco)".
+
+
+Estimates
+---------
+
+The SRAM has a typical view only, which sign-off derates by 10% at every corner. These figures rest on it and are
+estimates:
+
+* the block's own setup and hold slack on the bank paths (macro read, class choice, write) and the hold at the macro
+  inputs, at every corner
+* block power and the static drop, which also take each SRAM at a stated 1.5 mW
+* the insertion delay and the mean arrival, as far as the SRAM clock pins load the ``clk`` tree (the mean itself
+  counts registers only)
+
+The port figures of the models do not pass through an SRAM and rest on the kit's corner libraries alone.
+
+
+Rebuilding the views
+--------------------
+
+The views are written from a routed revision that the flow has finished, and ``make views`` never starts the flow's
+own stages. For the base, after ``make gds``::
+
+    make views
+    make views-check
+
+For the ECO revision, the same targets take its files as variables::
+
+    make views VIEWS_REVISION=hasp_arb_eco VIEWS_ODB=ODB VIEWS_DEF=DEF VIEWS_GDS=GDS VIEWS_NETLIST=NETLIST
+
+``VIEWS_DIR`` moves the output folder, and ``VIEWS_CORNERS`` narrows the corners. The build takes about 8 minutes on
+two threads, most of it in the three model sessions, and ``views-check`` about 5 minutes.
+``views-check`` reads every view back with the tool that consumes it and compares the models with the flat block.
 
 
 Open items
 ----------
 
-* The pin order along each edge.
 * The M9 strap pitch and offset, to be matched to the chip grid.
 * The chip's own IR-drop limit, taken here as 3% per rail.
-* Block power and drop, from the routed run.
+* Block power, and the drop of the grid after run ``e6_route``.
 * Chain lengths and order, from scan stitching.
-* Capture timing.
-* The ``CONTROL`` bit of the class-1 rule.
+* Capture timing, and a ``shift`` mode model with arcs on ``scan_en``.
+* The ECO revision's views and the comparison of its LEF with the base's.
