@@ -24,6 +24,8 @@ export TMPDIR := /tmp
 export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_CLOCK_PINS CTS_REPAIR_SETUP \
                CLOCK_GATE_LEAF_SINKS CLOCK_GATE_WEAK_SINKS CLOCK_GATE_STRONG_CELL REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS HOLD_MARGIN_PS
 export ROUTE_REPAIR DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY
+export ECO_SETUP_MARGIN_PS ECO_ROUTE_ITERATIONS
+export ROUTE_DRC_REPORT := $(REPORTS_DIR)/route_drc.rpt
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
@@ -151,13 +153,18 @@ ROUTE_GLOBAL_VARS := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_
                SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_REPAIR REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS \
                GRT_OVERFLOW_LIMIT
 ROUTE_VARS  := $(COMMON_VARS) FILL_CELLS DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERATIONS
+ECO_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS \
+               ECO_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS
+ECO_ROUTE_VARS := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS FILL_CELLS DETAIL_ROUTE_THREADS ECO_ROUTE_ITERATIONS
 FINISH_VARS := $(COMMON_VARS) FILL_CELLS
 GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
 
-.PHONY: cts route-global route final gds
+.PHONY: cts route-global route eco eco-route final gds
 cts: $(BUILD)/cts.odb
 route-global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+eco-route: $(BUILD)/eco_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -184,14 +191,33 @@ $(STAMPS)/route.sha: $(BUILD)/route_global.odb FORCE
 $(BUILD)/route.odb: $(STAMPS)/route.sha
 	$(call run_openroad,$(BUILD)/route_global.odb,route)
 
+# ROUTED ECO
+# Repair on extracted parasitics, and the changed nets and those of the router's markers routed again in a
+# second stage. Reads the route stage's marker report, which route.odb's content stands for.
+$(STAMPS)/eco.sha: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb $(REPORTS_DIR)/route_drc.rpt $(FUNC_SDC) flow/load.tcl flow/eco.tcl,$(ECO_VARS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	$(call run_openroad,$(BUILD)/route.odb,eco)
+
+$(STAMPS)/eco_route.sha: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb $(FUNC_SDC) flow/load.tcl flow/eco_route.tcl,$(ECO_ROUTE_VARS))
+
+$(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
+	$(call run_openroad,$(BUILD)/eco.odb,eco_route)
+
 # FINISHING
 # Also writes $(BUILD)/final.def, final.v and final.spef
-$(STAMPS)/final.sha: $(BUILD)/route.odb FORCE
-	$(call stamp,$(BUILD)/route.odb $(FUNC_SDC) flow/load.tcl flow/finish.tcl flow/timing_report.tcl \
+# ROUTED_ECO=0 finishes the detailed route as it stands
+ROUTED_ECO  ?= 1
+FINAL_INPUT := $(BUILD)/$(if $(filter 1,$(ROUTED_ECO)),eco_route,route).odb
+
+$(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
+	$(call stamp,$(FINAL_INPUT) $(FUNC_SDC) flow/load.tcl flow/finish.tcl flow/timing_report.tcl \
 	  flow/clock_report.tcl,$(FINISH_VARS))
 
 $(BUILD)/final.odb: $(STAMPS)/final.sha
-	$(call run_openroad,$(BUILD)/route.odb,finish,$(OPENROAD_GUI))
+	$(call run_openroad,$(FINAL_INPUT),finish,$(OPENROAD_GUI))
 
 # GDS
 $(STAMPS)/gds.sha: $(BUILD)/final.odb FORCE

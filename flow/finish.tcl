@@ -43,6 +43,36 @@ foreach corner {slow fast} {
 source [file join [file dirname [info script]] timing_report.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 
+# CELLS WITHOUT FILL
+# The shared report counts every instance but taps and macros, and the filler and decap cells (CORE SPACER)
+# that now fill the rows would triple the count and fill the utilization. The count and utilization
+# without them follow, and the metrics file's later lines stand for the stage.
+set cells 0
+set cell_area 0.0
+set other_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  } elseif {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    set other_area [expr {$other_area + $inst_area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $inst_area}]
+  }
+}
+set core [$block getCoreArea]
+set utilization [expr {100.0 * ($cell_area + $other_area) / ([$core dx] * double([$core dy]) / $dbu / $dbu)}]
+set summary [format "%d cells of %.1f um2 without taps, macros, filler and decap cells, utilization %.1f%%" \
+  $cells $cell_area $utilization]
+set handle [open $reports/${stage}_timing.txt a]
+puts $handle "\n$summary"
+close $handle
+set handle [open $reports/${stage}_metrics.txt a]
+puts $handle [format "area_um2 %.1f\nutilization_pct %.1f\ncells %d" $cell_area $utilization $cells]
+close $handle
+
 # Router markers are carried over from the routing stage's report
 set markers 0
 if {[file exists $reports/route_drc.rpt]} {

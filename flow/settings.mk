@@ -103,5 +103,10 @@ DETAIL_ROUTE_ITERATIONS ?= 24
 FILL_CELLS           ?= $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                         DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
+# ROUTED ECO
+# Repair on extracted parasitics aims past zero, since the rerouted nets come out longer than their estimate
+ECO_SETUP_MARGIN_PS  ?= 20
+ECO_ROUTE_ITERATIONS ?= 24
+
 # GDS
 GDS_ALLOW_EMPTY      ?= fake.*
