@@ -27,3 +27,5 @@ place,8.6,0.0,-8.3,,,9794.5,b4bb6c6-dirty,e5_nested_gates,,
 cts,3.0,0.0,-69.8,,,10627.2,b4bb6c6-dirty,e5_nested_gates,,
 route_global,-39.1,-1464.9,-42.3,0,,10784.7,ba0a901,e5_nested_gates,-22.8,-42.3
 signoff,-77.5,-7347.1,-42.9,0,147,10784.7,cf6b85a,e6_route,-13.2,-42.9
+route_global,-15.7,-71.5,-62.0,1,,10815.9,69ac845,e7_route,,
+signoff,-63.6,-2962.0,-44.6,0,0,10815.9,b4ba349,e7_route,-42.1,-44.1

@@ -6,38 +6,39 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e6_route_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e7_route_layout.png)
 
-The picture is the detailed route of run `e6_route` (commit cf6b85a), 213.84 by 142.56 um of die, with signal and
+The picture is the detailed route of run `e7_route` (commit b4ba349), 213.84 by 142.56 um of die, with signal and
 clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
 
 ## Targets
 
 Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Sign-off figures come from the
-whole `signoff run` on the detailed route of `e6_route`, whose recorded verdict was SIGNOFF OPEN (runs/e6_route.rst). Paths
+whole `signoff run` on the detailed route of `e7_route` (flow of b4ba349, finished without the routed repair), whose
+recorded verdict was SIGNOFF OPEN with slack and clocks open (runs/e7_route.rst). The block is not signed off. Paths
 through the register files and the power figures rest on their typical-only view and are estimates.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | cf6b85a | sign-off bench `test=workload` |
-| Uncontended latency | at most 18 cycles | 15 | cf6b85a | sign-off bench `test=latency` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | not met: WNS -77.5 ps, TNS -7.35 ns, 293 endpoints | cf6b85a | sign-off, `e6_route` |
-| Hold | 10 ps uncertainty | not met: -13.2 ps at SS, -33.4 ps at TT, -42.9 ps at FF | cf6b85a | sign-off, `e6_route` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met (only `clk` paths miss) | cf6b85a | sign-off, `e6_route` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | cf6b85a | sign-off, `e6_route` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | not met: slew 113 ps (233 pins), port registers 70.7 ps (22 of 1,109) | cf6b85a | sign-off, `e6_route` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 334 to 467 ps at SS, 134 ps spread; 207 to 295 ps at FF | cf6b85a | `scripts/check_clock` on the sign-off parasitics |
-| Global-route overflow | none | 0 | ba0a901 | `e5_nested_gates` |
-| Detailed route | no violations | not met: 147 Rect Only markers on 23 clock trunk nets | cf6b85a | `e6_route` |
-| Layout rules | the kit's deck | not met: 627 markers in 66 of 330 windows, in the trunk wires and the M5 to M8 power vias | cf6b85a | sign-off, `e6_route` |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 90,613 after routing | cf6b85a | sign-off, `e6_route` |
-| Utilization | 47% at placement | 47.3% after placement repair; 50.7% routed (cells and macros over the core) | cf6b85a | `e5_nested_gates`, sign-off `e6_route` |
+| Throughput | at least 32 grants per slot | 32.000 | b4ba349 | sign-off bench `test=workload` |
+| Uncontended latency | at most 18 cycles | 15 | b4ba349 | sign-off bench `test=latency` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | not met: WNS -63.6 ps, TNS -2.96 ns, 175 endpoints | b4ba349 | sign-off, `e7_route` |
+| Hold | 10 ps uncertainty | not met: -42.1 ps at SS, -44.6 ps at TT, -44.1 ps at FF | b4ba349 | sign-off, `e7_route` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met (only `clk` paths miss) | b4ba349 | sign-off, `e7_route` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | b4ba349 | sign-off, `e7_route` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | not met: slew 117.7 ps (248 pins), port registers 72.9 ps (24 of 1,109) | b4ba349 | sign-off, `e7_route` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 313 to 446 ps at SS, 133 ps spread; 188 to 288 ps at FF | b4ba349 | `scripts/check_clock` on the sign-off parasitics |
+| Global-route overflow | none | 1 gcell | 69ac845 | `e7_route` |
+| Detailed route | no violations | 0 markers | b4ba349 | sign-off `routing`, `e7_route` |
+| Layout rules | the kit's deck | no marker in 66 of 330 windows (sign-off's sample; the whole die not yet judged) | b4ba349 | sign-off `drc`, `e7_route` |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 91,018 after routing | b4ba349 | sign-off, `e7_route` |
+| Utilization | 47% at placement | 47.3% after placement repair; 50.8% routed (cells and macros over the core) | b4ba349 | `e5_nested_gates`, sign-off `e7_route` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 90,613 (LVT 28.2%, RVT 71.8%) | cf6b85a | `scripts/check_layout` on the final database |
-| Static IR drop per rail | at most 3% | 0.98% (6.85 mV; estimate, register file power from its typical view) | cf6b85a | sign-off, `e6_route` |
-| Idle standard-cell power | at most 15% of the sustained run's | not met: 15.03%, 5.178 of 34.445 mW at TT (estimate) | cf6b85a | `scripts/idle_power` on the sign-off parasitics |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | cf6b85a | sign-off, `e6_route` |
-| Coverage | 90% of lines and branches | 100%, 98.8% | cf6b85a | sign-off, `e6_route` |
+| SLVT cells | at most 35% | 0% of 91,018 (LVT 27.7%, RVT 72.3%) | b4ba349 | `scripts/check_layout` on the final database |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 1.13% VDD, 1.24% VSS at the register files (estimate, register file power from its typical view); over the share | b4ba349 | sign-off, `e7_route` |
+| Idle standard-cell power | at most 15% of the sustained run's | not met: 15.05%, 5.169 of 34.349 mW at TT (estimate) | b4ba349 | `scripts/idle_power` on the sign-off parasitics |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | b4ba349 | sign-off, `e7_route` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | b4ba349 | sign-off, `e7_route` |
 
 ## Build and test
 
@@ -54,9 +55,14 @@ content of its inputs changes:
 | `make cts` | clock gates copied to the leaves, clock tree, repair at both corners |
 | `make route-global` | global route after the tree, and bounded repair on its parasitics |
 | `make route` | fill and detailed route, stopped at a bound of iterations |
+| `make eco` | repair of setup and hold on the extracted parasitics of the detailed route |
+| `make eco-route` | detailed route of the nets that the repair changed, and extraction |
 | `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
 | `make gds` | GDS streamed with KLayout |
-| `make signoff` | the whole sign-off run and the own checks |
+| `make signoff` | the whole sign-off run and the own checks (`ROUTED_ECO=0` finishes the detailed route without the repair) |
+| `make views` | the hand-off views of a revision, and `make views-check` reads them back |
+| `make eco-source`, `eco-bench`, `eco-faults`, `eco-synth` | the class-priority revision's sources, bench, wrong designs and synthesis |
+| `make class-eco` | the physical ECO of that revision on the routed base database |
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make ci-place` | the shorter flow through global placement that CI runs |
 
@@ -111,10 +117,9 @@ every corner, and then the project's own checks. These are
 
 Not signed off. The RTL was frozen at commit b4bb6c6, and changed once since, at ba0a901, to take registers with
 their own load enables out from behind the coarse clock gates (runs/e5_nested_gates.rst). The outline was fixed at
-freeze. The design is routed in detail and streamed to GDS, and the whole sign-off run has judged it in both modes
-(runs/e6_route.rst, runs/signoff.csv). Function, equivalence, structure, crossings, placement, grid, IR drop, LVS
-and power pass. Setup misses by 77.5 ps in the engine's accept step, hold by up to 42.9 ps, the clock tree misses
-the slew and port-register bars, one `scan_en` branch misses the slew limit, and the router and the kit's deck find
-markers on the double-width clock trunk wires and at the power grid's stacked vias. Each stands in
-`signoff/pending` with its figure, as does idle power at 15.03% against 15%. The placed design is 1.7 times the
+freeze. The last whole sign-off run, on the detailed route of `e7_route`, was SIGNOFF OPEN with 26 checks passed
+(runs/e7_route.rst, runs/signoff.csv): routing, the kit's deck on its sample of windows and electrical pass, where
+`e6_route` had failed them. Setup misses by 63.6 ps in the engine's accept step and hold by up to 44.6 ps, and the
+clock tree misses the slew and port-register bars. Idle power reads 15.05% against 15%, and the static drop 1.24%
+against the block's 1% share. Each stands in `signoff/pending` with its figure. The placed design is 1.8 times the
 specification's size estimate; runs/synth_engines.rst gives the count by unit.
