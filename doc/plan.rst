@@ -370,6 +370,10 @@ Clock gating
 * Coarse gates are written in the RTL through the ``clock_gate`` wrapper, one per engine, one per bank pipeline and one
   per group of count rows.
 * Fine gates come from Yosys ``clockgate`` on register enables, for groups of four flops or more.
+* A register with a synchronous reset takes the reset into its load enable
+  (``if (reset_q || load) x <= reset_q ? '0 : d``). A reset written ahead of the enable must act while the gate is
+  closed, so ``clockgate`` leaves such flops on ``clk``. In run ``e6_route`` this kept 608 flops of ``grant_issue``
+  clocked in every idle cycle.
 * No register with a load enable of its own is clocked behind a coarse gate. Synthesis would give it a second gate
   in series, and the tree builder delays every other register to meet the deepest gated branch. Such registers run
   from ``clk`` with the coarse enable in their load condition (run ``e5_nested_gates``).

@@ -5,105 +5,59 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
 
-# MACRO CLOCK PINS
-# The tree builder would give the register files a macro tree of their own, clocked well apart from the
-# bank flops that feed them. Their clock pins are taken off the net here and hung on the register tree below.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS)} {
-      lappend macro_clock_pins [list $iterm [$iterm getNet]]
-      $iterm disconnect
-    }
-  }
-}
-puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
-
 source [file join [file dirname [info script]] clone_gates.tcl]
 global_connect
 detailed_placement
 
 # CLOCK TREE
-# The tree builder puts the clock gates on a tree of their own, as it does macros, and delays the
-# ungated registers to meet the gated ones. The gates are clustered like registers, so that their tree
-# is no deeper than the register tree.
+# The tree is built above the branch drivers only. Left to itself the tree builder would build a tree again
+# below each gate copy and clock buffer, and would put the gates on a tree of their own.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -clk_nets [lmap net $root_nets {$net getName}] \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none -repair_clock_nets
 
-# MACROS ON THE REGISTER TREE
-# Each leaf of a root net is a tree net that drives flops directly. Clock gates end the walk, since a
-# gated leaf would stop the macro with the gate.
-proc register_leaves {root_net} {
-  set leaves {}
-  set pending [list $root_net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set drives_flops 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        set drives_flops 1
+# EQUAL DEPTH
+# The tree builder hangs a few branch drivers on an upper net of its tree, a buffer or two above the rest,
+# where they run 50 to 60 ps early. Each gets buffers in front of it down to the depth of the others.
+proc tree_depth {iterm} {
+  set depth 0
+  while {1} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-    if {$drives_flops} {
-      lappend leaves $net
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [list $depth [[$iterm getNet] getName]]
     }
+    incr depth
+    set iterm [$driver findITerm A]
   }
-  return $leaves
 }
 
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
+set deepest [dict create]
+foreach iterm $branch_inputs {
+  lassign [tree_depth $iterm] depth root
+  if {![dict exists $deepest $root] || $depth > [dict get $deepest $root]} {
+    dict set deepest $root $depth
   }
-  return {}
 }
-
-set leaves_of [dict create]
-foreach entry $macro_clock_pins {
-  lassign $entry iterm root_net
-  set root [$root_net getName]
-  if {![dict exists $leaves_of $root]} {
-    dict set leaves_of $root [register_leaves $root_net]
+set tree_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set padded 0
+foreach iterm $branch_inputs {
+  lassign [tree_depth $iterm] depth root
+  lassign [$iterm getAvgXY] found x y
+  for {} {$depth < [dict get $deepest $root]} {incr depth} {
+    set iterm [add_driver $tree_buffer "clkpad_$padded" [$iterm getNet] [list [list $iterm 0 0 0]] $x $y]
+    incr padded
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_distance inf
-  foreach leaf [dict get $leaves_of $root] {
-    lassign [driver_location $leaf] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $leaf
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-
-  $iterm connect $best_net
-  puts [format "%s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$best_net getName] [expr {$best_distance / double([$block getDefUnits])}]]
 }
+puts "buffers added for equal depth: $padded"
+detailed_placement
 
 # CONSTRAINTS ON THE BUILT TREE
 # The SDC is read once more so that the port delays take the tree's mean arrival as their reference.

@@ -35,9 +35,15 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 read_sdc $::env(STAGE_SDC)
 
 # PARASITICS ESTIMATE
+# The kit's file still gives M1 and the vias
 source $platform/setRC.tcl
-set_wire_rc -signal -layers $::env(SIGNAL_RC_LAYERS)
-set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+foreach {layer resistance capacitance} $::env(LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+lassign $::env(SIGNAL_WIRE_RC) resistance capacitance
+set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
 # The scan scripts are sourced at fixed points of placement
 proc source_scan_step {script} {

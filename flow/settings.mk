@@ -41,18 +41,28 @@ TAP_CELL               ?= TAPCELL_ASAP7_75t_R
 TAP_DISTANCE           ?= 25
 PIN_LAYERS_NORTH_SOUTH ?= M5 M7
 PIN_LAYERS_EAST_WEST   ?= M4 M6
-SIGNAL_RC_LAYERS       ?= M2 M3 M4 M5
-CLOCK_RC_LAYER         ?= M5
+
+# PARASITICS ESTIMATE
+# Fitted to the extraction of e6_route, as the run record Wire RC calibration derives them. The placement
+# estimate takes per-length R (kOhm/um) and C (fF/um), and the global-route estimate the layer values,
+# which are the kit's scaled. At placement the clock leaf nets take the signal values, and only the
+# nets that drive tree buffers and gates take the clock values.
+SIGNAL_WIRE_RC ?= 0.032109 0.21151
+CLOCK_WIRE_RC  ?= 0.021557 0.15597
+LAYER_RC       ?= M2 0.044754 0.20452 M3 0.035164 0.17062 M4 0.019659 0.20994 M5 0.018684 0.19017 M6 0.011483 0.19522 M7 0.012131 0.16295
 
 # POWER GRID
 # The drop budget is 3% of each rail. The macros' 1.5 mW each is the worst load, so M8 runs at the
 # M5 pitch over them: the flow's estimate fell from 2.7% to 0.9% when M8 went from 10.8 to 5.4 um.
-# M6 carries signals across the centre and stays sparse.
+# M6 carries signals across the centre and stays sparse. With the M5 to M8 stacks held to eight rows of
+# cuts, the drop at the macros rose to 1.13% (VDD) and 1.24% (VSS) at sign-off, over the block's 1% share.
+# Twice the macro straps, and so twice the stacks over each macro, took the flow's estimate from 1.35% and
+# 1.47% to 0.93% and 1.06%.
 PDN_M5_PITCH      ?= 5.4
 PDN_M6_PITCH      ?= 21.6
 PDN_M8_PITCH      ?= 5.4
 PDN_M9_PITCH      ?= 21.6
-MACRO_STRAP_PITCH ?= 2.88
+MACRO_STRAP_PITCH ?= 1.44
 
 # PLACEMENT
 SCAN_REQUIRED            ?= 1
@@ -77,14 +87,30 @@ GRT_SETUP_MARGIN_PS ?= 30
 # CLOCK TREE
 CTS_ROOT_BUFFER      ?= BUFx16f_ASAP7_75t_L
 CTS_BUFFERS          ?= BUFx12_ASAP7_75t_L
-CTS_CLUSTER_SIZE     ?= 20
+CTS_CLUSTER_SIZE     ?= 12
 CTS_CLUSTER_DIAMETER ?= 40
 MACRO_CLOCK_PINS     ?= rclk wclk
-# A gate with more registers than a leaf cluster is copied once per cluster, and a leaf of more than a few
-# registers gets a stronger gate
-CLOCK_GATE_LEAF_SINKS  ?= 20
-CLOCK_GATE_WEAK_SINKS  ?= 8
-CLOCK_GATE_STRONG_CELL ?= ICGx4_ASAP7_75t_L
+# Leaves hold at most 20 registers and 20 fF within 30 um, and branches at most eight leaves and 20 fF within
+# 80 um. At the typical corner with 30 ps input slew, a 45 ps output slew leaves 15 ps of the 60 ps clock pin
+# limit to the wire. BUFx8 reaches it at 39 fF and ICGx4 at 21.9 fF. The stages aim at the delay of BUFx8
+# at its loads, 38 to 47 ps at the slow corner, so a gate copy takes the cell that comes nearest at its load.
+# Ungated registers run in idle too, so their leaves are larger: BUFx8 at 30 fF takes 52.6 ps. BUFx16f
+# drives a register file's two 25 fF clock pins in 44.6 ps at the slow corner.
+CLOCK_LEAF_SINKS      ?= 20
+CLOCK_LEAF_LOAD_FF    ?= 20
+CLOCK_LEAF_SPAN_UM    ?= 30
+CLOCK_UNGATED_LOAD_FF ?= 30
+CLOCK_UNGATED_SPAN_UM ?= 50
+CLOCK_BRANCH_LEAVES   ?= 8
+CLOCK_BRANCH_LOAD_FF  ?= 20
+CLOCK_BRANCH_SPAN_UM  ?= 80
+CLOCK_WIRE_CAP        ?= 0.172
+CLOCK_GATE_CELLS      ?= ICGx1_ASAP7_75t_R 3.5 ICGx1_ASAP7_75t_L 5.5 ICGx2_ASAP7_75t_L 10 ICGx3_ASAP7_75t_L 14 \
+                                ICGx4_ASAP7_75t_L 21.5
+CLOCK_LEAF_BUFFER     ?= BUFx8_ASAP7_75t_L
+CLOCK_UNGATED_BUFFER  ?= BUFx8_ASAP7_75t_L
+CLOCK_BRANCH_BUFFER   ?= BUFx8_ASAP7_75t_L
+CLOCK_MACRO_BUFFER    ?= BUFx16f_ASAP7_75t_L
 # Repair works through this share of the failing endpoints, for at most this many iterations. On the
 # first tree 300 iterations took 13 minutes and reached -46 ps, and the next 100 gained nothing.
 REPAIR_TNS_PERCENT   ?= 20

@@ -99,11 +99,10 @@ module event_counters (
   end
 
   // SLOT COUNTER
+  // Reset goes through the load enable, which lets synthesis gate the clock of the counter.
   always_ff @(posedge clk) begin
-    if (reset_q)
-      slot_counter <= 32'd0;
-    else if (pending_q[SLOTS])
-      slot_counter <= slot_counter + 32'd1;
+    if (reset_q || pending_q[SLOTS])
+      slot_counter <= reset_q ? 32'd0 : slot_counter + 32'd1;
   end
 
   // EVENT COUNTERS

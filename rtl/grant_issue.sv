@@ -70,24 +70,19 @@ module grant_issue (
   assign edge_clear = phase == 2'd0 & |issue_new_edge;
 
   // ISSUE REGISTER
+  // Registers with a reset take it through their load enable, so that synthesis can gate their clock.
+  // A reset ahead of the enable keeps the flops on the free-running clock.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      issue_valid <= '0;
-      issue_output_valid <= '0;
-    end else if (issue_load) begin
-      issue_valid <= shift_input_valid;
-      issue_output_valid <= shift_output_valid;
+    if (reset_q || issue_load) begin
+      issue_valid <= reset_q ? '0 : shift_input_valid;
+      issue_output_valid <= reset_q ? '0 : shift_output_valid;
     end
   end
 
   // The new-edge flags count in phase 0 only and are cleared after it, as in the engines.
   always_ff @(posedge clk) begin
-    if (reset_q)
-      issue_new_edge <= '0;
-    else if (issue_load)
-      issue_new_edge <= shift_new_edge;
-    else if (edge_clear)
-      issue_new_edge <= '0;
+    if (reset_q || issue_load || edge_clear)
+      issue_new_edge <= (reset_q || !issue_load) ? '0 : shift_new_edge;
   end
 
   always_ff @(posedge clk) begin
@@ -100,12 +95,9 @@ module grant_issue (
   // COPY FOR THE OUTPUT STAGE
   // The banks answer after the next boundary, so the issued matching is kept one more slot.
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      held_valid <= '0;
-      held_output_valid <= '0;
-    end else if (held_load) begin
-      held_valid <= issue_valid;
-      held_output_valid <= issue_output_valid;
+    if (reset_q || held_load) begin
+      held_valid <= reset_q ? '0 : issue_valid;
+      held_output_valid <= reset_q ? '0 : issue_output_valid;
     end
   end
 
@@ -149,26 +141,16 @@ module grant_issue (
   assign config_load = output_load & (|held_output_valid | |connected_now);
 
   always_ff @(posedge clk) begin
-    if (reset_q) begin
-      link_gnt_valid <= '0;
-      link_gnt_output <= '0;
-      link_gnt_class <= '0;
-    end else if (grant_load) begin
-      link_gnt_valid <= result_found;
-      link_gnt_output <= grant_output;
-      link_gnt_class <= grant_class;
-    end else if (grant_clear) begin
-      link_gnt_valid <= '0;
-      link_gnt_output <= '0;
-      link_gnt_class <= '0;
+    if (reset_q || grant_load || grant_clear) begin
+      link_gnt_valid <= (reset_q || !grant_load) ? '0 : result_found;
+      link_gnt_output <= (reset_q || !grant_load) ? '0 : grant_output;
+      link_gnt_class <= (reset_q || !grant_load) ? '0 : grant_class;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q)
-      xbar_config <= '0;
-    else if (config_load)
-      xbar_config <= connection;
+    if (reset_q || config_load)
+      xbar_config <= reset_q ? '0 : connection;
   end
 
   always_ff @(posedge clk) begin

@@ -306,11 +306,10 @@ module ungranted_counts #(
   // REFRESH
   assign refresh_load = refresh_phase & (|held_valid | |refresh_valid);
 
+  // Reset goes through the load enable, which lets synthesis gate the clock of these flops.
   always_ff @(posedge clk) begin
-    if (reset_q)
-      refresh_valid <= '0;
-    else if (refresh_load)
-      refresh_valid <= held_valid;
+    if (reset_q || refresh_load)
+      refresh_valid <= reset_q ? '0 : held_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,67 @@
+Gated issue registers, the rebuilt tree and calibrated wire estimates, to global route
+=====================================================================================
+
+Run ``e8_gated_tree`` puts four changes, each judged on its own before, into one flow and takes it
+from synthesis to global route:
+
+- RTL: the registers with a synchronous reset ahead of their load enable take the reset into the
+  enable, so that Yosys ``clockgate`` gates them. That is 608 flops in ``grant_issue``, 32 in
+  ``ungranted_counts`` (``refresh_valid``) and 32 in ``event_counters`` (``slot_counter``), the cause
+  of the largest idle consumer found in runs/e7_idle_power.rst.
+- Clock tree: the tree of runs/e7_clock_tree.rst, with leaves and branches sized from the 60 ps slew
+  bar and every register two stages below the built tree.
+- Wire estimates: the per-length and layer values fitted in runs/e7_rc_calibration.rst.
+- Power grid: macro straps at 1.44 um in place of 2.88 um, for the drop at the register files
+  (runs/e7_route.rst). This came after the first pass below, which had the old grid.
+
+Function
+--------
+
+On the changed RTL, in a worktree of its own, ``signoff run --only design,bench,coverage,mutants``
+passed: bench 16 of 16, lines 100.0%, branches 98.8%, mutants 93.3% and 90.0% in control, with the
+same four survivors as the base. One new control mutant on a new enable was drawn and caught. The
+slot pipeline and latency are unchanged (15 cycles). The ``rtl``, ``equiv`` and ``gatesim`` checks
+need a final netlist and were not run on this RTL.
+
+Synthesis
+---------
+
+============================== ========= =========
+figure                         before    after
+============================== ========= =========
+cells                          81,833    80,997
+clock gates                    135       142
+flops behind a gate            5,778     6,450
+ungated flops of 6,616         838       166
+============================== ========= =========
+
+First pass, old grid
+--------------------
+
+============= ========= ======== ======== ======== ===========================================
+stage         setup ps  TNS ps   hold ps  cells    note
+============= ========= ======== ======== ======== ===========================================
+place         -4.1      -9.0     -7.8     84,300   calibrated estimate (+8.6 ps uncalibrated
+                                                   on the RTL of e7_route)
+cts           +4.3      0        -21.4    87,822   ``clk`` 324 to 393 ps at SS (68 ps with the
+                                                   macro pins), 192 to 238 ps at FF
+route_global  -10.4     -137.0   +2.5     88,789   no overflow
+============= ========= ======== ======== ======== ===========================================
+
+The tree figures are ``scripts/check_clock -estimate`` on ``cts.odb``. Against ``e7_route`` at the
+same stage (-15.7 ps, hold -62.0 ps, 91,018 cells) the global route reads better although its wire
+estimate is now the calibrated one, which read the worst path of ``e6_route`` 37 ps worse than the
+old one did. The remaining setup misses are the engine's accept step, as before.
+
+Idle power was estimated on placement databases only: 9.2% on the RTL of ``e6_route`` and 6.3% on
+the gated RTL (1.545 of 24.583 mW; neither has a tree), and 0.142 against 0.136 for the old and new
+trees at the tree stage on the old RTL.
+
+The second pass, with the macro straps at 1.44 um, was started from the power grid stage and had not
+reached the detailed route when this was written.
+
+Unchecked
+---------
+
+- Nothing of this flow has been extracted or judged by sign-off.
+- The idle power figures above are placement or tree-stage estimates.
