@@ -136,11 +136,79 @@ PORT_ENABLE write, so CONTROL is not written between the reset and the grants. A
 is needed to resume scheduling, so a bit that survives the reset shows only in the CONTROL read before that write
 and in the grants of edges still in flight, which the model judges.
 
+Physical ECO
+------------
+
+``make class-eco`` patches the routed base database (build/flow/final.odb) with eco/class_priority.tcl and
+finishes it with the base flow's own finish.tcl and gds.py into ``$(ECO_BUILD)``: final.odb, final.def,
+final.v, final.spef and final.gds. ``make class-eco-scan`` shifts the new chains. No cell of the base is
+addressed by its synthesized name. The script finds every object by a register name, a port or by simulation:
+
+=====================================  ==========================================================================
+Object                                 How it is found
+=====================================  ==========================================================================
+CONTROL.class_priority                 next to ``u_ahb.control_enable_reg``, on its leaf clock net and scan enable
+its next state                         the D cone of CONTROL.enable copied, ``ahb_hwdata[0]`` (past its input
+                                       buffers) swapped for ``ahb_hwdata[1]`` and the flop's own QN for the new one
+synchronizer                           D cones of ``u_enable_sync.stage1[0]_reg`` and ``control_enable_sync_reg``
+                                       copied, each new flop on the clk leaf of its counterpart
+read-back                              the bit-0 read mux copied with CONTROL.enable swapped for
+                                       enable XOR class_priority, XORed with the original, ORed into bit 1
+bank class choice                      the pins of each bank that must see class 0 as empty, by simulation
+=====================================  ==========================================================================
+
+The read-back needs no search for the read strobe. Bit 0 of the read mux is R & enable | T, where R is the
+CONTROL read strobe and T the other registers' terms, which are 0 while R is 1. The copy with enable XOR
+class_priority XORed with the original is therefore R & class_priority.
+
+In the banks, class 1 first is the old class choice with class 0 taken as empty while the threshold term
+(synchronized bit AND bits 15:10 of the class-1 count) is 1, and found does not change because the class-1 count
+is then not zero. Synthesis spreads the zero detect of class 0 over the class choice and the operand and count
+logic, so the script simulates each bank (512 patterns a bit, with counts drawn to reach the clip, the threshold,
+borrows across whole bytes and saturation) and chooses the pins that must read the gated value of their net:
+
+* the nets that carry the whole zero detect of class 0, with all their loads
+* then single pins where a net of class-0 data alone enters other logic, and pins where the class choice
+  enters the operand and count logic, each added while the mismatch falls and dropped while it does not rise
+
+A net of class-0 data alone is gated to its class-0-empty value (AND2 or OR2 with the threshold term). Any other
+chosen net is copied from those gated nets. Every endpoint of the bank (flops, clock gates, register file
+inputs) is compared with the same simulation of the synthesized revision, build/eco/class_priority_reference.txt.
+An endpoint that still differs takes the revision's cone from that file, built from the database's nets that
+carry the same values and from copies of the revision's gates for the rest. The bank is checked again after the
+edit, and so are the D pins of the three new flops and ``ahb_hrdata[1]``. Logic that lost all its loads is
+removed. The synchronizer reaches the banks through one BUFx4 for each four banks.
+
+Banks 0 to 11 are the same netlist, and three or four gated pins patch each of them. Banks 12 to 15 were mapped
+differently, their operand and decrement logic uses the class-0 data inside the class choice, and no set of
+gated pins reproduces the revision there. Their remaining endpoints (4 to 44 a bank) take the revision's cones,
+about 100 to 170 cells a bank, which is what puts the edit over its budget (see Open).
+
+The new flops join existing chains and keep the order of the other cells: CONTROL.class_priority behind
+CONTROL.enable on chain 16 (hclk), and both synchronizer stages behind ``control_enable_sync_reg`` on its clk
+chain, so that the first stage never ends a chain. The chain list is written to
+``$(ECO_BUILD)/reports/scan_chains.txt``.
+
+The routing follows the base flow's routed repair. Fillers are removed, new cells are legalized by
+detailed_placement with every other cell locked, the wires of every net whose pins changed are destroyed, and the
+incremental global route gives them guides. The base flow's eco_route stage (flow/eco_route.tcl) then routes them
+in a process of its own, as in the base, and extracts. Its counts go to ``$(ECO_BUILD)/reports/eco_metrics.txt`` and
+those of the edit to ``$(ECO_BUILD)/reports/class_eco_metrics.txt``.
+
+signoff/hasp_arb_eco.toml keeps ports, pins, pin order, outline and the clock tree from the base database, and
+bounds cells added plus cells moved at 300.
+
 Open
 ----
 
-* The physical part of signoff/hasp_arb_eco.toml: ``files.odb`` and ``files.gds`` name the ECO database and GDS
-  that do not exist yet, and ``[frozen]`` holds a start and a keep list to be set with the ECO script.
+* ``make class-eco`` has not run to the end: the routed base final.odb was not there, so the edit was tried on
+  build/flow/route.odb with routing left out, and no routed ECO database, SPEF or GDS exists yet.
+* The edit adds about 590 cells against the budget of 300, nearly all of them the revision's cones in banks 12
+  to 15. A smaller patch there needs a rectification that keeps the operand logic of those banks.
+* On that unrouted trial database sign-off passed structure and crossings and failed equiv in banks 2, 5 and 12
+  to 15 (the upper count byte of the register file write data, and event_count_overflow in banks 12 to 15),
+  while the script's own simulation of 512 patterns had passed them. The script now checks four rounds of
+  patterns, three of them outside the search, and fails on bank 2. Its run on all four rounds is unfinished.
 * Not run: gatesim, rtl, equiv, crossings and every layout and timing check of hasp_arb_eco. The crossing entry
   for the new flop is written but untried.
 * Mutants were drawn with the default seed only.

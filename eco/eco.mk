@@ -54,3 +54,59 @@ ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 $(ECO_BUILD)/synth/$(DESIGN).v: $(ECO_SOURCE)/design.json FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json
 endif
+
+# PHYSICAL ECO
+# The revision is patched into the routed base database. Finishing and the GDS are the base flow's own
+# scripts, run on the ECO folder, and the scan chain list follows the new flops.
+ECO_START   ?= $(BUILD)/final.odb
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS    := $(ECO_BUILD)/logs
+
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+.PHONY: class-eco class-eco-scan
+class-eco: $(ECO_BUILD)/final.gds
+
+# Endpoint values of the synthesized revision, which the ECO script must reproduce
+$(ECO_BUILD)/class_priority_reference.txt: $(ECO_SOURCE)/design.json eco/class_priority_reference.tcl \
+  eco/class_priority_sim.tcl | $(ECO_BUILD)/synth/$(DESIGN).v
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	STAGE_INPUT=$(ECO_BUILD)/synth/$(DESIGN).v STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) REFERENCE=$@.tmp \
+	  $(OPENROAD) -log $(ECO_LOGS)/class_priority_reference.log eco/class_priority_reference.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/class_priority_reference.log; exit 1; }
+	@mv $@.tmp $@
+
+# The base database is not a prerequisite, so that this rule never starts the base flow. A new base needs
+# $(ECO_BUILD)/class_eco.odb removed.
+$(ECO_BUILD)/class_eco.odb: $(SCAN_CHAINS) $(ECO_BUILD)/class_priority_reference.txt eco/class_priority.tcl \
+  eco/class_priority_sim.tcl $(FUNC_SDC) flow/load.tcl
+	@test -f $(ECO_START) || { echo "no routed base database $(ECO_START)"; exit 1; }
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	STAGE_INPUT=$(ECO_START) STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
+	  REFERENCE=$(ECO_BUILD)/class_priority_reference.txt \
+	  BASE_SCAN_CHAINS=$(SCAN_CHAINS) SCAN_CHAINS=$(ECO_REPORTS)/scan_chains.txt \
+	  $(OPENROAD) -log $(ECO_LOGS)/class_eco.log eco/class_priority.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/class_eco.log; exit 1; }
+	@mv $@.tmp $@
+	@cat $(ECO_REPORTS)/class_eco_metrics.txt
+
+$(ECO_BUILD)/class_eco_route.odb: $(ECO_BUILD)/class_eco.odb flow/eco_route.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
+	  $(OPENROAD) -log $(ECO_LOGS)/class_eco_route.log flow/eco_route.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/class_eco_route.log; exit 1; }
+	@mv $@.tmp $@
+
+# Also writes final.def, final.v and final.spef beside it
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/class_eco_route.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl
+	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
+	  $(OPENROAD_GUI) -log $(ECO_LOGS)/finish.log flow/finish.tcl > /dev/null \
+	  || { tail -20 $(ECO_LOGS)/finish.log; exit 1; }
+	@mv $@.tmp $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final.def $@.tmp > $(ECO_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/gds.log; exit 1; }
+	@mv $@.tmp $@
+
+class-eco-scan: $(ECO_BUILD)/final.odb
+	scripts/scan_shift -odb $(ECO_BUILD)/final.odb -chains $(ECO_REPORTS)/scan_chains.txt -out $(ECO_BUILD)/scan_shift
+endif

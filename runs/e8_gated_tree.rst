@@ -1,7 +1,7 @@
 Gated issue registers, the rebuilt tree and calibrated wire estimates, to global route
 =====================================================================================
 
-Run ``e8_gated_tree`` puts four changes, each judged on its own before, into one flow and takes it
+Run ``e8_gated_tree`` (commit 2ed0b10, first pass with ``MACRO_STRAP_PITCH`` = 2.88) puts four changes, each judged on its own before, into one flow and takes it
 from synthesis to global route:
 
 - RTL: the registers with a synchronous reset ahead of their load enable take the reset into the

@@ -29,3 +29,6 @@ route_global,-39.1,-1464.9,-42.3,0,,10784.7,ba0a901,e5_nested_gates,-22.8,-42.3
 signoff,-77.5,-7347.1,-42.9,0,147,10784.7,cf6b85a,e6_route,-13.2,-42.9
 route_global,-15.7,-71.5,-62.0,1,,10815.9,69ac845,e7_route,,
 signoff,-63.6,-2962.0,-44.6,0,0,10815.9,b4ba349,e7_route,-42.1,-44.1
+place,-4.1,-9.0,-7.8,,,9971.0,2ed0b10,e8_gated_tree,,
+cts,4.3,0.0,-21.4,,,10364.8,2ed0b10,e8_gated_tree,,
+route_global,-10.4,-137.0,2.5,0,,10435.8,2ed0b10,e8_gated_tree,,

@@ -5,7 +5,7 @@ design = "$eco/source/design.json"
 [vars]
 eco = "build/eco"
 
-# odb and gds stand for the routed ECO database and its GDS, which the physical ECO will write
+# The routed ECO database and its GDS, written by make class-eco
 [files]
 synth = "$eco/synth/hasp_arb.v"
 odb = "$eco/final.odb"
@@ -91,7 +91,14 @@ timescale = "1ns/1ps"
 plusargs = ["+test=random +seed=2", "+test=overflow"]
 
 # FROZEN LAYOUT
-# Placeholders until the physical ECO sets its start database and the items it keeps
 [frozen]
 start = "build/flow/final.odb"
-keep = ["outline", "pins", "pin_order", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_ahb.control_class_priority_reg", "u_class_priority_sync.stage1_reg", "class_priority_sync_reg"]
+reason = "the three new flops are sinks on existing leaf nets of the tree (the register gate of CONTROL and PORT_ENABLE, and the enable synchronizers' gate), and no clock cell is added, moved or resized"
+
+# The physical ECO adds or moves at most 300 cells
+[[goal]]
+figure = "eco_cells_added_moved"
+value = "cells_added + cells_moved"
+max = 300
