@@ -93,16 +93,20 @@ to the cell rails and macro pins, at the typical corner with the workload's powe
 specification's 3% per rail as the chip limit, that leaves 2% to the chip grid and bumps down to the M9 pins. The
 chip limit is taken from the block specification and is still to be confirmed for the chip (open).
 
-==========================  ==========================  ==============================================
+==========================  ==========================  ====================================================
 Figure                      Plan estimate               Measured
-==========================  ==========================  ==============================================
-Block power, sustained      about 64 mW                 not yet measured
-Static drop per rail        about 0.56% (3.9 mV)        0.98% (6.85 mV), sign-off on run ``e6_route``
-==========================  ==========================  ==============================================
+==========================  ==========================  ====================================================
+Block power, sustained      about 64 mW                 116.1 mW with the register files, sign-off on run
+                                                        ``e7_route``
+Static drop per rail        about 0.56% (3.9 mV)        1.13% VDD (7.88 mV), 1.24% VSS (8.69 mV), sign-off
+                                                        on run ``e7_route``
+==========================  ==========================  ====================================================
 
-The measured drop uses the register files' stated 1.5 mW, so it is an estimate (see `Estimates`_). It lies just
-inside the block's share, and the drop of the grid with fewer M5 to M8 cuts that came after run ``e6_route`` has not
-been computed yet (open).
+The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). The worst
+points are the register files' supply pins, while the worst standard cell reads 0.64% (VDD) and 0.69% (VSS). The
+drop exceeds the block's share since the M5 to M8 stacks were held to eight rows of cuts for the layout rules. The
+flow now places twice the stacks over each register file, which brought its own estimate from 1.35% and 1.47% to
+0.93% and 1.06%, but no routed run of that grid has been judged yet (open).
 
 
 Clocks and resets

@@ -108,7 +108,8 @@ every corner, and then the project's own checks. These are
 | `flow/` | Yosys and OpenROAD scripts and the flow settings |
 | `scripts/` | the project's own checks |
 | `tests/` | inputs for the own checks, including damaged inputs that must fail |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of both revisions, the locked limits and the pending list |
+| `eco/` | the class-priority revision `hasp_arb_eco`: its RTL, model and bench patch, the physical ECO script and their make rules |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | run table, run records and pictures |
 | `design.json` | design description read by sign-off |
