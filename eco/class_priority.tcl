@@ -933,8 +933,7 @@ puts "class_priority: [dict size $touched] nets routed again, $gated_pins class-
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/class_eco_congestion.rpt
 
-# The base flow's eco_route stage routes the nets without wires in a process of its own, since the router
-# crashed after reading the guides in the process of the routed repair
+# The base flow's eco_route stage routes the nets without wires
 write_db $::env(STAGE_OUTPUT)
 
 set handle [open $reports/class_eco_metrics.txt w]

@@ -131,8 +131,7 @@ puts "eco: [dict size $changed_nets] nets routed again, [dict size $marker_nets]
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
-# The router runs in a process of its own. In this one, after repair, it crashed (signal 11) just after
-# reading the guides.
+# The router runs in a stage of its own, so that a rerun of the route keeps the 45 minutes of repair
 write_db $::env(STAGE_OUTPUT)
 set handle [open $reports/eco_metrics.txt w]
 puts $handle "before $before"

@@ -86,21 +86,27 @@ run what happened                                      change
     setup repair (``estimateSlewsAfterBufferRemoval``)
 2   RSZ-0074: rebuffering found an incremental global  setup repair without buffering
     route that reached one pin of a net
-3   setup +20.4 ps (874 cells resized, 2 cloned, 17    the detailed route in a stage and process of its
-    pin swaps), hold +10.0 ps (77 buffers); 531 cells  own
+3   setup +20.4 ps (874 cells resized, 2 cloned, 17    the detailed route in a stage of its own
+    pin swaps), hold +10.0 ps (77 buffers); 531 cells
     added, 833 resized, 502 moved, 3,917 nets without
-    wires; then signal 11 in the router right after
-    it read the guides
+    wires; then signal 11 in the router
+4   ``make eco`` gave the same figures and counts;     none yet
+    ``make eco-route`` crashed with signal 11 too,
+    after at least 20 minutes of maze routing at
+    18.5 GB
 === ================================================== ===================================================
 
 Both corners were loaded and the parasitics were extracted from the routed wires (-63.6 ps and
--44.1 ps before repair, as at sign-off). The repair itself is therefore sound on this database. Its
-route stage (``make eco-route``) was started after the sign-off run and has no result in this record.
+-44.1 ps before repair, as at sign-off). The repair itself is therefore sound on this database. The
+router's crash is not explained. Its log is written in blocks and ends where it read the guides, and
+a backtrace taken in run 4 showed it in the maze search. The next attempts are
+a run under a debugger for the stack of the crash, and the route that ``signoff help closing`` gives
+for an ECO that the router cannot finish, with every wire destroyed and the guides kept.
 
 Unchecked
 ---------
 
-- The routed repair has no routed result yet, so the slack after it is not known.
+- The routed repair has no routed result, since the router crashed, so the slack after it is not known.
 - DRC covers 66 of 330 windows.
 - Power and drop use the register file's typical view and sign-off's stated 1.5 mW a macro
   (estimates).
