@@ -124,3 +124,8 @@ freeze. The last whole sign-off run, on the detailed route of `e7_route`, was SI
 clock tree misses the slew and port-register bars. Idle power reads 15.05% against 15%, and the static drop 1.24%
 against the block's 1% share. Each stands in `signoff/pending` with its figure. The placed design is 1.8 times the
 specification's size estimate; runs/synth_engines.rst gives the count by unit.
+
+Commit 2ed0b10 changed the RTL (issue registers behind clock gates), the clock tree, the wire estimates and the
+macro straps for the next run, `e8_gated_tree`, which has reached the detailed route (runs/e8_gated_tree.rst). On
+that RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves one bank's logic on the far
+side of its macro, while the flow's placement passes both. The two items stand open in `signoff/pending`.
