@@ -57,8 +57,22 @@ Idle power was estimated on placement databases only: 9.2% on the RTL of ``e6_ro
 the gated RTL (1.545 of 24.583 mW; neither has a tree), and 0.142 against 0.136 for the old and new
 trees at the tree stage on the old RTL.
 
-The second pass, with the macro straps at 1.44 um, was started from the power grid stage and had not
-reached the detailed route when this was written.
+Second pass, macro straps at 1.44 um
+------------------------------------
+
+The second pass started again from the power grid stage with the grid of 2ed0b10. The flow's drop
+estimate at placement read 0.94% (VDD) and 1.05% (VSS), against 1.35% and 1.47% on the old grid.
+Placement and the tree came out with the same figures as in the first pass.
+
+============= ========= ======== ======== ======== ===========================================
+stage         setup ps  TNS ps   hold ps  cells    note
+============= ========= ======== ======== ======== ===========================================
+route_global  -27.9     -670.3   +6.4     88,788   no overflow
+============= ========= ======== ======== ======== ===========================================
+
+Setup at global route is 17.5 ps worse than with the old grid. The doubled straps take about a fifth
+of the M5 tracks over the register files, but whether that is the cause was not looked into. The detailed route of this pass was started at 03:00 and has no
+result in this record.
 
 Unchecked
 ---------

@@ -32,3 +32,4 @@ signoff,-63.6,-2962.0,-44.6,0,0,10815.9,b4ba349,e7_route,-42.1,-44.1
 place,-4.1,-9.0,-7.8,,,9971.0,2ed0b10,e8_gated_tree,,
 cts,4.3,0.0,-21.4,,,10364.8,2ed0b10,e8_gated_tree,,
 route_global,-10.4,-137.0,2.5,0,,10435.8,2ed0b10,e8_gated_tree,,
+route_global,-27.9,-670.3,6.4,0,,10435.9,2ed0b10,e8_gated_tree_grid2,,
