@@ -97,11 +97,22 @@ run what happened                                      change
 === ================================================== ===================================================
 
 Both corners were loaded and the parasitics were extracted from the routed wires (-63.6 ps and
--44.1 ps before repair, as at sign-off). The repair itself is therefore sound on this database. The
-router's crash is not explained. Its log is written in blocks and ends where it read the guides, and
-a backtrace taken in run 4 showed it in the maze search. The next attempts are
-a run under a debugger for the stack of the crash, and the route that ``signoff help closing`` gives
-for an ECO that the router cannot finish, with every wire destroyed and the guides kept.
+-44.1 ps before repair, as at sign-off). The repair itself is therefore sound on this database. Its log
+is written in blocks and ends where it read the guides. A fifth run, of the same stage under gdb, gave
+the stack of the crash::
+
+    Thread 1 "openroad.bin" received signal SIGSEGV, Segmentation fault.
+    #0      drt::operator<<(std::basic_ostream<char> &, drt::frBlockObject const &)
+    ...     (261,723 frames of the same)
+    #261724 drt::FlexDRConnectivityChecker::check(int)
+    #261725 drt::FlexDR::searchRepair(drt::FlexDR::SearchRepairArgs const &)
+    #261726 drt::FlexDR::main()
+
+The connectivity check after a search-and-repair iteration found something to report, and printing
+the object recursed until the stack ran out. So some net is left open or broken after the router's
+pass over the rerouted nets, and the tool dies while naming it. The next attempt is the route that
+``signoff help closing`` gives for an ECO that the router cannot finish: every wire destroyed and the
+guides kept, so that no net is left half routed.
 
 Unchecked
 ---------
