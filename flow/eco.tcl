@@ -131,10 +131,25 @@ puts "eco: [dict size $changed_nets] nets routed again, [dict size $marker_nets]
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
 
+# With ECO_REROUTE = all every net loses its wires and keeps its guides. On e7_route the router's pass
+# over the changed nets alone left a net broken, and the router crashed reporting it.
+if {$::env(ECO_REROUTE) eq "all"} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  destroy_wires $nets
+  puts "eco: every net of [llength $nets] routed again"
+} elseif {$::env(ECO_REROUTE) ne "changed"} {
+  error "ECO_REROUTE is $::env(ECO_REROUTE), not changed or all"
+}
+
 # The router runs in a stage of its own, so that a rerun of the route keeps the 45 minutes of repair
 write_db $::env(STAGE_OUTPUT)
 set handle [open $reports/eco_metrics.txt w]
 puts $handle "before $before"
 puts $handle "added_cells $added\nresized_cells $resized\nmoved_cells $moved\nremoved_cells $removed"
-puts $handle "rerouted_nets [dict size $changed_nets]\nmarker_nets [dict size $marker_nets]"
+puts $handle "rerouted_nets [dict size $changed_nets]\nmarker_nets [dict size $marker_nets]\nreroute $::env(ECO_REROUTE)"
 close $handle

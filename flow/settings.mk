@@ -133,6 +133,8 @@ FILL_CELLS           ?= $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
 # Repair on extracted parasitics aims past zero, since the rerouted nets come out longer than their estimate
 ECO_SETUP_MARGIN_PS  ?= 20
 ECO_ROUTE_ITERATIONS ?= 24
+# changed: only the nets of changed cells lose their wires; all: every net, routed again from its guides
+ECO_REROUTE          ?= all
 
 # GDS
 GDS_ALLOW_EMPTY      ?= fake.*
