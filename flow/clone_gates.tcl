@@ -99,9 +99,11 @@ proc move_sinks {sinks net} {
 }
 
 # A driver between net and the sinks, placed at x y. Returns the driver's input.
+# The driven net takes a name of its own. A Verilog module cannot hold a net and an instance of one
+# name, and with the names equal sign-off found no parasitics on 757 leaf nets (run e8_gated_tree).
 proc add_driver {master name net sinks x y} {
   set driver [odb::dbInst_create $::block $master $name]
-  set driven [odb::dbNet_create $::block $name]
+  set driven [odb::dbNet_create $::block ${name}_clk]
   $driven setSigType CLOCK
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal]} {

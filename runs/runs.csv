@@ -33,3 +33,4 @@ place,-4.1,-9.0,-7.8,,,9971.0,2ed0b10,e8_gated_tree,,
 cts,4.3,0.0,-21.4,,,10364.8,2ed0b10,e8_gated_tree,,
 route_global,-10.4,-137.0,2.5,0,,10435.8,2ed0b10,e8_gated_tree,,
 route_global,-27.9,-670.3,6.4,0,,10435.9,2ed0b10,e8_gated_tree_grid2,,
+signoff,-37.5,-1340.0,-2.4,0,0,10435.9,2ed0b10,e8_gated_tree_grid2,,-2.4
