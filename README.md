@@ -126,6 +126,8 @@ against the block's 1% share. Each stands in `signoff/pending` with its figure. 
 specification's size estimate; runs/synth_engines.rst gives the count by unit.
 
 Commit 2ed0b10 changed the RTL (issue registers behind clock gates), the clock tree, the wire estimates and the
-macro straps for the next run, `e8_gated_tree`, which has reached the detailed route (runs/e8_gated_tree.rst). On
+macro straps for the next run, `e8_gated_tree` (runs/e8_gated_tree.rst). Its detailed route left no marker, but
+sign-off could not read its netlist, where the new tree's buffers and their nets shared names; df066ac fixes the
+tree stage, which must run again with all after it. On
 that RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves one bank's logic on the far
 side of its macro, while the flow's placement passes both. The two items stand open in `signoff/pending`.
