@@ -100,6 +100,10 @@ clock pin slew at most 16.9 ps at TT. ``scripts/check_clock`` read ``clk`` at 29
 ps spread with the macro pins) and 174 to 213 ps at FF. The slew and arrivals lack the wires of the
 757 leaf nets, so they are optimistic and are not taken as a result.
 
+The own idle power check on the same database read 10.4% (3.093 of 29.633 mW at TT), against 15.05%
+on ``e7_route``. It too lacks the leaf wires, whose load every clock edge charges in both runs, so it is
+low by an amount not known, but the gating and the new tree take about 2 mW off the idle power.
+
 Unchecked
 ---------
 
