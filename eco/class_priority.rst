@@ -154,35 +154,63 @@ synchronizer                           D cones of ``u_enable_sync.stage1[0]_reg`
                                        copied, each new flop on the clk leaf of its counterpart
 read-back                              the bit-0 read mux copied with CONTROL.enable swapped for
                                        enable XOR class_priority, XORed with the original, ORed into bit 1
-bank class choice                      the pins of each bank that must see class 0 as empty, by simulation
+bank class choice                      the nets of each bank that carry the class choice, by simulation
 =====================================  ==========================================================================
 
 The read-back needs no search for the read strobe. Bit 0 of the read mux is R & enable | T, where R is the
 CONTROL read strobe and T the other registers' terms, which are 0 while R is 1. The copy with enable XOR
 class_priority XORed with the original is therefore R & class_priority.
 
-In the banks, class 1 first is the old class choice with class 0 taken as empty while the threshold term
-(synchronized bit AND bits 15:10 of the class-1 count) is 1, and found does not change because the class-1 count
-is then not zero. Synthesis spreads the zero detect of class 0 over the class choice and the operand and count
-logic, so the script simulates each bank (512 patterns a bit, with counts drawn to reach the clip, the threshold,
-borrows across whole bytes and saturation) and chooses the pins that must read the gated value of their net:
+In the banks we patch on a functional cut at the class choice. While T (the synchronized bit AND bits 15:10 of
+the class-1 count) is 1, class 1 is not empty, so found and ``selected_class[1]`` keep their base values and
+``selected_class[0]`` becomes its base value OR T. Every endpoint of a bank therefore changes only through
+``selected_class[0]``, which reaches the operand select (``op_grant_q ? selected_class[0] : op_class_q[0]``) and
+the result_class flops.
 
-* the nets that carry the whole zero detect of class 0, with all their loads
-* then single pins where a net of class-0 data alone enters other logic, and pins where the class choice
-  enters the operand and count logic, each added while the mismatch falls and dropped while it does not rise
+The script simulates each bank (512 patterns a bit, in four rounds with other register values, with counts drawn
+to reach the clip, the threshold, borrows across whole bytes and saturation) and lists the nets that carry one of
+four signals or its inverse: ``selected_class[0]``, ``operand_class[0]``, ``op_grant_q & selected_class[0]`` and
+``op_valid_q & selected_class[0]``. The smallest set of these nets, up to four, whose loads all move to the net
+OR T, OR ``op_grant_q & T`` or OR ``op_valid_q & T`` is chosen, the cheapest in cells where several serve. An
+inverted net gets AND NOT of its term instead. Each patch point costs one OR2, AND2 or OA21 on the flop's QN, and
+T costs two NOR3 on bits 26 to 31 and an AOI21 or AO21 with the synchronizer's QN.
 
-A net of class-0 data alone is gated to its class-0-empty value (AND2 or OR2 with the threshold term). Any other
-chosen net is copied from those gated nets. Every endpoint of the bank (flops, clock gates, register file
-inputs) is compared with the same simulation of the synthesized revision, build/eco/class_priority_reference.txt.
-An endpoint that still differs takes the revision's cone from that file, built from the database's nets that
-carry the same values and from copies of the revision's gates for the rest. The bank is checked again after the
-edit, and so are the D pins of the three new flops and ``ahb_hrdata[1]``. Logic that lost all its loads is
-removed. The synchronizer reaches the banks through one BUFx4 for each four banks.
+In every bank the nets alone fall short in the decrement, because synthesis also relies on class 0 being empty
+whenever class 1 is chosen and reads class-0 data beside the class choice. The closest set is then completed by
+pins where a net of class-0 data alone enters other logic. Each such pin is moved to its class-0-empty value
+under ``op_grant_q & T`` or ``op_valid_q & T``, and the pins are added one at a time, best first, until the bank
+matches. The log names each patch point, net or pin.
 
-Banks 0 to 11 are the same netlist, and three or four gated pins patch each of them. Banks 12 to 15 were mapped
-differently, their operand and decrement logic uses the class-0 data inside the class choice, and no set of
-gated pins reproduces the revision there. Their remaining endpoints (4 to 44 a bank) take the revision's cones,
-about 100 to 170 cells a bank, which is what puts the edit over its budget (see Open).
+Every endpoint of the bank (flops, clock gates, register file inputs) is compared with the same simulation of
+the synthesized revision, build/eco/class_priority_reference.txt, and the script fails if any bit of any round
+differs after the edit. The D pins of the three new flops and ``ahb_hrdata[1]`` are checked the same way. Logic
+that lost all its loads is removed. The synchronizer reaches the banks through one BUFx4 for each four banks.
+
+==========  ================================================================================  =====
+Banks       Patch points                                                                      Cells
+==========  ================================================================================  =====
+0 to 11     ``selected_class[0]``, inverse of ``op_grant_q & selected_class[0]``, two         8
+            class-0 pins of one gate
+12          ``operand_class[0]`` and its inverse, ``op_valid_q & selected_class[0]``, one     9
+            class-0 pin
+13 to 15    the same three nets, five class-0 pins                                            13
+==========  ================================================================================  =====
+
+The whole edit adds 164 cells and moves, resizes and removes none, against the budget of 300 for cells added
+plus moved. Of them, 144 are in the banks, 4 are the synchronizer buffers and 16 are the new flops, their next
+state and the read-back. The edit reroutes 379 nets and took 7 minutes on the routed base.
+
+A T built from bits 25 to 30 instead is caught by the endpoint check at the first bank patched:
+
+::
+
+  class_priority: g_bank[8].u_bank differs from the revision after the patch (405 endpoint bits)
+
+We also proved the bank logic of the edited database against the synthesized revision, outside the flow. For
+each bank a script wrote the cone of its 144 endpoints, cut at flops, register files and ports, from
+build/eco/class_eco.v (write_verilog of the edit's database) and from the revision's netlist, and Yosys
+(miter of the two, sat -prove) found them equal in all 16 banks. The same comparison with the unpatched base
+failed in banks 0, 8 and 12, the three that were tried.
 
 The new flops join existing chains and keep the order of the other cells: CONTROL.class_priority behind
 CONTROL.enable on chain 16 (hclk), and both synchronizer stages behind ``control_enable_sync_reg`` on its clk
@@ -201,14 +229,10 @@ bounds cells added plus cells moved at 300.
 Open
 ----
 
-* ``make class-eco`` has not run to the end: the routed base final.odb was not there, so the edit was tried on
-  build/flow/route.odb with routing left out, and no routed ECO database, SPEF or GDS exists yet.
-* The edit adds about 590 cells against the budget of 300, nearly all of them the revision's cones in banks 12
-  to 15. A smaller patch there needs a rectification that keeps the operand logic of those banks.
-* On that unrouted trial database sign-off passed structure and crossings and failed equiv in banks 2, 5 and 12
-  to 15 (the upper count byte of the register file write data, and event_count_overflow in banks 12 to 15),
-  while the script's own simulation of 512 patterns had passed them. The script now checks four rounds of
-  patterns, three of them outside the search, and fails on bank 2. Its run on all four rounds is unfinished.
+* ``make class-eco`` has not run to the end. The edit ran on the routed base (build/flow/final.odb), but
+  eco_route, finish and the GDS have not, so no routed ECO database, SPEF or GDS exists yet.
+* The bank proof is combinational, with the flops as free inputs, and against the synthesized revision rather
+  than its RTL. Sign-off's equiv has not run on the new edit.
 * Not run: gatesim, rtl, equiv, crossings and every layout and timing check of hasp_arb_eco. The crossing entry
   for the new flop is written but untried.
 * Mutants were drawn with the default seed only.

@@ -250,35 +250,24 @@ set gate [new_cell OR2x2_ASAP7_75t_L class_priority_read_or [list A $read_old B 
 set near([$gate getName]) $output_buffer
 
 # BANKS
-# The new class choice is the old one with class 0 taken as empty while the threshold term (synchronized bit AND
-# any of bits 15:10 of the class-1 count) is 1. Found is unchanged then, since the class-1 count is not zero.
-# Synthesis spreads the class-0 zero detect over the class choice, so each bank is patched where its class-0
-# logic enters the rest: the pins that read a net depending on class-0 data alone are candidates, and each one
-# chosen is gated to its class-0-empty value. The choice is checked against the endpoint values of the
-# synthesized revision (REFERENCE), and the count and total logic keep their ungated pins.
+# With T = class_priority_sync & (|count1[15:10]) set, the class-1 count is not zero, so found and
+# selected_class[1] keep their values and the new selected_class[0] is the old one OR T. Every endpoint of a bank
+# therefore changes through selected_class[0] alone, which reaches the operand select (op_grant_q ? it :
+# op_class_q[0]) and the result_class loads. The cut is made on nets that carry selected_class[0],
+# operand_class[0], op_grant_q & selected_class[0] or op_valid_q & selected_class[0], or their complements, and
+# each takes T, op_grant_q & T or op_valid_q & T ORed in. The patched bank must give the endpoint values of the
+# synthesized revision (REFERENCE).
 set reference [dict create]
+set rounds [dict create]
 set handle [open $::env(REFERENCE)]
 while {[gets $handle line] >= 0} {
-  switch [lindex $line 0] {
+  lassign $line kind group name value
+  switch $kind {
     value {
-      lassign $line kind group name value
       dict set reference $group $name [expr {"0x$value"}]
     }
     value1 - value2 - value3 {
-      lassign $line kind group name value
       dict set rounds [string index $kind end] $group $name [expr {"0x$value"}]
-    }
-    endpoint {
-      lassign $line kind group name net
-      dict set eco_endpoints $group $name $net
-    }
-    gate {
-      lassign $line kind group net master pin inputs
-      dict set eco_gates $group $net [list $master $pin $inputs]
-    }
-    source {
-      lassign $line kind group net type name
-      dict set eco_sources $group $net [list $type $name]
     }
   }
 }
@@ -299,322 +288,339 @@ proc popcount {value} {
   return [string length [string map {0 {}} [format %llb $value]]]
 }
 
-proc bank_inputs {} {
+# Pattern inputs of a bank and the values of its RTL signals, for each round
+proc bank_rounds {macro} {
+  set bank [sim_bank_name $macro]
+  set grant_n [pin_net [find_inst $bank.op_grant_q_reg] QN]
+  set valid_n [pin_net [find_inst $bank.op_valid_q_reg] QN]
+  set class_n [pin_net [find_inst "$bank.op_class_q\[0\]_reg"] QN]
+  set result [dict create]
+  foreach round {0 1 2 3} {
+    set ::sim_salt $round
+    sim_reset
+    array set bits [sim_bank_inputs $macro $round]
+    set inputs {}
+    for {set k 0} {$k < 64} {incr k} {
+      lappend inputs [pin_net $macro "rdata_out\[$k\]"] $bits($k)
+    }
+    foreach class {0 1 2 3} {
+      set nonzero($class) 0
+      for {set k [expr {16 * $class}]} {$k < 16 * $class + 16} {incr k} {
+        set nonzero($class) [expr {$nonzero($class) | $bits($k)}]
+      }
+    }
+    # Each op flop holds its RTL bit, so QN reads its inverse
+    set mask $::sim_mask
+    set select [expr {~$nonzero(0) & ($nonzero(1) | (~$nonzero(2) & $nonzero(3))) & $mask}]
+    set grant [expr {~[sim_net $grant_n] & $mask}]
+    set valid [expr {~[sim_net $valid_n] & $mask}]
+    set class [expr {~[sim_net $class_n] & $mask}]
+    set threshold $::sim_threshold
+    dict set result $round [dict create inputs $inputs \
+      select $select operand [expr {($grant & $select) | (~$grant & $class & $mask)}] \
+      grant_select [expr {$grant & $select}] valid_select [expr {$valid & $select}] \
+      term_select $threshold term_grant [expr {$grant & $threshold}] term_valid [expr {$valid & $threshold}]]
+  }
+  set ::sim_salt 0
   sim_reset
-  foreach {net value} $::bank_inputs {
+  return $result
+}
+
+proc bank_inputs {round} {
+  set ::sim_salt $round
+  sim_reset
+  foreach {net value} [dict get $::bank_rounds $round inputs] {
     sim_set $net $value
   }
 }
 
-# Endpoint bits that differ from the reference when the given pins read their nets' gated values, over all
-# rounds of patterns
-proc bank_mismatch {pins} {
-  array unset ::sim_override
-  foreach key $pins {
-    set ::sim_override($key) 1
-  }
-  set count 0
+# Values of every net that a bank's endpoints read, and the endpoint bits that differ from the reference, in each
+# round without patches. A trial then simulates again only what its patches reach.
+proc bank_base {} {
+  set ::bank_base [dict create]
+  set ::bank_reach [dict create]
   foreach round {0 1 2 3} {
-    set ::sim_salt $round
-    array unset ::sim_gated
-    array set ::sim_gated [dict get $::bank_gated $round]
-    set ::bank_inputs [dict get $::bank_round_inputs $round]
-    bank_inputs
-    set reference [expr {$round == 0 ? $::bank_reference : [dict get $::rounds $round $::bank_name]}]
+    bank_inputs $round
+    set reference [expr {$round == 0 ? [dict get $::reference $::bank_name] : [dict get $::rounds $round $::bank_name]}]
+    set differ [dict create]
     dict for {name net} $::bank_ends {
       if {[dict exists $reference $name]} {
-        set value [expr {[info exists ::sim_override($name)] ? $::sim_gated([$net getName]) : [sim_net $net]}]
-        incr count [popcount [expr {$value ^ [dict get $reference $name]}]]
+        dict set differ $name [popcount [expr {[sim_net $net] ^ [dict get $reference $name]}]]
+      }
+    }
+    dict set ::bank_base $round [list [array get ::sim_value] $differ]
+  }
+  set ::sim_salt 0
+  sim_reset
+}
+
+# Names of the nets that a patch can change
+proc patch_reach {patch} {
+  lassign $patch key level
+  if {![dict exists $::bank_reach $key]} {
+    if {$level eq "net"} {
+      set nets [list [$::block findNet $key]]
+    } else {
+      regexp {^(.*)/([^/]+)$} $key -> inst_name pin_name
+      set nets {}
+      foreach pin [[find_inst $inst_name] getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          lappend nets [$pin getNet]
+        }
+      }
+    }
+    dict set ::bank_reach $key [lmap net [concat $nets [sim_forward_cone $nets]] {$net getName}]
+  }
+  return [dict get $::bank_reach $key]
+}
+
+# Endpoint bits that differ from the reference over all rounds, with the given trial patches applied. A patch
+# is {key level polarity kind}, the key a net name (level net) or instance/pin (level pin). A search that needs
+# only a pass or a fail stops at the first round that differs. With no base values (after the edit) every net
+# is simulated.
+proc bank_mismatch {patches {first 0} {rounds {0 1 2 3}}} {
+  set incremental [expr {[dict size $::bank_base] > 0}]
+  set reach [dict create]
+  if {$incremental} {
+    foreach patch $patches {
+      foreach name [patch_reach $patch] {
+        dict set reach $name 1
       }
     }
   }
+  set count 0
+  foreach round $rounds {
+    if {$first && $count} {
+      break
+    }
+    if {$incremental} {
+      lassign [dict get $::bank_base $round] values differ
+      set ::sim_salt $round
+      sim_reset
+      array set ::sim_value $values
+      foreach name [dict keys $reach] {
+        unset -nocomplain ::sim_value($name)
+      }
+    } else {
+      bank_inputs $round
+    }
+    array unset ::sim_net_patch
+    array unset ::sim_pin_patch
+    foreach patch $patches {
+      lassign $patch key level polarity kind
+      set ::sim_${level}_patch($key) [list $polarity [dict get $::bank_rounds $round term_[kind_term $kind]]]
+    }
+    set reference [expr {$round == 0 ? [dict get $::reference $::bank_name] : [dict get $::rounds $round $::bank_name]}]
+    dict for {name net} $::bank_ends {
+      if {![dict exists $reference $name]} {
+        continue
+      }
+      if {$incremental && ![dict exists $reach [$net getName]]} {
+        incr count [dict get $differ $name]
+      } else {
+        incr count [popcount [expr {[sim_net $net] ^ [dict get $reference $name]}]]
+      }
+    }
+  }
+  array unset ::sim_net_patch
+  array unset ::sim_pin_patch
   set ::sim_salt 0
-  set ::bank_inputs [dict get $::bank_round_inputs 0]
-  array unset ::sim_gated
-  array set ::sim_gated [dict get $::bank_gated 0]
-  array unset ::sim_override
+  sim_reset
   return $count
 }
 
-# Greedy search over pins: each is added while the mismatch falls and dropped while it does not rise
-proc bank_search {chosen candidates} {
-  set chosen [lsort -unique $chosen]
-  set best [bank_mismatch $chosen]
-  set improved 1
-  while {$best > 0 && $improved} {
-    set improved 0
-    foreach key $candidates {
-      set index [lsearch -exact $chosen $key]
-      set trial [expr {$index >= 0 ? [lreplace $chosen $index $index] : [concat $chosen [list $key]]}]
-      set count [bank_mismatch $trial]
-      if {$count < $best || ($index >= 0 && $count == $best)} {
-        set chosen $trial
-        set best $count
-        set improved 1
+# The term that each kind of patch takes: T for selected_class[0], op_grant_q & T for the operand select, for
+# op_grant_q & selected_class[0] and for class-0 pins on the grant path, op_valid_q & T for the rest
+proc kind_term {kind} {
+  return [dict get {select select operand grant grant_select grant valid_select valid class0_grant grant
+    class0_valid valid} $kind]
+}
+
+# Nets of the bank that carry one of the four signals, or its complement, in every round
+proc bank_candidates {macro} {
+  set read_nets {}
+  for {set k 0} {$k < 64} {incr k} {
+    lappend read_nets [pin_net $macro "rdata_out\[$k\]"]
+  }
+  set cone [sim_forward_cone $read_nets]
+  set values [dict create]
+  foreach round {0 1 2 3} {
+    bank_inputs $round
+    foreach net $cone {
+      dict lappend values [$net getName] [sim_net $net]
+    }
+  }
+  set ::sim_salt 0
+  sim_reset
+  set candidates {}
+  foreach kind {select operand grant_select valid_select} {
+    set target {}
+    set inverse {}
+    foreach round {0 1 2 3} {
+      lappend target [dict get $::bank_rounds $round $kind]
+      lappend inverse [expr {[dict get $::bank_rounds $round $kind] ^ $::sim_mask}]
+    }
+    foreach net [lsort -unique $cone] {
+      set value [dict get $values [$net getName]]
+      if {$value eq $target} {
+        lappend candidates [list [$net getName] net 1 $kind]
+      } elseif {$value eq $inverse} {
+        lappend candidates [list [$net getName] net 0 $kind]
       }
     }
   }
-  return [list $chosen $best]
+  return $candidates
 }
 
-# Pins of a bank that must read the gated value of their net, where the gated value of a net is its value with
-# class 0 taken as empty while the threshold term is 1
-proc bank_patch {macro} {
-  set bank [sim_bank_name $macro]
-  if {![dict exists $::reference $bank]} {
-    error "class_priority: no reference values for $bank"
+proc combinations {items size} {
+  if {$size == 0} {
+    return [list {}]
   }
-  set ::bank_reference [dict get $::reference $bank]
-  sim_reset
-  array set bits [sim_bank_inputs $macro]
-  set ::bank_inputs {}
+  set result {}
+  for {set i 0} {$i <= [llength $items] - $size} {incr i} {
+    foreach rest [combinations [lrange $items [expr {$i + 1}] end] [expr {$size - 1}]] {
+      lappend result [concat [list [lindex $items $i]] $rest]
+    }
+  }
+  return $result
+}
+
+# Cells that a set of patches takes: two NOR3 for the count bits, one gate for each polarity of T that is
+# used, one for each patched net, and a NOR2 for op_grant_q & T or op_valid_q & T where a true-polarity net
+# needs it
+proc patch_cost {patches} {
+  set needs [dict create]
+  foreach patch $patches {
+    lassign $patch key level polarity kind
+    dict set needs patch:$key:$kind 1
+    set term [kind_term $kind]
+    dict set needs threshold[expr {$term eq "select" && $polarity}] 1
+    if {$term ne "select" && $polarity} {
+      dict set needs and_$term 1
+    }
+  }
+  return [expr {2 + [dict size $needs]}]
+}
+
+# The smallest set of net patches that gives the reference, the cheapest of that size. The set that comes
+# closest is kept for the search below.
+proc bank_search {candidates} {
+  set ::bank_closest {}
+  set closest [bank_mismatch {} 0 0]
+  for {set size 1} {$size <= min(4, [llength $candidates])} {incr size} {
+    set best {}
+    foreach trial [combinations $candidates $size] {
+      set count [bank_mismatch $trial 0 0]
+      if {$count < $closest} {
+        set closest $count
+        set ::bank_closest $trial
+      }
+      if {$count == 0 && [bank_mismatch $trial 1] == 0 && ($best eq "" || [patch_cost $trial] < [patch_cost $best])} {
+        set best $trial
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  return {}
+}
+
+# Nets that depend on class-0 data alone, by name, with the value that each takes when class 0 is empty. A net
+# is taken as class-0 only when it keeps its value while every other source is drawn again.
+proc bank_class0_nets {macro} {
   set class0 {}
-  for {set k 0} {$k < 64} {incr k} {
-    set net [[$macro findITerm "rdata_out\[$k\]"] getNet]
-    lappend ::bank_inputs $net $bits($k)
-    if {$k < 16} {
-      lappend class0 $net
-    }
+  for {set k 0} {$k < 16} {incr k} {
+    lappend class0 [pin_net $macro "rdata_out\[$k\]"]
   }
-  set ::bank_ends [sim_bank_endpoints $macro]
-  set ::bank_class0 $class0
   set cone [concat $class0 [sim_forward_cone $class0]]
-
-  # Inputs and gated values of each round
-  set ::bank_name $bank
-  set ::bank_round_inputs [dict create]
-  set ::bank_round_bits [dict create]
-  set ::bank_gated [dict create]
-  foreach round {0 1 2 3} {
-    set ::sim_salt $round
-    sim_reset
-    array set round_bits [sim_bank_inputs $macro $round]
-    set inputs {}
-    for {set k 0} {$k < 64} {incr k} {
-      lappend inputs [[$macro findITerm "rdata_out\[$k\]"] getNet] $round_bits($k)
-    }
-    dict set ::bank_round_inputs $round $inputs
-    dict set ::bank_round_bits $round [array get round_bits]
-    sim_reset
-    foreach {net value} $inputs {
-      set index [lsearch -exact $class0 $net]
-      sim_set $net [expr {$index >= 0 ? $value & ~$::sim_threshold & $::sim_mask : $value}]
-    }
-    set gated {}
-    foreach net $cone {
-      lappend gated [$net getName] [sim_net $net]
-    }
-    dict set ::bank_gated $round $gated
-  }
-  set ::sim_salt 0
-  set ::bank_inputs [dict get $::bank_round_inputs 0]
-  array unset ::sim_gated
-  array set ::sim_gated [dict get $::bank_gated 0]
-  sim_reset
-  sim_bank_inputs $macro
-
-  # Nets that depend on class-0 data alone: unchanged when every other source changes
-  bank_inputs
+  bank_inputs 0
   foreach net $cone {
     set first([$net getName]) [sim_net $net]
   }
   set ::sim_salt 1
   sim_reset
-  foreach {net value} $::bank_inputs {
-    sim_set $net [expr {[lsearch -exact $class0 $net] >= 0 ? $value : [sim_name_vector "other:[$net getName]"]}]
+  foreach {net value} [dict get $::bank_rounds 0 inputs] other [dict values [dict get $::bank_rounds 1 inputs]] {
+    sim_set $net [expr {[lsearch -exact $class0 $net] >= 0 ? $value : $other}]
   }
-  set pure [dict create]
+  set pure {}
   foreach net $cone {
     if {[sim_net $net] == $first([$net getName])} {
-      dict set pure [$net getName] $net
+      lappend pure $net
     }
   }
   set ::sim_salt 0
-  set ::bank_pure $pure
-
-  # Nets that depend on the read data only through which classes are empty: unchanged when every count that
-  # is not zero is drawn again
-  expr {srand(7)}
-  for {set k 0} {$k < 64} {incr k} {
-    set redrawn($k) 0
+  sim_reset
+  foreach {net value} [dict get $::bank_rounds 0 inputs] {
+    sim_set $net [expr {[lsearch -exact $class0 $net] >= 0 ? 0 : $value}]
   }
-  for {set p 0} {$p < $::sim_width} {incr p} {
-    foreach class {0 1 2 3} {
-      set count 0
-      for {set i 0} {$i < 16} {incr i} {
-        set count [expr {$count | ((($bits([expr {16 * $class + $i}]) >> $p) & 1) << $i)}]
-      }
-      if {$count != 0} {
-        set count [expr {1 + int(rand() * 65535)}]
-        for {set i 0} {$i < 16} {incr i} {
-          if {($count >> $i) & 1} {
-            set k [expr {16 * $class + $i}]
-            set redrawn($k) [expr {$redrawn($k) | (1 << $p)}]
-          }
-        }
-      }
+  set result [dict create]
+  foreach net $pure {
+    set empty [sim_net $net]
+    if {$empty == 0 || $empty == $::sim_mask} {
+      dict set result [$net getName] [list $net [expr {$empty != 0}]]
     }
   }
   sim_reset
-  foreach {net value} $::bank_inputs {
-    set k [lsearch -exact [lmap {n v} $::bank_inputs {set n}] $net]
-    sim_set $net $redrawn($k)
-  }
-  set choice [dict create]
-  foreach net $cone {
-    if {[sim_net $net] == $first([$net getName]) && ![dict exists $pure [$net getName]]} {
-      dict set choice [$net getName] $net
-    }
-  }
+  return $result
+}
 
-  # Candidates: the pins that leave the class-0-only logic first, then every other pin in the cone
-  set frontier {}
-  set inner {}
-  set choice_frontier {}
-  foreach net $cone {
+# Where no set of the four signals' nets serves, synthesis has used the fact that class 0 is empty whenever
+# class 1 is chosen, so logic reads class-0 data beside the class choice. The pins where class-0 data enters
+# other logic are then patched to their class-0-empty value, with T, op_grant_q & T or op_valid_q & T, and
+# chosen greedily on top of the closest set of signal nets. Ranking uses the first round, and all rounds
+# decide.
+proc bank_class0_search {macro} {
+  set pure [bank_class0_nets $macro]
+  set candidates {}
+  dict for {name item} $pure {
+    lassign $item net empty
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} {
         continue
       }
       set inst [$pin getInst]
-      set key "[$inst getName]/[[$pin getMTerm] getName]"
-      if {![sim_is_logic $inst]} {
-        set key "[sim_clean [$inst getName]]/[[$pin getMTerm] getName]"
-        if {[dict exists $::bank_ends $key]} {
-          lappend inner $key
-          if {[dict exists $choice [$net getName]]} {
-            lappend choice_frontier $key
-          }
-        }
+      set output [expr {[sim_is_logic $inst] ? [[$inst getFirstOutput] getNet] : "NULL"}]
+      if {$output ne "NULL" && [dict exists $pure [$output getName]]} {
         continue
       }
-      set output [[$inst getFirstOutput] getNet]
-      if {![dict exists $pure [$net getName]]} {
-        lappend inner $key
-        if {[dict exists $choice [$net getName]] && $output ne "NULL" && ![dict exists $choice [$output getName]]} {
-          lappend choice_frontier $key
-        }
-      } elseif {$output ne "NULL" && ![dict exists $pure [$output getName]]} {
-        lappend frontier $key
+      foreach kind {class0_grant class0_valid} {
+        lappend candidates [list "[$inst getName]/[[$pin getMTerm] getName]" pin $empty $kind $name]
       }
     }
   }
-
-  # First the nets that carry the whole zero detect of class 0, with all their loads. Pins are then added while
-  # the mismatch falls and dropped while it does not rise, from the class-0-only frontier and then also from the
-  # frontier of the class choice.
-  set nonzero 0
-  for {set k 0} {$k < 16} {incr k} {
-    set nonzero [expr {$nonzero | $bits($k)}]
-  }
-  set chosen {}
-  dict for {name net} $pure {
-    if {$first($name) == $nonzero || $first($name) == ($nonzero ^ $::sim_mask)} {
-      foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend chosen "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  set chosen $::bank_closest
+  foreach rounds {0 {0 1 2 3}} {
+    set best [bank_mismatch $chosen 0 $rounds]
+    while {$best > 0} {
+      set pick ""
+      foreach candidate $candidates {
+        if {[lsearch -exact $chosen $candidate] >= 0} {
+          continue
+        }
+        set count [bank_mismatch [concat $chosen [list $candidate]] 0 $rounds]
+        if {$count < $best} {
+          set pick $candidate
+          set best $count
         }
       }
-    }
-  }
-  # The search can stall, so it runs again from the zero detect with every frontier pin added
-  set roots $chosen
-  set best -1
-  foreach start [list $roots [concat $roots $frontier]] {
-    foreach candidates [list $frontier [concat $frontier $choice_frontier]] {
-      lassign [bank_search $start $candidates] trial count
-      if {$best < 0 || $count < $best} {
-        set chosen $trial
-        set best $count
-      }
-      if {$best == 0} {
+      if {$pick eq ""} {
         break
       }
-      set start $chosen
-    }
-    if {$best == 0} {
-      break
+      lappend chosen $pick
     }
   }
-  # Pins that no longer change anything are dropped
-  foreach key $chosen {
-    set trial [lsearch -all -inline -not -exact $chosen $key]
-    if {[bank_mismatch $trial] <= $best} {
+  if {[bank_mismatch $chosen] != 0} {
+    return {}
+  }
+  foreach patch $chosen {
+    set trial [lsearch -all -inline -not -exact $chosen $patch]
+    if {[bank_mismatch $trial 1] == 0} {
       set chosen $trial
     }
   }
+  puts "class_priority: [sim_bank_name $macro], [llength $candidates] class-0 pin candidates"
   return $chosen
-}
-
-# Values of a net of the synthesized revision in a bank, one for each round, from the same sources as the
-# database's simulation
-proc eco_value {bank net} {
-  if {[dict exists $::eco_values $net]} {
-    return [dict get $::eco_values $net]
-  }
-  if {[dict exists $::eco_sources $bank $net]} {
-    lassign [dict get $::eco_sources $bank $net] type name
-    set value {}
-    foreach round {0 1 2 3} {
-      set ::sim_salt $round
-      if {$type eq "port"} {
-        lappend value [sim_name_vector port:$name]
-      } elseif {[regexp {\.u_ram\.u_macro/rdata_out\[(\d+)\]$} $name -> bit]} {
-        lappend value [dict get $::bank_round_bits $round $bit]
-      } else {
-        lappend value [sim_name_vector $name]
-      }
-    }
-    set ::sim_salt 0
-  } else {
-    lassign [dict get $::eco_gates $bank $net] master pin inputs
-    set value {}
-    foreach round {0 1 2 3} {
-      if {[string match TIEHI* $master]} {
-        lappend value $::sim_mask
-      } elseif {[string match TIELO* $master]} {
-        lappend value 0
-      } else {
-        foreach {input source} $inputs {
-          set v($input) [lindex [eco_value $bank $source] $round]
-        }
-        lappend value [expr "([sim_function $master $pin]) & \$::sim_mask"]
-      }
-    }
-  }
-  dict set ::eco_values $net $value
-  return $value
-}
-
-# A net of the database with the value of a net of the revision, or a copy of the revision's gate for it
-proc eco_import {bank net} {
-  if {[dict exists $::eco_imported $net]} {
-    return [dict get $::eco_imported $net]
-  }
-  set value [eco_value $bank $net]
-  set inverse [lmap round_value $value {expr {$round_value ^ $::sim_mask}}]
-  set ones [popcount [lindex $value 0]]
-  if {$ones > 8 && $ones < $::sim_width - 8 && [dict exists $::base_values $value]} {
-    set result [dict get $::base_values $value]
-  } elseif {$ones > 8 && $ones < $::sim_width - 8 && [dict exists $::base_values $inverse]} {
-    set source [dict get $::base_values $inverse]
-    set result [new_net $::tag_import[incr ::import_count]_n]
-    set gate [new_cell INVx1_ASAP7_75t_L $::tag_import${::import_count}_g [list A $source Y $result]]
-    set ::near([$gate getName]) $::import_near
-  } elseif {[dict exists $::eco_sources $bank $net]} {
-    error "class_priority: $bank: no net of the database carries [dict get $::eco_sources $bank $net]"
-  } else {
-    lassign [dict get $::eco_gates $bank $net] master pin inputs
-    set connections {}
-    foreach {input source} $inputs {
-      lappend connections $input [eco_import $bank $source]
-    }
-    set result [new_net $::tag_import[incr ::import_count]_n]
-    set gate [new_cell $master $::tag_import${::import_count}_g [concat $connections [list $pin $result]]]
-    set ::near([$gate getName]) $::import_near
-  }
-  dict set ::eco_imported $net $result
-  return $result
 }
 
 # The synchronizer's QN reaches the banks through one buffer for each group of four neighbouring banks
@@ -626,145 +632,144 @@ for {set group 0} {$group < 4} {incr group} {
   lappend group_nets $net
 }
 
-# Gate of a class-0-only net to its class-0-empty value, one for each net of a bank
-proc gate_pure {net} {
-  global gated terms count tag low high sync_n macro
-  if {[dict exists $gated [$net getName]]} {
-    return [dict get $gated [$net getName]]
+# Term nets of a bank, each built on first use: T and its inverse from the two NOR3 and the group's
+# synchronizer net, and op_grant_q & T or op_valid_q & T from the flop's QN
+proc bank_term {name} {
+  global terms tag macro sync_n bank
+  if {[dict exists $terms $name]} {
+    return [dict get $terms $name]
   }
-  sim_reset
-  foreach {input value} $::bank_inputs {
-    sim_set $input [expr {[lsearch -exact $::bank_class0 $input] >= 0 ? 0 : $value}]
+  set anchor [$macro findITerm {rdata_out[28]}]
+  switch $name {
+    low - high {
+      set bits [expr {$name eq "low" ? {26 27 28} : {29 30 31}}]
+      set net [new_net ${tag}_count1_$name]
+      set gate [new_cell NOR3x1_ASAP7_75t_L ${tag}_nor_$name [list A [pin_net $macro "rdata_out\[[lindex $bits 0]\]"] \
+        B [pin_net $macro "rdata_out\[[lindex $bits 1]\]"] C [pin_net $macro "rdata_out\[[lindex $bits 2]\]"] Y $net]]
+      set anchor [$macro findITerm "rdata_out\[[lindex $bits 1]\]"]
+    }
+    threshold1 - threshold0 {
+      set net [new_net ${tag}_$name]
+      set gate [new_cell [expr {$name eq "threshold1" ? "AOI21x1_ASAP7_75t_L" : "AO21x1_ASAP7_75t_L"}] ${tag}_$name \
+        [list A1 [bank_term low] A2 [bank_term high] B $sync_n Y $net]]
+    }
+    grant_n - valid_n {
+      set net [pin_net [find_inst "$bank.op_[string map {_n {}} $name]_q_reg"] QN]
+      dict set terms $name $net
+      return $net
+    }
+    and_grant - and_valid {
+      set flop [string map {and_ {}} $name]_n
+      set net [new_net ${tag}_$name]
+      set gate [new_cell NOR2x1_ASAP7_75t_L ${tag}_$name [list A [bank_term $flop] B [bank_term threshold0] Y $net]]
+      set anchor [[sim_driver [bank_term $flop]] getInst]
+    }
   }
-  set kind [expr {[sim_net $net] != 0}]
-  if {![dict exists $terms $kind]} {
-    set term [new_net ${tag}_threshold_term$kind]
-    set gate [new_cell [expr {$kind ? "AOI21x1_ASAP7_75t_L" : "AO21x1_ASAP7_75t_L"}] ${tag}_threshold$kind \
-      [list A1 $low A2 $high B $sync_n Y $term]]
-    set ::near([$gate getName]) [$macro findITerm {rdata_out[28]}]
-    dict set terms $kind $term
-  }
-  set output [new_net ${tag}_class0_$count]
-  set gate [new_cell [expr {$kind ? "OR2x2_ASAP7_75t_L" : "AND2x2_ASAP7_75t_L"}] ${tag}_gate$count \
-    [list A $net B [dict get $terms $kind] Y $output]]
-  set driver [sim_driver $net]
-  set ::near([$gate getName]) [expr {$driver ne "" ? [$driver getInst] : [$macro findITerm {rdata_out[28]}]}]
-  dict set gated [$net getName] $output
-  incr count
-  return $output
+  set ::near([$gate getName]) $anchor
+  dict set terms $name $net
+  return $net
 }
 
-set gated_pins 0
+# The patched copy of a net: net | term for a true-polarity net, net & ~term for a complement
+proc patch_net {net polarity kind anchor} {
+  global tag
+  set flop [kind_term $kind]_n
+  set result [new_net ${tag}_[incr ::patch_count]_$kind]
+  set name ${tag}_patch$::patch_count
+  if {[kind_term $kind] eq "select"} {
+    if {$polarity} {
+      set gate [new_cell OR2x2_ASAP7_75t_L $name [list A $net B [bank_term threshold1] Y $result]]
+    } else {
+      set gate [new_cell AND2x2_ASAP7_75t_L $name [list A $net B [bank_term threshold0] Y $result]]
+    }
+  } elseif {$polarity} {
+    set gate [new_cell OR2x2_ASAP7_75t_L $name [list A $net B [bank_term and_[kind_term $kind]] Y $result]]
+  } else {
+    set gate [new_cell OA21x2_ASAP7_75t_L $name [list A1 [bank_term $flop] A2 [bank_term threshold0] B $net Y $result]]
+  }
+  set ::near([$gate getName]) $anchor
+  return [list $gate $result]
+}
+
+set bank_points 0
+set bank_cells [llength $added]
 set index 0
 foreach macro $macros {
   set bank [sim_bank_name $macro]
-  set tag class_priority_bank$index
-  set pins [bank_patch $macro]
-
-  # Threshold term and its inverse, each built only if a pin needs it
-  set low [new_net ${tag}_threshold_low]
-  set high [new_net ${tag}_threshold_high]
-  set gate [new_cell NOR3x1_ASAP7_75t_L ${tag}_nor_low [list A [pin_net $macro {rdata_out[26]}] \
-    B [pin_net $macro {rdata_out[27]}] C [pin_net $macro {rdata_out[28]}] Y $low]]
-  set near([$gate getName]) [$macro findITerm {rdata_out[27]}]
-  set gate [new_cell NOR3x1_ASAP7_75t_L ${tag}_nor_high [list A [pin_net $macro {rdata_out[29]}] \
-    B [pin_net $macro {rdata_out[30]}] C [pin_net $macro {rdata_out[31]}] Y $high]]
-  set near([$gate getName]) [$macro findITerm {rdata_out[30]}]
+  regexp {g_bank\[(\d+)\]} $bank -> number
+  set tag class_priority_bank$number
+  set patch_count 0
+  if {![dict exists $reference $bank]} {
+    error "class_priority: no reference values for $bank"
+  }
+  set bank_name $bank
   set sync_n [lindex $group_nets [expr {$index / 4}]]
+  set bank_rounds [bank_rounds $macro]
+  set bank_ends [sim_bank_endpoints $macro]
+  bank_base
+  set compared [llength [lmap name [dict keys $bank_ends] {expr {[dict exists $reference $bank $name] ? 1 : [continue]}}]]
+  if {$compared != [dict size [dict get $reference $bank]]} {
+    error "class_priority: $bank has $compared of [dict size [dict get $reference $bank]] reference endpoints"
+  }
+  set before [bank_mismatch {}]
+  set candidates [bank_candidates $macro]
+  foreach candidate $candidates {
+    lassign $candidate key level polarity kind
+    puts "class_priority: $bank, [expr {$polarity ? "" : "inverse of "}]$kind on $key,\
+      [llength [[$block findNet $key] getITerms]] pins"
+  }
+  set patches [bank_search $candidates]
+  if {$patches eq ""} {
+    puts "class_priority: $bank, no set of the signals' nets gives the revision, gating class-0 pins"
+    set patches [bank_class0_search $macro]
+    if {$patches eq ""} {
+      error "class_priority: $bank, no patch on the nets of selected_class\[0\] gives the revision"
+    }
+  }
+
+  # Each patched net or pin reads the output of its own gate, placed at the net's driver or at the pin's cell.
+  # A register file output is no place for a cell, so a gate on one goes to its first load.
   set terms [dict create]
-
-  # A class-0-only net is gated to its class-0-empty value. Any other net is copied from the class-0-only nets
-  # that it reads, with those nets gated.
-  set gated [dict create]
-  set count 0
-  foreach key $pins {
-    regexp {^(.*)/([^/]+)$} $key -> inst_name pin_name
-    set pin [[find_inst $inst_name] findITerm $pin_name]
-    set net [$pin getNet]
-    if {![dict exists $gated [$net getName]]} {
-      if {[dict exists $::bank_pure [$net getName]]} {
-        gate_pure $net
-      } else {
-        set map {}
-        foreach cone_net [sim_backward_cone $net] {
-          foreach input [[[sim_driver $cone_net] getInst] getITerms] {
-            set source [$input getNet]
-            if {[$input isInputSignal] && $source ne "NULL" && [dict exists $::bank_pure [$source getName]]
-                && ![dict exists $::bank_pure [$cone_net getName]]} {
-              lappend map [$source getName] [gate_pure $source]
-            }
-          }
-        }
-        dict set gated [$net getName] [copy_cone $net $map ${tag}_copy$count]
-        incr count
+  set patched [dict create]
+  set cells [llength $added]
+  foreach patch $patches {
+    lassign $patch key level polarity kind source
+    set net [$block findNet [expr {$level eq "net" ? $key : $source}]]
+    if {$level eq "net"} {
+      set loads [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set anchor [[sim_driver $net] getInst]
+      if {![sim_is_logic $anchor]} {
+        set anchor [[lindex $loads 0] getInst]
       }
+    } else {
+      regexp {^(.*)/([^/]+)$} $key -> inst_name pin_name
+      set loads [list [[find_inst $inst_name] findITerm $pin_name]]
+      set anchor [find_inst $inst_name]
     }
-    connect_pin $pin [dict get $gated [$net getName]]
-    incr gated_pins
+    if {![dict exists $patched [$net getName]:$kind]} {
+      dict set patched [$net getName]:$kind [patch_net $net $polarity $kind $anchor]
+    }
+    lassign [dict get $patched [$net getName]:$kind] gate result
+    foreach pin $loads {
+      connect_pin $pin $result
+    }
+    puts "class_priority: $bank, [expr {$polarity ? "" : "inverse of "}]$kind on $key, $level patch by\
+      [[$gate getMaster] getName], [llength $loads] loads"
   }
-  puts "class_priority: $bank, [llength $pins] pins gated, $count gated or copied nets"
+  incr bank_points [llength $patches]
+  puts "class_priority: $bank, $before endpoint bits differ before the patch, [llength $patches] patch points,\
+    [expr {[llength $added] - $cells}] cells"
 
-  # Endpoints that still differ take the revision's cone, built from the nets of the database that carry the
-  # same values and from copies of the revision's gates for the rest
-  set ::bank_ends [sim_bank_endpoints $macro]
-  if {[bank_mismatch {}] != 0} {
-    set nets {}
-    dict for {name net} $::bank_ends {
-      foreach cone_net [concat [list $net] [sim_backward_cone $net]] {
-        lappend nets $cone_net
-        set driver [sim_driver $cone_net]
-        if {$driver ne "" && [sim_is_logic [$driver getInst]]} {
-          foreach input [[$driver getInst] getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-              lappend nets [$input getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets [lsort -unique $nets]
-    set values [dict create]
-    foreach round {0 1 2 3} {
-      set ::sim_salt $round
-      set ::bank_inputs [dict get $::bank_round_inputs $round]
-      bank_inputs
-      foreach base_net $nets {
-        dict lappend values $base_net [sim_net $base_net]
-      }
-    }
-    set ::sim_salt 0
-    set ::bank_inputs [dict get $::bank_round_inputs 0]
-    set ::base_values [dict create]
-    dict for {base_net value} $values {
-      if {![dict exists $::base_values $value]} {
-        dict set ::base_values $value $base_net
-      }
-    }
-    set ::eco_values [dict create]
-    set ::eco_imported [dict create]
-    set ::tag_import ${tag}_import
-    set ::import_count 0
-    set imported 0
-    dict for {name net} $::bank_ends {
-      if {![dict exists $::bank_reference $name] || [sim_net $net] == [dict get $::bank_reference $name]} {
-        continue
-      }
-      regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-      set pin [[find_inst $inst_name] findITerm $pin_name]
-      set ::import_near [$pin getInst]
-      connect_pin $pin [eco_import $bank [dict get $eco_endpoints $bank $name]]
-      incr imported
-    }
-    puts "class_priority: $bank, $imported endpoints from the revision, $::import_count cells for them"
-  }
-
-  # The patched bank must now give the reference values with no simulated gating, on all four rounds
-  set ::bank_ends [sim_bank_endpoints $macro]
-  if {[bank_mismatch {}] != 0} {
-    error "class_priority: $bank differs from the revision after the patch"
+  # The patched bank must give the reference values with no trial patch, on all four rounds
+  set bank_ends [sim_bank_endpoints $macro]
+  set bank_base [dict create]
+  set after [bank_mismatch {}]
+  if {$after != 0} {
+    error "class_priority: $bank differs from the revision after the patch ($after endpoint bits)"
   }
   incr index
 }
+set bank_cells [expr {[llength $added] - $bank_cells}]
 
 # NEW REGISTERS AND READ-BACK AGAINST THE REFERENCE
 sim_reset
@@ -929,7 +934,7 @@ proc destroy_wires {nets} {
 }
 destroy_wires [dict values $touched]
 puts "class_priority: $added_count cells added, $resized resized, $moved moved, $removed removed"
-puts "class_priority: [dict size $touched] nets routed again, $gated_pins class-0 pins gated in 16 banks"
+puts "class_priority: [dict size $touched] nets routed again, $bank_points patch points and $bank_cells cells in 16 banks"
 grt::set_allow_congestion 1
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/class_eco_congestion.rpt
 
@@ -938,5 +943,5 @@ write_db $::env(STAGE_OUTPUT)
 
 set handle [open $reports/class_eco_metrics.txt w]
 puts $handle "cells_added $added_count\ncells_removed $removed\ncells_resized $resized\ncells_moved $moved"
-puts $handle "nets_rerouted [dict size $touched]\nclass0_pins_gated $gated_pins"
+puts $handle "nets_rerouted [dict size $touched]\nbank_patch_points $bank_points\nbank_cells $bank_cells"
 close $handle

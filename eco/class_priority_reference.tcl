@@ -26,48 +26,6 @@ foreach inst [$block getInsts] {
     }
   }
   set sim_salt 0
-  sim_reset
-  sim_bank_inputs $inst
-
-  # The cones of the endpoints, for a bank whose class choice cannot be patched by gating alone
-  set seen [dict create]
-  foreach name [lsort [dict keys $ends]] {
-    set net [dict get $ends $name]
-    puts $handle [list endpoint $bank $name [$net getName]]
-    foreach cone_net [concat [list $net] [sim_backward_cone $net]] {
-      set nets [list $cone_net]
-      set driver [sim_driver $cone_net]
-      if {$driver ne "" && [sim_is_logic [$driver getInst]]} {
-        foreach pin [[$driver getInst] getITerms] {
-          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-            lappend nets [$pin getNet]
-          }
-        }
-      }
-      foreach input $nets {
-        if {[dict exists $seen [$input getName]]} {
-          continue
-        }
-        dict set seen [$input getName] 1
-        set driver [sim_driver $input]
-        if {$driver eq ""} {
-          puts $handle [list source $bank [$input getName] port [[lindex [$input getBTerms] 0] getName]]
-        } elseif {![sim_is_logic [$driver getInst]]} {
-          puts $handle [list source $bank [$input getName] pin \
-            "[sim_clean [[$driver getInst] getName]]/[[$driver getMTerm] getName]"]
-        } else {
-          set gate [$driver getInst]
-          set pins {}
-          foreach pin [$gate getITerms] {
-            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-              lappend pins [[$pin getMTerm] getName] [[$pin getNet] getName]
-            }
-          }
-          puts $handle [list gate $bank [$input getName] [[$gate getMaster] getName] [[$driver getMTerm] getName] $pins]
-        }
-      }
-    }
-  }
 }
 
 sim_reset

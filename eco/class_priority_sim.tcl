@@ -8,8 +8,8 @@ set sim_salt 0
 set sim_mask [expr {(1 << $sim_width) - 1}]
 array set sim_functions {}
 array set sim_value {}
-array set sim_override {}
-array set sim_gated {}
+array set sim_net_patch {}
+array set sim_pin_patch {}
 set sim_threshold 0
 
 proc sim_clean {name} {
@@ -66,6 +66,16 @@ proc sim_set {net vector} {
   set ::sim_value([$net getName]) $vector
 }
 
+# A trial patch on a net (every load) or on one pin, given as polarity and term. A net of the signal itself
+# reads value | term, and a net of its complement value & ~term.
+proc sim_patched {value patch} {
+  lassign $patch polarity term
+  if {$polarity} {
+    return [expr {$value | $term}]
+  }
+  return [expr {$value & ~$term & $::sim_mask}]
+}
+
 proc sim_net {net} {
   set name [$net getName]
   if {[info exists ::sim_value($name)]} {
@@ -89,14 +99,16 @@ proc sim_net {net} {
         if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
           set input [sim_net [$pin getNet]]
           set key "[$inst getName]/[[$pin getMTerm] getName]"
-          if {[info exists ::sim_override($key)]} {
-            # A gated pin reads its net as computed with class 0 empty while the threshold term is 1
-            set input $::sim_gated([[$pin getNet] getName])
+          if {[info exists ::sim_pin_patch($key)]} {
+            set input [sim_patched $input $::sim_pin_patch($key)]
           }
           set v([[$pin getMTerm] getName]) $input
         }
       }
       set value [expr "([sim_function $master [[$driver getMTerm] getName]]) & \$::sim_mask"]
+    }
+    if {[info exists ::sim_net_patch($name)]} {
+      set value [sim_patched $value $::sim_net_patch($name)]
     }
   }
   set ::sim_value($name) $value
