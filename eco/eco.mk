@@ -89,8 +89,12 @@ $(ECO_BUILD)/class_eco.odb: $(SCAN_CHAINS) $(ECO_BUILD)/class_priority_reference
 	@mv $@.tmp $@
 	@cat $(ECO_REPORTS)/class_eco_metrics.txt
 
+# The base's sign-off run takes eight cores while this route runs, so it keeps to four threads of its own
+CLASS_ECO_ROUTE_THREADS ?= 4
+
 $(ECO_BUILD)/class_eco_route.odb: $(ECO_BUILD)/class_eco.odb flow/eco_route.tcl
 	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
+	  DETAIL_ROUTE_THREADS=$(CLASS_ECO_ROUTE_THREADS) \
 	  $(OPENROAD) -log $(ECO_LOGS)/class_eco_route.log flow/eco_route.tcl > /dev/null \
 	  || { tail -20 $(ECO_LOGS)/class_eco_route.log; exit 1; }
 	@mv $@.tmp $@
