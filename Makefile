@@ -256,6 +256,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	scripts/probe_bench -out $(BUILD)/probe || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory class-eco-signoff || status=1; \
 	exit $$status
 
 # PICTURE

@@ -113,4 +113,15 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 
 class-eco-scan: $(ECO_BUILD)/final.odb
 	scripts/scan_shift -odb $(ECO_BUILD)/final.odb -chains $(ECO_REPORTS)/scan_chains.txt -out $(ECO_BUILD)/scan_shift
+
+# SIGN-OFF OF THE REVISION
+# The same sign-off and own layout checks as the base, on the ECO database. make signoff runs it after the base.
+.PHONY: class-eco-signoff
+class-eco-signoff: $(ECO_BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory class-eco-scan || status=1; \
+	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECO_BUILD)/final.odb SIGNOFF_OUT=build/signoff/$(DESIGN)_eco \
+	  || status=1; \
+	exit $$status
 endif

@@ -34,3 +34,8 @@ cts,4.3,0.0,-21.4,,,10364.8,2ed0b10,e8_gated_tree,,
 route_global,-10.4,-137.0,2.5,0,,10435.8,2ed0b10,e8_gated_tree,,
 route_global,-27.9,-670.3,6.4,0,,10435.9,2ed0b10,e8_gated_tree_grid2,,
 signoff,-37.5,-1340.0,-2.4,0,0,10435.9,2ed0b10,e8_gated_tree_grid2,,-2.4
+cts,4.3,0.0,-21.4,,,10364.8,df066ac,e9_routed_repair,,
+route_global,-28.7,-690.9,6.4,0,,10435.9,df066ac,e9_routed_repair,,
+route,-35.9,-1639.7,1.3,,0,10435.9,df066ac,e9_routed_repair,,
+eco_route,8.1,0.0,5.0,,0,10456.1,df066ac,e9_routed_repair,,
+signoff,8.1,0.0,5.0,0,0,10456.1,d4b95b5,e9_routed_repair,19.4,5.0
