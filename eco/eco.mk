@@ -120,6 +120,7 @@ class-eco-scan: $(ECO_BUILD)/final.odb
 class-eco-signoff: $(ECO_BUILD)/final.gds
 	@status=0; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	scripts/xcheck -design $(ECO_SOURCE)/design.json -out $(ECO_BUILD)/xcheck || status=1; \
 	$(MAKE) --no-print-directory class-eco-scan || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECO_BUILD)/final.odb SIGNOFF_OUT=build/signoff/$(DESIGN)_eco \
 	  || status=1; \
