@@ -6,9 +6,10 @@ PCS abuts its north and south edges, and its east edge drives the crossbar drive
 two revisions with the same outline and pins, the base ``hasp_arb`` and the class-1 rule ECO ``hasp_arb_eco``. The
 outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um with a 2.16 um margin).
 
-The block is not signed off yet. Figures that a run must give are marked as not yet measured, and items still open
-are marked open. The figures below that come from a layout were taken from the detailed route of run ``e6_route``
-through the view build and read-back of run ``e7_views``. They will move with the signed-off layout.
+The base revision is signed off. Sign-off passed on run ``e9_routed_repair`` (SIGNOFF PASS), and the block's own
+checks passed on the same layout. Every figure below that comes from a layout was taken from that run and from its
+views, which were built and read back from its routed database. The ECO revision ``hasp_arb_eco`` is being routed and
+signed off, so its figures are not yet measured. Items still open are marked open.
 
 
 Views
@@ -86,7 +87,8 @@ VSS    4.36 + 21.6 k, k = 0 to 9              10
 VDD    6.96 + 21.6 k, k = 0 to 9              10
 =====  ====================================  ======
 
-The top feeds the straps from above. The SRAMs take their supply from the block's grid through their M4 pins.
+The top feeds the straps from above. The SRAMs take their supply from the block's grid through their M4 pins, which
+are crossed by M5 straps of their own at a pitch of 1.44 um.
 
 Static drop adds across the levels of the chip. The block's share is 1% of the supply per rail, from its M9 pins down
 to the cell rails and macro pins, at the typical corner with the workload's power and each SRAM at 1.5 mW. With the
@@ -96,17 +98,15 @@ chip limit is taken from the block specification and is still to be confirmed fo
 ==========================  ==========================  ====================================================
 Figure                      Plan estimate               Measured
 ==========================  ==========================  ====================================================
-Block power, sustained      about 64 mW                 116.1 mW with the register files, sign-off on run
-                                                        ``e7_route``
-Static drop per rail        about 0.56% (3.9 mV)        1.13% VDD (7.88 mV), 1.24% VSS (8.69 mV), sign-off
-                                                        on run ``e7_route``
+Block power, sustained      about 64 mW                 112.4 mW with the register files, sign-off on run
+                                                        ``e9_routed_repair``
+Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.39 mV), 0.92% VSS (6.45 mV), sign-off
+                                                        on run ``e9_routed_repair``
 ==========================  ==========================  ====================================================
 
-The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). The worst
-points are the register files' supply pins, while the worst standard cell reads 0.64% (VDD) and 0.69% (VSS). The
-drop exceeds the block's share since the M5 to M8 stacks were held to eight rows of cuts for the layout rules. The
-flow now places twice the stacks over each register file, which brought its own estimate from 1.35% and 1.47% to
-0.93% and 1.06%, but no routed run of that grid has been judged yet (open).
+The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). Both rails
+lie within the block's 1% share. The worst point of VDD is a standard cell, the leaf buffer ``clk_macro_leaf_4`` of
+the register files' clock near the north edge. The worst point of VSS is the register file of bank 7.
 
 
 Clocks and resets
@@ -136,22 +136,23 @@ Clocks and resets
 Each clock pin drives its own tree inside the block, with the SRAM clock pins on the ``clk`` register tree. The
 insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
 arrival is the average over the registers of the time midway between their early and late arrivals, with the
-sign-off derates. It is the point that the port budgets count from.
+sign-off derates. It is the point that the port budgets count from. Both figures come from the models of run
+``e9_routed_repair``.
 
 ======  ======  ==========================  ================
 Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
 ======  ======  ==========================  ================
-clk     SS      258 to 429                  336.7
-clk     TT      204 to 334                  262.7
-clk     FF      172 to 281                  220.5
-hclk    SS      96 to 131                   105.0
-hclk    TT      72 to 93                    78.9
-hclk    FF      59 to 73                    64.2
+clk     SS      228 to 312                  270.6
+clk     TT      176 to 243                  208.6
+clk     FF      146 to 203                  172.9
+hclk    SS      83 to 114                   100.4
+hclk    TT      61 to 81                    73.5
+hclk    FF      49 to 63                    58.3
 ======  ======  ==========================  ================
 
-Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port, which gives
-380.1, 286.4 and 235.6 ps for ``clk``. The top drives the pin with its own cells, so the figures above are the ones to
-use with the model.
+Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port. On run
+``e9_routed_repair`` it gives 305.7, 227.6 and 185.0 ps for ``clk`` and 113.4, 81.5 and 64.1 ps for ``hclk`` at SS,
+TT and FF. The top drives the pin with its own cells, so the figures above are the ones to use with the model.
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
 does. Each clock must run while its reset is released, and ``clk`` must run through the 64-cycle bank sweep that
@@ -217,36 +218,37 @@ into every arc, and the SDC's port loads would be counted twice, once inside the
 
 No port path passes through a register file. Inputs end at flops, and outputs start at flops.
 
-Read back in OpenSTA in a wrapper, every model gave the same setup and hold as the flat block without derates, to
-0.1 ps at every port and corner, and a clock-to-output 0.2 to 1.2 ps below the block's late one. Against the block as
-sign-off times it, with derates, the model is optimistic, and the top must leave the margins below.
+Read back in OpenSTA in a wrapper, every model of run ``e9_routed_repair`` gave the same setup and hold as the flat
+block without derates, to 0.1 ps at every port and corner, and a clock-to-output 0.2 to 0.8 ps below the block's late
+one. Against the block as sign-off times it, with derates, the model is optimistic, and the top must leave the
+margins below.
 
 
 Margins at the boundary
 -----------------------
 
 The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat block
-with the sign-off derates (run ``e7_views``). Hold at the outputs is the gap between the model's single arc and the
-block's early clock-to-output.
+with the sign-off derates, from the views of run ``e9_routed_repair``. Hold at the outputs is the gap between the
+model's single arc and the block's early clock-to-output.
 
 =======================  ======================  ======  ======  ======
 Ports                    Check at the top        SS      TT      FF
 =======================  ======================  ======  ======  ======
-``link_req_*``           hold into the block     31 ps   23 ps   19 ps
-``scan_in``              hold into the block     29 ps   22 ps   18 ps
-``ahb_*`` inputs         hold into the block     13 ps   9 ps    7 ps
-``link_gnt_*``           hold from the block     49 ps   36 ps   29 ps
-``xbar_*``               hold from the block     48 ps   36 ps   29 ps
-``scan_out``             hold from the block     66 ps   49 ps   38 ps
-``ahb_h*`` outputs       hold from the block     498 ps  333 ps  245 ps
-inputs, all              setup into the block    29 ps   22 ps   19 ps
-outputs, all             setup from the block    42 ps   29 ps   23 ps
+``link_req_*``           hold into the block     24 ps   18 ps   15 ps
+``scan_in``              hold into the block     24 ps   18 ps   15 ps
+``ahb_*`` inputs         hold into the block     11 ps   8 ps    6 ps
+``link_gnt_*``           hold from the block     46 ps   32 ps   25 ps
+``xbar_*``               hold from the block     46 ps   33 ps   26 ps
+``scan_out``             hold from the block     59 ps   44 ps   34 ps
+``ahb_h*`` outputs       hold from the block     379 ps  251 ps  182 ps
+inputs, all              setup into the block    27 ps   20 ps   17 ps
+outputs, all             setup from the block    39 ps   27 ps   20 ps
 =======================  ======================  ======  ======  ======
 
 The top must keep at least these margins at the boundary, at each corner it closes. Every AHB output has paths of
-very different length behind its one arc (``ahb_hreadyout`` reads 246 ps early and 790 ps late at SS with derates),
-so hold from them must not be judged from the model at all. Time them flat with the netlist and its SPEF, or give the AHB master's capture a hold
-margin of 498 ps at SS.
+very different length behind its one arc (``ahb_hreadyout`` reads 233 ps early and 663 ps late at SS with derates),
+so hold from them must not be judged from the model at all. Time them flat with the netlist and its SPEF, or give the
+AHB master's capture a hold margin of 379 ps at SS.
 
 
 Scan and test
@@ -279,7 +281,7 @@ Revision          Sign-off configuration          Function
 ``hasp_arb_eco``  ``signoff/hasp_arb_eco.toml``   adds the class-1 rule behind a new ``CONTROL`` bit, reset to 0
 ================  ==============================  ====================================================================
 
-Both revisions have the same outline, pins and supply, and both are signed off at the same targets. The ECO adds or
+Both revisions have the same outline, pins and supply, and both are held to the same sign-off targets. The ECO adds or
 moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
 netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make views`` writes a
 LEF for each revision, and with the pins unchanged the two are expected to be equal (not yet compared). The base ships
@@ -329,7 +331,6 @@ Open items
 
 * The M9 strap pitch and offset, to be matched to the chip grid.
 * The chip's own IR-drop limit, taken here as 3% per rail.
-* Block power, and the drop of the grid after run ``e6_route``.
 * Chain lengths and order, from scan stitching.
 * Capture timing, and a ``shift`` mode model with arcs on ``scan_en``.
 * The ECO revision's views and the comparison of its LEF with the base's.
