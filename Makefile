@@ -256,6 +256,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(BUILD)/final.odb || status=1; \
 	scripts/probe_bench -out $(BUILD)/probe || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory class-eco-signoff || status=1; \
 	exit $$status
 
@@ -288,6 +289,14 @@ own-checks:
 	scripts/check_clock -odb $(FINAL_ODB) -slow_spef $(SIGNOFF_SPEF)/SS.spef -fast_spef $(SIGNOFF_SPEF)/FF.spef || status=1; \
 	scripts/idle_power -odb $(FINAL_ODB) -spef $(SIGNOFF_SPEF)/TT.spef || status=1; \
 	exit $$status
+
+# FLOORPLAN AND SCAN TARGETS
+# The check that CI runs on its shorter placement, here on the flow's placement with its repair
+.PHONY: floorplan-check
+floorplan-check:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -db $(BUILD)/place.odb scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|FLOORPLAN)" $(LOGS)/check_floorplan.log; exit $$status
 
 # HAND-OFF VIEWS
 include flow/views.mk

@@ -78,7 +78,7 @@ every corner, and then the project's own checks. These are
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.tcl` | floorplan and scan targets on a placed database |
+| `scripts/check_floorplan.tcl` | floorplan and scan targets on a placed database: CI's shorter placement, and the flow's placement in `make signoff` (`make floorplan-check`) |
 | `scripts/scan_shift` | a shift through every chain of the stitched netlist |
 | `scripts/xcheck` | no control output unknown after reset, in a four-state Icarus simulation |
 | `scripts/probe_bench` | the bench with a probe that fails when the held snapshot changes under a counter read |
