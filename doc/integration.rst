@@ -317,9 +317,9 @@ own stages. For the base, after ``make gds``::
     make views
     make views-check
 
-For the ECO revision, the same targets take its files as variables::
+For the ECO revision, after ``make class-eco``, one target builds and reads back the views from ``build/eco/``::
 
-    make views VIEWS_REVISION=hasp_arb_eco VIEWS_ODB=ODB VIEWS_DEF=DEF VIEWS_GDS=GDS VIEWS_NETLIST=NETLIST
+    make class-eco-views
 
 ``VIEWS_DIR`` moves the output folder, and ``VIEWS_CORNERS`` narrows the corners. The build takes about 8 minutes on
 two threads, most of it in the three model sessions, and ``views-check`` about 5 minutes.

@@ -38,7 +38,11 @@ proc touch {net} {
   }
 }
 
+# A Verilog module cannot hold a net and an instance of one name, so new names are kept apart from both
 proc new_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "class_priority: an instance is named $name"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "class_priority: net $name exists"
@@ -48,6 +52,9 @@ proc new_net {name} {
 
 # A new cell starts where its first listed neighbour stands, and detailed placement moves it to a free site
 proc new_cell {master name connections} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "class_priority: a net is named $name"
+  }
   set inst [odb::dbInst_create $::block [find_master $master] $name]
   if {$inst eq "NULL"} {
     error "class_priority: instance $name exists"
@@ -649,7 +656,7 @@ proc bank_term {name} {
       set anchor [$macro findITerm "rdata_out\[[lindex $bits 1]\]"]
     }
     threshold1 - threshold0 {
-      set net [new_net ${tag}_$name]
+      set net [new_net ${tag}_${name}_out]
       set gate [new_cell [expr {$name eq "threshold1" ? "AOI21x1_ASAP7_75t_L" : "AO21x1_ASAP7_75t_L"}] ${tag}_$name \
         [list A1 [bank_term low] A2 [bank_term high] B $sync_n Y $net]]
     }
@@ -660,7 +667,7 @@ proc bank_term {name} {
     }
     and_grant - and_valid {
       set flop [string map {and_ {}} $name]_n
-      set net [new_net ${tag}_$name]
+      set net [new_net ${tag}_${name}_out]
       set gate [new_cell NOR2x1_ASAP7_75t_L ${tag}_$name [list A [bank_term $flop] B [bank_term threshold0] Y $net]]
       set anchor [[sim_driver [bank_term $flop]] getInst]
     }

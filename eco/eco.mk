@@ -89,12 +89,8 @@ $(ECO_BUILD)/class_eco.odb: $(SCAN_CHAINS) $(ECO_BUILD)/class_priority_reference
 	@mv $@.tmp $@
 	@cat $(ECO_REPORTS)/class_eco_metrics.txt
 
-# The base's sign-off run takes eight cores while this route runs, so it keeps to four threads of its own
-CLASS_ECO_ROUTE_THREADS ?= 4
-
 $(ECO_BUILD)/class_eco_route.odb: $(ECO_BUILD)/class_eco.odb flow/eco_route.tcl
 	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
-	  DETAIL_ROUTE_THREADS=$(CLASS_ECO_ROUTE_THREADS) \
 	  $(OPENROAD) -log $(ECO_LOGS)/class_eco_route.log flow/eco_route.tcl > /dev/null \
 	  || { tail -20 $(ECO_LOGS)/class_eco_route.log; exit 1; }
 	@mv $@.tmp $@
@@ -113,6 +109,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 
 class-eco-scan: $(ECO_BUILD)/final.odb
 	scripts/scan_shift -odb $(ECO_BUILD)/final.odb -chains $(ECO_REPORTS)/scan_chains.txt -out $(ECO_BUILD)/scan_shift
+
+# HAND-OFF VIEWS OF THE REVISION
+# The base's view rules on the ECO database, read back as for the base
+.PHONY: class-eco-views
+class-eco-views: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory views-check VIEWS_REVISION=$(DESIGN)_eco VIEWS_ODB=$(ECO_BUILD)/final.odb \
+	  VIEWS_DEF=$(ECO_BUILD)/final.def VIEWS_GDS=$(ECO_BUILD)/final.gds VIEWS_NETLIST=$(ECO_BUILD)/final.v \
+	  VIEWS_PREREQUISITES=
 
 # SIGN-OFF OF THE REVISION
 # The same sign-off and own layout checks as the base, on the ECO database. make signoff runs it after the base.
