@@ -284,8 +284,8 @@ Revision          Sign-off configuration          Function
 Both revisions have the same outline, pins and supply, and both are held to the same sign-off targets. The ECO adds or
 moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
 netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make views`` writes a
-LEF for each revision, and with the pins unchanged the two are expected to be equal (not yet compared). The base ships
-until the storage customer qualifies the rule.
+LEF for each revision. The two LEF files written from runs ``e9_routed_repair`` and ``e9_class_eco`` are equal byte
+for byte. The base ships until the storage customer qualifies the rule.
 
 With the rule's bit at 0 the ECO revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
 ignores writes to it, so software can tell the revisions apart by writing the new bit and reading it back. The bit,

@@ -630,11 +630,16 @@ proc bank_class0_search {macro} {
   return $chosen
 }
 
-# The synchronizer's QN reaches the banks through one buffer for each group of four neighbouring banks
+# The synchronizer's QN reaches the banks through one buffer for each group of four neighbouring banks.
+# The flop alone drove the 180 um to the four group buffers at 0.41 ns of slew against 0.32 at SS, so a strong
+# buffer beside it drives them.
+set sync_trunk [new_net class_priority_sync_trunk]
+set trunk_buffer [new_cell BUFx12f_ASAP7_75t_L class_priority_sync_trunk_buffer [list A $stage2_qn Y $sync_trunk]]
+set near([$trunk_buffer getName]) $stage2
 set group_nets {}
 for {set group 0} {$group < 4} {incr group} {
   set net [new_net class_priority_sync_n_$group]
-  set buffer [new_cell BUFx4_ASAP7_75t_L class_priority_sync_buffer_$group [list A $stage2_qn Y $net]]
+  set buffer [new_cell BUFx4_ASAP7_75t_L class_priority_sync_buffer_$group [list A $sync_trunk Y $net]]
   set near([$buffer getName]) [[lindex $macros [expr {4 * $group + 1}]] findITerm {rdata_out[28]}]
   lappend group_nets $net
 }

@@ -86,6 +86,17 @@ idle power     PASS, 10.6% (3.196 of 30.152 mW of standard-cell power at TT), li
 The drop is now inside the block's 1% share and idle power inside its 15%, so both rows left
 ``signoff/pending``.
 
+Release run
+-----------
+
+On the same databases, at commit 574c602, ``signoff run signoff/hasp_arb.toml --release -j 6`` applied the
+release bars (coverage by the design's own bench alone, no open item, the figures held to runs/signoff.csv)
+and took 41 minutes::
+
+    SIGNOFF PASS hasp_arb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of ``record`` lay within 2% of the sign-off run above.
+
 Unchecked
 ---------
 

@@ -39,3 +39,4 @@ route_global,-28.7,-690.9,6.4,0,,10435.9,df066ac,e9_routed_repair,,
 route,-35.9,-1639.7,1.3,,0,10435.9,df066ac,e9_routed_repair,,
 eco_route,8.1,0.0,5.0,,0,10456.1,df066ac,e9_routed_repair,,
 signoff,8.1,0.0,5.0,0,0,10456.1,d4b95b5,e9_routed_repair,19.4,5.0
+signoff,8.1,0.0,5.0,0,0,10475.1,5cb2ff3,e9_class_eco,19.2,5.0

@@ -18,3 +18,23 @@ hasp_arb,setup_slack_ns,0.008114
 hasp_arb,synth_cells,81018
 hasp_arb,timed_endpoints,32548
 hasp_arb,wire_length_um,617939
+hasp_arb_eco,bench_grants_per_slot,32
+hasp_arb_eco,bench_idle_end_ns,2107.2
+hasp_arb_eco,bench_idle_start_ns,187.2
+hasp_arb_eco,bench_max_latency_cycles,15
+hasp_arb_eco,bench_workload_end_ns,3631.2
+hasp_arb_eco,bench_workload_start_ns,1713.6
+hasp_arb_eco,cell_area_um2,10475.1
+hasp_arb_eco,core_area_um2,28964
+hasp_arb_eco,die_area_um2,30485
+hasp_arb_eco,eco_cells_added_moved,164
+hasp_arb_eco,excepted_endpoints,396
+hasp_arb_eco,exceptions,20
+hasp_arb_eco,hold_slack_ns,0.004961
+hasp_arb_eco,max_delays_ns,15.2
+hasp_arb_eco,period_ns,1.2
+hasp_arb_eco,power_mw,112.371
+hasp_arb_eco,setup_slack_ns,0.008111
+hasp_arb_eco,synth_cells,81075
+hasp_arb_eco,timed_endpoints,32560
+hasp_arb_eco,wire_length_um,619677

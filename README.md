@@ -40,6 +40,19 @@ and the power figures rest on their typical-only view and are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | d4b95b5 | sign-off, `e9_routed_repair` |
 | Coverage | 90% of lines and branches | 100%, 99.2% | d4b95b5 | sign-off, `e9_routed_repair` |
 
+The class-1 revision `hasp_arb_eco` (run `e9_class_eco`, `make class-eco-signoff` at 5cb2ff3, runs/e9_class_eco.rst)
+is the ECO script on the final database of `e9_routed_repair`:
+
+| Target | Specification | Measured | Commit | Run |
+|---|---|---|---|---|
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 5cb2ff3 | sign-off, `e9_class_eco` |
+| Cells added or moved | at most 300 | 164 added, 0 moved, 0 removed, 0 resized; 448 nets rerouted | 5cb2ff3 | sign-off `frozen` and goals |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | 5cb2ff3 | sign-off, `e9_class_eco` |
+| Setup and hold | as the base | +8.1 ps at SS; hold +19.2 SS, +13.4 TT, +5.0 FF | 5cb2ff3 | sign-off, `e9_class_eco` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | not met: slew 0.412 ns against 0.32 on the six loads of the new synchronizer's output | 5cb2ff3 | sign-off `electrical` |
+| Other sign-off checks | as the base | 28 of 29 pass (clocks, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 5cb2ff3 | sign-off, `e9_class_eco` |
+| Own checks | as the base | x-check, scan shift, layout, clock pass; idle power 10.6% | 5cb2ff3 | `e9_class_eco` |
+
 ## Build and test
 
 `make` runs the flow stage by stage into `build/flow/`, one database per stage, and redoes a stage only when the
@@ -116,14 +129,18 @@ every corner, and then the project's own checks. These are
 
 ## Status
 
-The base revision `hasp_arb` is signed off: `make signoff` on run `e9_routed_repair` gave SIGNOFF PASS, and every
-own check passed (runs/e9_routed_repair.rst, runs/signoff.csv). The RTL was frozen at commit b4bb6c6 and changed
-twice since, at ba0a901 and 2ed0b10, each time to put registers with their own load enables behind clock gates
-(runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was fixed at freeze. The kit's deck judged
-sign-off's sample of 66 of the die's 330 windows, and the whole die has not been run through it. The placed design
-is 1.8 times the specification's size estimate; runs/synth_engines.rst gives the count by unit.
+Release 1.0 is not signed off. The base revision `hasp_arb` is: `make signoff` on run `e9_routed_repair` gave
+SIGNOFF PASS with every own check passing, and `signoff run --release` on the same layout gave SIGNOFF PASS with 29
+checks (runs/e9_routed_repair.rst). The class-1 revision `hasp_arb_eco` gave SIGNOFF FAIL on one check, electrical,
+where the new synchronizer's flop drives 180 um of wire to the banks' buffers (runs/e9_class_eco.rst). The ECO script
+now buffers that net beside the flop, and that run has not been routed and signed off. Both revisions' verdicts come
+from separate `make` runs on this checkout (base at d4b95b5, ECO at 5cb2ff3), not from one `make signoff` on a clean
+checkout.
 
-The class-1 revision `hasp_arb_eco` is the ECO script of `make class-eco` on the base's routed database. It is not
-yet signed off. On the gated RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves one
-bank's logic on the far side of its macro, while the flow's placement passes both. The two items stand open in
-`signoff/pending`.
+The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
+with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
+fixed at freeze. The kit's deck judged sign-off's sample of 66 of the die's 330 windows, and the whole die has not
+been run through it. The placed design is 1.8 times the specification's size estimate; runs/synth_engines.rst gives
+the count by unit. On the gated RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves
+one bank's logic on the far side of its macro, while the flow's placement passes the same check in `make signoff`.
+The two items stand open in `signoff/pending`.
