@@ -257,6 +257,7 @@ signoff: $(BUILD)/final.gds
 	scripts/probe_bench -out $(BUILD)/probe || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
+	$(MAKE) --no-print-directory deck-drc || status=1; \
 	$(MAKE) --no-print-directory class-eco-signoff || status=1; \
 	exit $$status
 
@@ -289,6 +290,42 @@ own-checks:
 	scripts/check_clock -odb $(FINAL_ODB) -slow_spef $(SIGNOFF_SPEF)/SS.spef -fast_spef $(SIGNOFF_SPEF)/FF.spef || status=1; \
 	scripts/idle_power -odb $(FINAL_ODB) -spef $(SIGNOFF_SPEF)/TT.spef || status=1; \
 	exit $$status
+
+# CELL COUNT
+# Placed instances by unit of the plan and by origin (synthesis, hold and other repair buffers, clock tree)
+CELL_COUNT_ODB ?= $(BUILD)/final.odb
+CELL_COUNT_OUT ?= build/checks/cell_count.txt
+.PHONY: cell-count
+cell-count:
+	CELL_COUNT_OUT=$(CELL_COUNT_OUT) $(OPENROAD) -db $(CELL_COUNT_ODB) scripts/cell_count.tcl
+
+# WHOLE-DIE DECK
+# Sign-off's drc judges a sample of the die's 10 um windows. deck-drc runs the flow's KLayout deck over the whole
+# GDS and holds each rule's markers to those of the flow's stock asap7 block (its gcd), whose own DRC step
+# deck-stock runs in a clean environment. deck-drc-test shows the check failing on an M2 wire under the width rule.
+DECK_STOCK_HOME := $(abspath build/deck_stock)
+DECK_STOCK      := $(DECK_STOCK_HOME)/reports/asap7/gcd/base/6_drc.lyrdb
+DECK_GDS        ?= $(BUILD)/final.gds
+DECK_OUT        ?= build/checks/deck_drc
+.PHONY: deck-stock deck-drc deck-drc-test
+deck-stock: $(DECK_STOCK)
+$(DECK_STOCK):
+	@mkdir -p $(DECK_STOCK_HOME)
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME=$(FLOW_HOME) PDK_ROOT="$$PDK_ROOT" \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(DECK_STOCK_HOME) \
+	  NUM_CORES=4 drc > $(DECK_STOCK_HOME)/make.log 2>&1 || { tail -20 $(DECK_STOCK_HOME)/make.log; exit 1; }
+	@test -f $@ || { echo "deck-stock: the stock block's DRC step wrote no report"; exit 1; }
+
+deck-drc: $(DECK_STOCK)
+	scripts/deck_drc -gds $(DECK_GDS) -out $(DECK_OUT) -stock $(DECK_STOCK)
+
+deck-drc-test: $(DECK_STOCK)
+	@mkdir -p build/checks/deck_drc_test
+	$(PYTHON_EXE) tests/cases/deck_narrow.py build/checks/deck_drc_test
+	scripts/deck_drc -gds build/checks/deck_drc_test/legal.gds -out build/checks/deck_drc_test/legal -stock $(DECK_STOCK)
+	@if scripts/deck_drc -gds build/checks/deck_drc_test/narrow.gds -out build/checks/deck_drc_test/narrow \
+	    -stock $(DECK_STOCK); then echo "deck-drc-test: FAIL, the narrow M2 wire passed"; exit 1; \
+	  else echo "deck-drc-test: PASS, the narrow M2 wire failed"; fi
 
 # FLOORPLAN AND SCAN TARGETS
 # The check that CI runs on its shorter placement, here on the flow's placement with its repair
