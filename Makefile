@@ -257,8 +257,8 @@ signoff: $(BUILD)/final.gds
 	scripts/probe_bench -out $(BUILD)/probe || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
-	$(MAKE) --no-print-directory deck-drc || status=1; \
 	$(MAKE) --no-print-directory class-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory deck-drc || status=1; \
 	exit $$status
 
 # PICTURE
