@@ -302,11 +302,12 @@ cell-count:
 # WHOLE-DIE DECK
 # Sign-off's drc judges a sample of the die's 10 um windows. deck-drc runs the flow's KLayout deck over the whole
 # GDS and holds each rule's markers to those of the flow's stock asap7 block (its gcd), whose own DRC step
-# deck-stock runs in a clean environment. deck-drc-test shows the check failing on an M2 wire under the width rule.
+# deck-stock runs in a clean environment, and to sign-off's sample of the same layout, so it follows signoff run. deck-drc-test shows the check failing on an M2 wire under the width rule.
 DECK_STOCK_HOME := $(abspath build/deck_stock)
 DECK_STOCK      := $(DECK_STOCK_HOME)/reports/asap7/gcd/base/6_drc.lyrdb
 DECK_GDS        ?= $(BUILD)/final.gds
 DECK_OUT        ?= build/checks/deck_drc
+DECK_SAMPLE     ?= build/signoff/$(DESIGN)/drc/violations.txt
 .PHONY: deck-stock deck-drc deck-drc-test
 deck-stock: $(DECK_STOCK)
 $(DECK_STOCK):
@@ -317,7 +318,7 @@ $(DECK_STOCK):
 	@test -f $@ || { echo "deck-stock: the stock block's DRC step wrote no report"; exit 1; }
 
 deck-drc: $(DECK_STOCK)
-	scripts/deck_drc -gds $(DECK_GDS) -out $(DECK_OUT) -stock $(DECK_STOCK)
+	scripts/deck_drc -gds $(DECK_GDS) -out $(DECK_OUT) -stock $(DECK_STOCK) -sample $(DECK_SAMPLE)
 
 deck-drc-test: $(DECK_STOCK)
 	@mkdir -p build/checks/deck_drc_test

@@ -128,6 +128,7 @@ class-eco-signoff: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory class-eco-scan || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECO_BUILD)/final.odb SIGNOFF_OUT=build/signoff/$(DESIGN)_eco \
 	  || status=1; \
-	$(MAKE) --no-print-directory deck-drc DECK_GDS=$(ECO_BUILD)/final.gds DECK_OUT=build/checks/deck_drc_eco || status=1; \
+	$(MAKE) --no-print-directory deck-drc DECK_GDS=$(ECO_BUILD)/final.gds DECK_OUT=build/checks/deck_drc_eco \
+	  DECK_SAMPLE=build/signoff/$(DESIGN)_eco/drc/violations.txt || status=1; \
 	exit $$status
 endif
