@@ -114,8 +114,9 @@ when that test or run passes.
      - The write data is one 16-bit value repeated for the four classes and the write mask is four class enables,
        34 nets per macro. The buffers are counted in the placed-instance estimate and in the bank path budget, and
        ENGINES is chosen on the placed count.
-     - The cell-count record in runs/, by unit, after the clock tree and hold repair.
-     - open, synthesis counts only in runs/synth_engines.rst
+     - The cell-count record in runs/, by unit, after the clock tree and hold repair (``make cell-count``).
+     - closed in run e10_release (cd76641): 3,722 hold buffers in 89,055 cells, 127 of them in front of
+       register-file inputs; the count by unit is in runs/e10_release.rst
    * - R10
      - At ENGINES = 1 the core is about 167 by 111 um, and eight macros with 14 um channels need
        8 x (8.36 + 14) = 179 um.

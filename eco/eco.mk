@@ -118,6 +118,12 @@ class-eco-views: $(ECO_BUILD)/final.gds
 	  VIEWS_DEF=$(ECO_BUILD)/final.def VIEWS_GDS=$(ECO_BUILD)/final.gds VIEWS_NETLIST=$(ECO_BUILD)/final.v \
 	  VIEWS_PREREQUISITES=
 
+# WHOLE-DIE DECK OF THE REVISION, on its own as for the base (make deck-drc)
+.PHONY: class-eco-deck-drc
+class-eco-deck-drc: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory deck-drc DECK_GDS=$(ECO_BUILD)/final.gds DECK_OUT=build/checks/deck_drc_eco \
+	  DECK_SAMPLE=build/signoff/$(DESIGN)_eco/drc/violations.txt
+
 # SIGN-OFF OF THE REVISION
 # The same sign-off and own layout checks as the base, on the ECO database. make signoff runs it after the base.
 .PHONY: class-eco-signoff
@@ -128,7 +134,5 @@ class-eco-signoff: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory class-eco-scan || status=1; \
 	$(MAKE) --no-print-directory own-checks FINAL_ODB=$(ECO_BUILD)/final.odb SIGNOFF_OUT=build/signoff/$(DESIGN)_eco \
 	  || status=1; \
-	$(MAKE) --no-print-directory deck-drc DECK_GDS=$(ECO_BUILD)/final.gds DECK_OUT=build/checks/deck_drc_eco \
-	  DECK_SAMPLE=build/signoff/$(DESIGN)_eco/drc/violations.txt || status=1; \
 	exit $$status
 endif

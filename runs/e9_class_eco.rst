@@ -98,3 +98,9 @@ Unchecked
 - The ECO with the trunk buffer has not been routed or signed off.
 - ``signoff run --release`` was not run on the revision, since it does not pass.
 - The deck ran on sign-off's sample of 66 of the die's 330 windows.
+
+Later
+-----
+
+The ECO with the trunk buffer was made again from a rebuilt base and signed off in run ``e10_release``
+(runs/e10_release.rst), where electrical passed with a worst slew of 0.264 ns.

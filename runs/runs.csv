@@ -40,3 +40,9 @@ route,-35.9,-1639.7,1.3,,0,10435.9,df066ac,e9_routed_repair,,
 eco_route,8.1,0.0,5.0,,0,10456.1,df066ac,e9_routed_repair,,
 signoff,8.1,0.0,5.0,0,0,10456.1,d4b95b5,e9_routed_repair,19.4,5.0
 signoff,8.1,0.0,5.0,0,0,10475.1,5cb2ff3,e9_class_eco,19.2,5.0
+cts,4.3,0.0,-21.4,,,10364.8,cd76641,e10_release,,
+route_global,-27.9,-670.3,6.4,0,,10435.9,cd76641,e10_release,,
+route,-36.9,-1341.8,1.3,,0,10435.9,cd76641,e10_release,,
+eco_route,7.7,0.0,6.0,,0,10456.1,cd76641,e10_release,,
+signoff,7.7,0.0,6.0,0,0,10456.1,cd76641,e10_release,24.5,6.0
+signoff,7.7,0.0,6.0,0,0,10475.3,cd76641,e10_release_eco,24.5,6.0

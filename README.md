@@ -6,52 +6,55 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e9_routed_repair_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e10_release_layout.png)
 
-The picture is the final layout of run `e9_routed_repair` (flow of commit df066ac), 213.84 by 142.56 um of die,
+The picture is the final layout of the base in run `e10_release` (commit cd76641), 213.84 by 142.56 um of die,
 with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
 
 ## Targets
 
-Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Sign-off figures come from
-`make signoff` on run `e9_routed_repair` (flow of df066ac, run at d4b95b5), whose `signoff run` gave SIGNOFF PASS
-with 28 checks passed, and whose own checks all passed (runs/e9_routed_repair.rst). Paths through the register files
-and the power figures rest on their typical-only view and are estimates.
+Every figure below comes from one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit cd76641 with an
+empty build folder (run `e10_release`, runs/e10_release.rst): synthesis, the flow to GDS, the whole sign-off of the
+base and its own checks, the class-1 ECO on the base's final database, and the whole sign-off of the revision and
+its own checks. Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through
+the register files and the power figures rest on their typical-only view and are estimates.
+
+Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | d4b95b5 | sign-off bench `test=workload` |
-| Uncontended latency | at most 18 cycles | 15 | d4b95b5 | sign-off bench `test=latency` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +8.1 ps | d4b95b5 | sign-off, `e9_routed_repair` |
-| Hold | 10 ps uncertainty | met, +19.4 ps at SS, +13.4 ps at TT, +5.0 ps at FF | d4b95b5 | sign-off, `e9_routed_repair` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | d4b95b5 | sign-off, `e9_routed_repair` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | d4b95b5 | sign-off, `e9_routed_repair` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 31.1 ps, port registers within 35.5 ps | d4b95b5 | sign-off, `e9_routed_repair` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 291 to 353 ps at SS, 62 ps spread; 174 to 216 ps at FF | d4b95b5 | `scripts/check_clock` on the sign-off parasitics |
-| Global-route overflow | none | none | df066ac | `e9_routed_repair` |
-| Detailed route | no violations | 0 markers | d4b95b5 | sign-off `routing`, `e9_routed_repair` |
-| Layout rules | the kit's deck | no marker in 66 of 330 windows (sign-off's sample; the whole die not judged) | d4b95b5 | sign-off `drc`, `e9_routed_repair` |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,059 after routing | d4b95b5 | sign-off, `e9_routed_repair` |
-| Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | df066ac | `e8_gated_tree`, sign-off `e9_routed_repair` |
+| Throughput | at least 32 grants per slot | 32.000 | cd76641 | sign-off bench `test=workload`, `e10_release` |
+| Uncontended latency | at most 18 cycles | 15 | cd76641 | sign-off bench `test=latency`, `e10_release` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +7.7 ps | cd76641 | sign-off, `e10_release` |
+| Hold | 10 ps uncertainty | met, +24.5 ps at SS, +15.3 ps at TT, +6.0 ps at FF | cd76641 | sign-off, `e10_release` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | cd76641 | sign-off, `e10_release` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | cd76641 | sign-off, `e10_release` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 32.4 ps, port registers within 36.6 ps | cd76641 | sign-off, `e10_release` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 290.7 to 357.7 ps at SS, 67.1 ps spread; 173.4 to 218.2 ps at FF | cd76641 | `scripts/check_clock` on the sign-off parasitics |
+| Global-route overflow | none | none | cd76641 | `e10_release` |
+| Detailed route | no violations | 0 markers, 0 opens | cd76641 | sign-off `routing`, `e10_release` |
+| Layout rules | the kit's deck | no marker in sign-off's 66 of 330 windows (27,657 in the 16 rules that stock blocks break); the whole die: see Status | cd76641 | sign-off `drc`, `e10_release` |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,056 after routing, 3,722 of them hold buffers (runs/e10_release.rst) | cd76641 | sign-off, `e10_release` |
+| Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | cd76641 | `make floorplan-check`, sign-off, `e10_release` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 89,059 (LVT 28.1%, RVT 71.9%) | d4b95b5 | `scripts/check_layout` on the final database |
-| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | d4b95b5 | sign-off, `e9_routed_repair` |
-| Idle standard-cell power | at most 15% of the sustained run's | 10.6%, 3.196 of 30.152 mW at TT (estimate) | d4b95b5 | `scripts/idle_power` on the sign-off parasitics |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | d4b95b5 | sign-off, `e9_routed_repair` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | d4b95b5 | sign-off, `e9_routed_repair` |
+| SLVT cells | at most 35% | 0% of 89,056 (LVT 28.0%, RVT 72.0%) | cd76641 | `scripts/check_layout` on the final database |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | cd76641 | sign-off, `e10_release` |
+| Idle standard-cell power | at most 15% of the sustained run's | 10.6%, 3.195 of 30.150 mW at TT (estimate) | cd76641 | `scripts/idle_power` on the sign-off parasitics |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | cd76641 | sign-off, `e10_release` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | cd76641 | sign-off, `e10_release` |
 
-The class-1 revision `hasp_arb_eco` (run `e9_class_eco`, `make class-eco-signoff` at 5cb2ff3, runs/e9_class_eco.rst)
-is the ECO script on the final database of `e9_routed_repair`:
+Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF PASS, 28
+checks passed.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 5cb2ff3 | sign-off, `e9_class_eco` |
-| Cells added or moved | at most 300 | 164 added, 0 moved, 0 removed, 0 resized; 448 nets rerouted | 5cb2ff3 | sign-off `frozen` and goals |
-| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | 5cb2ff3 | sign-off, `e9_class_eco` |
-| Setup and hold | as the base | +8.1 ps at SS; hold +19.2 SS, +13.4 TT, +5.0 FF | 5cb2ff3 | sign-off, `e9_class_eco` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | not met: slew 0.412 ns against 0.32 on the six loads of the new synchronizer's output | 5cb2ff3 | sign-off `electrical` |
-| Other sign-off checks | as the base | 28 of 29 pass (clocks, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 5cb2ff3 | sign-off, `e9_class_eco` |
-| Own checks | as the base | x-check, scan shift, layout, clock pass; idle power 10.6% | 5cb2ff3 | `e9_class_eco` |
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | cd76641 | sign-off, `e10_release` |
+| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 439 nets rerouted | cd76641 | sign-off `frozen` and goals |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | cd76641 | sign-off, `e10_release` |
+| Setup and hold | as the base | +7.7 ps at SS; hold +24.5 SS, +15.3 TT, +6.0 FF | cd76641 | sign-off, `e10_release` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.264 ns against 0.32 | cd76641 | sign-off `electrical` |
+| Other sign-off checks | as the base | all pass (clocks 32.4 ps and 36.7 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | cd76641 | sign-off, `e10_release` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | cd76641 | `e10_release` |
 
 ## Build and test
 
@@ -77,6 +80,8 @@ content of its inputs changes:
 | `make eco-source`, `eco-bench`, `eco-faults`, `eco-synth` | the class-priority revision's sources, bench, wrong designs and synthesis |
 | `make class-eco` | the physical ECO of that revision on the routed base database |
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
+| `make deck-drc` | the flow's KLayout deck over the whole GDS (`make deck-stock` builds its stock reference) |
+| `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
 | `make ci-place` | the shorter flow through global placement that CI runs |
 
 The test command, which CI runs, is
@@ -87,7 +92,7 @@ and `.ci/run` adds the bench with the snapshot probe, the flow through global pl
 the placed database and the floorplan and scan check, and runs each own check once on a damaged input.
 
 `make signoff` builds the design to GDS, runs the whole `signoff run signoff/hasp_arb.toml` in both modes and at
-every corner, and then the project's own checks. These are
+every corner, and then the project's own checks, then the same for the class-1 revision. The own checks are
 
 | Script | Checks |
 |---|---|
@@ -98,6 +103,7 @@ every corner, and then the project's own checks. These are
 | `scripts/check_layout` | SLVT share, utilization, outline and pin sides of the final database |
 | `scripts/check_clock` | insertion delay and skew of both clocks, with the macro clock pins |
 | `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
+| `scripts/deck_drc` | the kit's deck on the whole die, each rule's markers held to the flow's stock block and to sign-off's sample; `make deck-drc` and `make class-eco-deck-drc`, run on their own, since some rules take over an hour on this die |
 
 `scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records.
 
@@ -129,18 +135,30 @@ every corner, and then the project's own checks. These are
 
 ## Status
 
-Release 1.0 is not signed off. The base revision `hasp_arb` is: `make signoff` on run `e9_routed_repair` gave
-SIGNOFF PASS with every own check passing, and `signoff run --release` on the same layout gave SIGNOFF PASS with 29
-checks (runs/e9_routed_repair.rst). The class-1 revision `hasp_arb_eco` gave SIGNOFF FAIL on one check, electrical,
-where the new synchronizer's flop drives 180 um of wire to the banks' buffers (runs/e9_class_eco.rst). The ECO script
-now buffers that net beside the flop, and that run has not been routed and signed off. Both revisions' verdicts come
-from separate `make` runs on this checkout (base at d4b95b5, ECO at 5cb2ff3), not from one `make signoff` on a clean
-checkout.
+Release 1.0 is signed off, and one check beyond sign-off, the kit's deck over the whole die, is open (below). Run
+`e10_release`, one `make signoff` on a fresh clone of commit cd76641 with an empty build folder, gave SIGNOFF PASS
+for both revisions, in both modes and at every corner, and every own check of both passed (runs/e10_release.rst):
+
+    SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+In the clone sign-off found no locked limits to compare against, so `lock` was not applicable there; `signoff run
+--only lock` on the same files in the project's checkout passed for both. `signoff run --release` on the same
+databases gave, for the base, SIGNOFF PASS with 28 checks (figures held to the record of `e9_routed_repair`), and
+for the revision SIGNOFF PASS with 29 checks. The ECO added 165 cells and moved, removed and resized none.
+
+The run was stopped at its last step, the whole-die deck (`scripts/deck_drc`), which that commit still ran inside
+`make signoff`; every sign-off run and own check before it had ended and passed. Sign-off's `drc` judges the kit's
+deck on 66 of the die's 330 windows. Run on its own over the base's whole GDS in six parts, the deck had finished
+the rules of LISD, WELL, M3, M7 to M9 and V2, V3, V7, V9 when this was written, with markers only in rules that the
+flow's stock block or sign-off's sample also shows (1 in V2.M3.AUX.2, 27 in V7.M8.AUX.2). The rest of the deck,
+among it ACTIVE.LUP.1, which sizes the active area by 30 um, had run for over 40 minutes on single rules without
+ending, so the whole die has no deck verdict yet, and the revision's whole GDS was not run through the deck. `make
+deck-drc` is now a target of its own.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
-fixed at freeze. The kit's deck judged sign-off's sample of 66 of the die's 330 windows, and the whole die has not
-been run through it. The placed design is 1.8 times the specification's size estimate; runs/synth_engines.rst gives
+fixed at freeze. The placed design is 1.8 times the specification's size estimate; runs/synth_engines.rst gives
 the count by unit. On the gated RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves
 one bank's logic on the far side of its macro, while the flow's placement passes the same check in `make signoff`.
 The two items stand open in `signoff/pending`.
