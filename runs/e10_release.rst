@@ -199,25 +199,42 @@ second reference:
 ========================== ====================================================================
 run                        progress
 ========================== ====================================================================
-as shipped (deep, one      started 14:25; on ACTIVE.LUP.1 from 15:09, still at 15:53
+as shipped (deep, one      started 14:25; on ACTIVE.LUP.1 from 15:09, still at 16:35
 core)
 tiled flat, 20 um tiles,   stopped after 35 minutes on one rule, WELL.GATE.EX.2
 8 threads
-six copies side by side    started 14:59; two copies ended by 15:26; on ACTIVE.LUP.1,
-                           LIG.LISD.S.9B and GCUT.GATE.EX.1 from 15:07 to 15:10, still at
-                           15:53; the sixth in the V0 section
+six copies side by side    started 14:59; two copies ended by 15:26 and a third at 16:00,
+                           after 50 minutes on LIG.LISD.S.9B; at 16:35 one copy had been on
+                           ACTIVE.LUP.1 since 15:07 and two were in the GCUT and V0 sections
 (``-parts 6``), deep
 ========================== ====================================================================
 
 The copies that finished held these rule sections, and their markers::
 
-    LISD, V2, M7, M8, V9    V2.M3.AUX.2  1   (stock block 1, sign-off's sample 4,059)
-    WELL, M3, V3, V7, M9    V7.M8.AUX.2  27  (stock block 0, sign-off's sample 3,111)
+    LISD, V2, M7, M8, V9    V2.M3.AUX.2   1    (stock block 1, sign-off's sample 4,059)
+    WELL, M3, V3, V7, M9    V7.M8.AUX.2   27   (stock block 0, sign-off's sample 3,111)
+    LIG, M2, M5, V5         LIG.LISD.S.7  4    (stock block 0, sign-off's sample 4)
+                            LIG.S.4-5     1    (stock block 2, sign-off's sample 1,451)
+                            LIG.SDT.S.8   1    (stock block 0, sign-off's sample 2)
+                            M5.S.5        804  (stock block 0, sign-off's sample 230)
+                            V5.M6.AUX.2   14   (stock block 2, sign-off's sample 6,270)
 
-Both rules are among the 16 that sign-off counts as broken by stock blocks. The whole die has fewer
+All seven rules are among the 16 that sign-off counts as broken by stock blocks. Seventeen of the
+deck's outputs lack the comma between rule name and text, so KLayout names those categories
+``LIG.LISD.S.7LIG.LISD.S.7 : ...``; ``scripts/deck_drc`` was first reading them as rules of their own,
+and now takes the name alone, as sign-off's markers give it. M5.S.5 has more markers on the whole die
+(804) than any other finished rule; sign-off's sample counts its 230 as stock, and whether stock blocks
+break it as often was not checked. The whole die has fewer
 of their markers than sign-off's 66 windows, which suggests that the windows' cut edges make most of
 the sample's via-enclosure markers; this was not traced. The rest of the deck had no verdict when
 this record was written, and the revision's whole GDS was not run through the deck.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 62eb7e1 with an empty HOME, beside the deck runs: 10 passed, 0 failed,
+its new step ``make deck-drc-test`` (the stock block's DRC step, then a legal and a narrow M2 wire)
+among them in 187 s.
 
 Unchecked
 ---------
