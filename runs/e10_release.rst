@@ -199,13 +199,13 @@ second reference:
 ========================== ====================================================================
 run                        progress
 ========================== ====================================================================
-as shipped (deep, one      started 14:25; on ACTIVE.LUP.1 from 15:09, still at 16:35
+as shipped (deep, one      started 14:25; on ACTIVE.LUP.1 from 15:09, still at 16:50
 core)
 tiled flat, 20 um tiles,   stopped after 35 minutes on one rule, WELL.GATE.EX.2
 8 threads
-six copies side by side    started 14:59; two copies ended by 15:26 and a third at 16:00,
-                           after 50 minutes on LIG.LISD.S.9B; at 16:35 one copy had been on
-                           ACTIVE.LUP.1 since 15:07 and two were in the GCUT and V0 sections
+six copies side by side    started 14:59; two copies ended by 15:26, a third at 16:00 after 50
+                           minutes on LIG.LISD.S.9B, a fourth at 16:42; at 16:50 one copy had
+                           been on ACTIVE.LUP.1 since 15:07 and one was in the V1 section
 (``-parts 6``), deep
 ========================== ====================================================================
 
@@ -218,8 +218,10 @@ The copies that finished held these rule sections, and their markers::
                             LIG.SDT.S.8   1    (stock block 0, sign-off's sample 2)
                             M5.S.5        804  (stock block 0, sign-off's sample 230)
                             V5.M6.AUX.2   14   (stock block 2, sign-off's sample 6,270)
+    GATE, SDT, V0, M6, V8   GATE.ACTIVE.S.4  4 (stock block 0, sign-off's sample 44)
+                            V0.S.1        13   (stock block 0, sign-off's sample 42)
 
-All seven rules are among the 16 that sign-off counts as broken by stock blocks. Seventeen of the
+All nine rules are among the 16 that sign-off counts as broken by stock blocks. Seventeen of the
 deck's outputs lack the comma between rule name and text, so KLayout names those categories
 ``LIG.LISD.S.7LIG.LISD.S.7 : ...``; ``scripts/deck_drc`` was first reading them as rules of their own,
 and now takes the name alone, as sign-off's markers give it. M5.S.5 has more markers on the whole die

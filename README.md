@@ -150,11 +150,11 @@ for the revision SIGNOFF PASS with 29 checks. The ECO added 165 cells and moved,
 The run was stopped at its last step, the whole-die deck (`scripts/deck_drc`), which that commit still ran inside
 `make signoff`; every sign-off run and own check before it had ended and passed. Sign-off's `drc` judges the kit's
 deck on 66 of the die's 330 windows. Run on its own over the base's whole GDS in six parts, the deck had finished
-the rules of WELL, LISD, LIG, M2, M3, M5, M7 to M9 and V2, V3, V5, V7, V9 when this was written, with markers only
-in seven rules that the flow's stock block or sign-off's sample also shows (M5.S.5 with 804 the most;
+the rules of WELL, GATE, SDT, LISD, LIG, M2, M3, M5 to M9 and V0, V2, V3, V5, V7 to V9 when this was written, with
+markers only in nine rules that the flow's stock block or sign-off's sample also shows (M5.S.5 with 804 the most;
 runs/e10_release.rst). The rest of the deck had not ended, among it ACTIVE.LUP.1, which sizes the active area by 30
-um and had run for nearly 90 minutes, so the whole die has no deck verdict yet, and the revision's whole GDS was not
-run through the deck. `make deck-drc` is now a target of its own.
+um and had run for 100 minutes, so the whole die has no deck verdict yet, and the revision's whole GDS was not run
+through the deck. `make deck-drc` is now a target of its own.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
