@@ -302,15 +302,18 @@ cell-count:
 # Sign-off's drc judges a sample of the die's 10 um windows. deck-drc runs the flow's KLayout deck over the whole
 # GDS and holds each rule's markers to those of the flow's stock asap7 block (its gcd), whose own DRC step
 # deck-stock runs in a clean environment, and to sign-off's sample of the same layout, so it follows signoff run.
-# deck-drc-test shows the check failing on an M2 wire under the width rule. On this die some of the deck's rules
-# (ACTIVE.LUP.1, which sizes the active area by 30 um, among them) ran for over an hour each, so make signoff does
-# not wait for it: run it on its own; a run that does not end within DECK_TIMEOUT seconds fails.
+# The deck runs as one copy per rule section, DECK_JOBS at a time, with ACTIVE.LUP.1 in a copy of its own whose
+# 30 um sizing is taken in two steps (scripts/deck_drc says why). It takes over an hour on this die, so make signoff
+# does not wait for it: run it on its own; a run that does not end within DECK_TIMEOUT seconds fails.
+# deck-drc-test shows the check failing on an M2 wire under the width rule, and the latch-up rule giving the same
+# markers in both forms, with and without a device 95 um from its taps (tests/cases/deck_latchup.py).
 DECK_STOCK_HOME := $(abspath build/deck_stock)
 DECK_STOCK      := $(DECK_STOCK_HOME)/reports/asap7/gcd/base/6_drc.lyrdb
 DECK_GDS        ?= $(BUILD)/final.gds
 DECK_OUT        ?= build/checks/deck_drc
 DECK_SAMPLE     ?= build/signoff/$(DESIGN)/drc/violations.txt
 DECK_TIMEOUT    ?= 21600
+DECK_JOBS       ?= 7
 .PHONY: deck-stock deck-drc deck-drc-test
 deck-stock: $(DECK_STOCK)
 $(DECK_STOCK):
@@ -321,7 +324,8 @@ $(DECK_STOCK):
 	@test -f $@ || { echo "deck-stock: the stock block's DRC step wrote no report"; exit 1; }
 
 deck-drc: $(DECK_STOCK)
-	scripts/deck_drc -gds $(DECK_GDS) -out $(DECK_OUT) -stock $(DECK_STOCK) -sample $(DECK_SAMPLE) -timeout $(DECK_TIMEOUT)
+	scripts/deck_drc -gds $(DECK_GDS) -out $(DECK_OUT) -stock $(DECK_STOCK) -sample $(DECK_SAMPLE) -jobs $(DECK_JOBS) \
+	  -timeout $(DECK_TIMEOUT)
 
 deck-drc-test: $(DECK_STOCK)
 	@mkdir -p build/checks/deck_drc_test
@@ -330,6 +334,7 @@ deck-drc-test: $(DECK_STOCK)
 	@if scripts/deck_drc -gds build/checks/deck_drc_test/narrow.gds -out build/checks/deck_drc_test/narrow \
 	    -stock $(DECK_STOCK); then echo "deck-drc-test: FAIL, the narrow M2 wire passed"; exit 1; \
 	  else echo "deck-drc-test: PASS, the narrow M2 wire failed"; fi
+	$(PYTHON_EXE) tests/cases/deck_latchup.py build/checks/deck_drc_test/latchup
 
 # FLOORPLAN AND SCAN TARGETS
 # The check that CI runs on its shorter placement, here on the flow's placement with its repair

@@ -137,17 +137,18 @@ Clocks and resets
 Each clock pin drives its own tree inside the block, with the SRAM clock pins on the ``clk`` register tree. The
 insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
 arrival is the average over the registers of the time midway between their early and late arrivals, with the
-sign-off derates. It is the point that the port budgets count from. The insertion delay comes from the models of
-run ``e9_routed_repair`` and was not taken again; the mean arrival comes from the base's models of run
-``e10_release`` (the ECO's differ by at most 0.2 ps).
+sign-off derates. It is the point that the port budgets count from. Both come from the base's models of run
+``e10_release``: the insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` values over the rising and falling edge, and the ECO's models differ from the base's by at
+most 0.5 ps in either figure.
 
 ======  ======  ==========================  ================
 Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
 ======  ======  ==========================  ================
-clk     SS      228 to 312                  271.2
-clk     TT      176 to 243                  209.3
-clk     FF      146 to 203                  173.6
-hclk    SS      83 to 114                   100.4
+clk     SS      227 to 316                  271.2
+clk     TT      176 to 247                  209.3
+clk     FF      146 to 206                  173.6
+hclk    SS      83 to 115                   100.4
 hclk    TT      61 to 81                    73.4
 hclk    FF      49 to 63                    58.3
 ======  ======  ==========================  ================
