@@ -302,11 +302,15 @@ cell-count:
 # Sign-off's drc judges a sample of the die's 10 um windows. deck-drc runs the flow's KLayout deck over the whole
 # GDS and holds each rule's markers to those of the flow's stock asap7 block (its gcd), whose own DRC step
 # deck-stock runs in a clean environment, and to sign-off's sample of the same layout, so it follows signoff run.
-# The deck runs as one copy per rule section, DECK_JOBS at a time, with ACTIVE.LUP.1 in a copy of its own whose
-# 30 um sizing is taken in two steps (scripts/deck_drc says why). It takes over an hour on this die, so make signoff
-# does not wait for it: run it on its own; a run that does not end within DECK_TIMEOUT seconds fails.
-# deck-drc-test shows the check failing on an M2 wire under the width rule, and the latch-up rule giving the same
-# markers in both forms, with and without a device 95 um from its taps (tests/cases/deck_latchup.py).
+# The deck runs as one copy per rule section, DECK_JOBS at a time (7 took up to 30 GB on this die), with ACTIVE.LUP.1
+# in a copy of its own whose 30 um sizing is taken in two steps, and the V1 section tiled (scripts/deck_drc says
+# why). A copy's report stands while the copy and the GDS are unchanged. It takes over an hour on this die, so make
+# signoff does not wait for it: run it on its own; a run that does not end within DECK_TIMEOUT seconds fails.
+# deck-drc-test shows the check failing on an M2 wire under the width rule (run in the legal wire's folder, so that
+# the reports of the legal layout must not be taken for it), and the latch-up rule giving the same
+# markers in both forms, with and without a device 95 um from its taps (tests/cases/deck_latchup.py), and the tiled
+# V1 section marking the places that the deep one marks, on rows of close cuts across tile lines
+# (tests/cases/deck_tiled.py).
 DECK_STOCK_HOME := $(abspath build/deck_stock)
 DECK_STOCK      := $(DECK_STOCK_HOME)/reports/asap7/gcd/base/6_drc.lyrdb
 DECK_GDS        ?= $(BUILD)/final.gds
@@ -331,10 +335,11 @@ deck-drc-test: $(DECK_STOCK)
 	@mkdir -p build/checks/deck_drc_test
 	$(PYTHON_EXE) tests/cases/deck_narrow.py build/checks/deck_drc_test
 	scripts/deck_drc -gds build/checks/deck_drc_test/legal.gds -out build/checks/deck_drc_test/legal -stock $(DECK_STOCK)
-	@if scripts/deck_drc -gds build/checks/deck_drc_test/narrow.gds -out build/checks/deck_drc_test/narrow \
+	@if scripts/deck_drc -gds build/checks/deck_drc_test/narrow.gds -out build/checks/deck_drc_test/legal \
 	    -stock $(DECK_STOCK); then echo "deck-drc-test: FAIL, the narrow M2 wire passed"; exit 1; \
 	  else echo "deck-drc-test: PASS, the narrow M2 wire failed"; fi
 	$(PYTHON_EXE) tests/cases/deck_latchup.py build/checks/deck_drc_test/latchup
+	$(PYTHON_EXE) tests/cases/deck_tiled.py build/checks/deck_drc_test/tiled
 
 # FLOORPLAN AND SCAN TARGETS
 # The check that CI runs on its shorter placement, here on the flow's placement with its repair
