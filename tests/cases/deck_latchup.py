@@ -13,14 +13,10 @@ Fails unless both forms give those counts. Used by make deck-drc-test.
     $PYTHON_EXE tests/cases/deck_latchup.py OUT_DIR
 """
 import os
-import subprocess
 import sys
-from importlib.machinery import SourceFileLoader
 
-import klayout.db as db
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-DECK_DRC = SourceFileLoader("deck_drc", os.path.join(ROOT, "scripts", "deck_drc")).load_module()
+from deck_case import DECK_DRC, run, write
 
 NWELL, GATE, ACTIVE, NSELECT, PSELECT = (1, 0), (7, 0), (11, 0), (12, 0), (13, 0)
 
@@ -59,23 +55,8 @@ def layout_shapes(near):
     return shapes
 
 
-def write(path, shapes):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("latchup_case")
-    for (layer, datatype), box in shapes:
-        top.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
-    layout.write(path)
-
-
 def markers(deck, gds, report):
-    log = report.replace(".lyrdb", ".log")
-    with open(log, "w") as handle:
-        status = subprocess.call(["klayout", "-b", "-zz", "-rd", "in_gds=" + gds, "-rd", "report_file=" + report,
-                                  "-r", deck], stdout=handle, stderr=subprocess.STDOUT)
-    if status != 0 or not os.path.isfile(report):
-        print("DECK LATCHUP TEST: FAIL klayout ended with status %d on %s (%s)" % (status, gds, log))
-        sys.exit(1)
+    run("DECK LATCHUP TEST", deck, gds, report)
     return DECK_DRC.counts(report).get(DECK_DRC.LATCHUP_RULE)
 
 
@@ -84,7 +65,7 @@ def main():
     os.makedirs(out, exist_ok=True)
     cases = {"far": 2, "near": 0}
     for case in cases:
-        write(os.path.join(out, case + ".gds"), layout_shapes(case == "near"))
+        write(os.path.join(out, case + ".gds"), "latchup_case", layout_shapes(case == "near"))
     failures = 0
     for form, verbatim in (("shipped", True), ("stepped", False)):
         folder = os.path.join(out, form)

@@ -10,15 +10,12 @@ Used by make deck-drc-test.
     $PYTHON_EXE tests/cases/deck_tiled.py OUT_DIR
 """
 import os
-import subprocess
 import sys
-from importlib.machinery import SourceFileLoader
 
 import klayout.db as db
 import klayout.rdb as rdb
 
-ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-DECK_DRC = SourceFileLoader("deck_drc", os.path.join(ROOT, "scripts", "deck_drc")).load_module()
+from deck_case import DECK_DRC, run, write
 
 M1, V1, M2 = (19, 0), (21, 0), (20, 0)
 
@@ -46,24 +43,9 @@ def layout_shapes():
     return shapes
 
 
-def write(path, shapes):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("tiled_case")
-    for (layer, datatype), box in shapes:
-        top.shapes(layout.layer(layer, datatype)).insert(db.DBox(*box))
-    layout.write(path)
-
-
 def markers(deck, gds, report):
     """Each rule's count of markers and their merged area (edge pairs as their polygons), by rule."""
-    log = report.replace(".lyrdb", ".log")
-    with open(log, "w") as handle:
-        status = subprocess.call(["klayout", "-b", "-zz", "-rd", "in_gds=" + gds, "-rd", "report_file=" + report,
-                                  "-r", deck], stdout=handle, stderr=subprocess.STDOUT)
-    if status != 0 or not os.path.isfile(report):
-        print("DECK TILED TEST: FAIL klayout ended with status %d on %s (%s)" % (status, gds, log))
-        sys.exit(1)
+    run("DECK TILED TEST", deck, gds, report)
     DECK_DRC.counts(report)
     database = rdb.ReportDatabase("")
     database.load(report)
@@ -88,7 +70,7 @@ def main():
     out = os.path.abspath(sys.argv[1])
     os.makedirs(out, exist_ok=True)
     gds = os.path.join(out, "vias.gds")
-    write(gds, layout_shapes())
+    write(gds, "tiled_case", layout_shapes())
     found = {}
     for form in ("deep", "tiled"):
         folder = os.path.join(out, form)
