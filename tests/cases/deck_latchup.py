@@ -15,7 +15,6 @@ Fails unless both forms give those counts. Used by make deck-drc-test.
 import os
 import sys
 
-
 from deck_case import DECK_DRC, run, write
 
 NWELL, GATE, ACTIVE, NSELECT, PSELECT = (1, 0), (7, 0), (11, 0), (12, 0), (13, 0)
