@@ -241,7 +241,8 @@ among them in 187 s.
 Unchecked
 ---------
 
-- The whole die has no verdict from the kit's deck (above).
+- The whole die has no verdict from the kit's deck (above); run ``e11_deck`` later gave it on this run's GDS
+  (runs/e11_deck.rst).
 - Paths through the register files, the power and the drop rest on the register file's typical view
   and are estimates.
 - Hold at FF has 6.0 ps of margin, which a top-level flat timing of the block may take.

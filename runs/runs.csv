@@ -46,3 +46,5 @@ route,-36.9,-1341.8,1.3,,0,10435.9,cd76641,e10_release,,
 eco_route,7.7,0.0,6.0,,0,10456.1,cd76641,e10_release,,
 signoff,7.7,0.0,6.0,0,0,10456.1,cd76641,e10_release,24.5,6.0
 signoff,7.7,0.0,6.0,0,0,10475.3,cd76641,e10_release_eco,24.5,6.0
+deck_drc,,,,,3,,fda2b39,e11_deck,,
+deck_drc,,,,,3,,fda2b39,e11_deck_eco,,

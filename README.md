@@ -13,11 +13,12 @@ with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `
 
 ## Targets
 
-Every figure below comes from one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit cd76641 with an
+Every figure below but the whole-die deck's comes from one `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit cd76641 with an
 empty build folder (run `e10_release`, runs/e10_release.rst): synthesis, the flow to GDS, the whole sign-off of the
 base and its own checks, the class-1 ECO on the base's final database, and the whole sign-off of the revision and
-its own checks. Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through
-the register files and the power figures rest on their typical-only view and are estimates.
+its own checks. The whole-die deck's come from run `e11_deck`, `scripts/deck_drc` of fda2b39 on that run's GDS of
+each revision (runs/e11_deck.rst). Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as
+well. Paths through the register files and the power figures rest on their typical-only view and are estimates.
 
 Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
@@ -33,7 +34,7 @@ Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable 
 | Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 290.7 to 357.7 ps at SS, 67.1 ps spread; 173.4 to 218.2 ps at FF | cd76641 | `scripts/check_clock` on the sign-off parasitics |
 | Global-route overflow | none | none | cd76641 | `e10_release` |
 | Detailed route | no violations | 0 markers, 0 opens | cd76641 | sign-off `routing`, `e10_release` |
-| Layout rules | the kit's deck | no marker in sign-off's 66 of 330 windows (27,657 in the 16 rules that stock blocks break); the whole die: see Status | cd76641 | sign-off `drc`, `e10_release` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,657 in the 16 rules that stock blocks break). Whole die (own check): every rule ran; FAIL on 3 markers of M1.S.4-5, router vias onto pin A2 of 3 AO31x2 cells; the 16 other rules with markers are broken by the stock block or in sign-off's sample (runs/e11_deck.rst) | cd76641 (layout), fda2b39 (check) | sign-off `drc`, `e10_release`; `scripts/deck_drc`, `e11_deck` |
 | Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,056 after routing, 3,722 of them hold buffers (runs/e10_release.rst) | cd76641 | sign-off, `e10_release` |
 | Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | cd76641 | `make floorplan-check`, sign-off, `e10_release` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
@@ -54,6 +55,7 @@ checks passed.
 | Setup and hold | as the base | +7.7 ps at SS; hold +24.5 SS, +15.3 TT, +6.0 FF | cd76641 | sign-off, `e10_release` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.264 ns against 0.32 | cd76641 | sign-off `electrical` |
 | Other sign-off checks | as the base | all pass (clocks 32.4 ps and 36.7 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | cd76641 | sign-off, `e10_release` |
+| Layout rules, whole die | as the base | own check FAIL on the same 3 M1.S.4-5 markers as the base; nothing else beyond its references | cd76641 (layout), fda2b39 (check) | `scripts/deck_drc`, `e11_deck` |
 | Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | cd76641 | `e10_release` |
 
 ## Build and test
@@ -80,7 +82,7 @@ content of its inputs changes:
 | `make eco-source`, `eco-bench`, `eco-faults`, `eco-synth` | the class-priority revision's sources, bench, wrong designs and synthesis |
 | `make class-eco` | the physical ECO of that revision on the routed base database |
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
-| `make deck-drc` | the flow's KLayout deck over the whole GDS (`make deck-stock` builds its stock reference) |
+| `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
 | `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
 | `make ci-place` | the shorter flow through global placement that CI runs |
 
@@ -103,9 +105,10 @@ every corner, and then the project's own checks, then the same for the class-1 r
 | `scripts/check_layout` | SLVT share, utilization, outline and pin sides of the final database |
 | `scripts/check_clock` | insertion delay and skew of both clocks, with the macro clock pins |
 | `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
-| `scripts/deck_drc` | the kit's deck on the whole die, each rule's markers held to the flow's stock block and to sign-off's sample; `make deck-drc` and `make class-eco-deck-drc`, run on their own, since some rules take over an hour on this die |
+| `scripts/deck_drc` | the kit's deck on the whole die, each rule's markers held to the flow's stock block and to sign-off's sample; `make deck-drc` and `make class-eco-deck-drc`, run on their own, since the deck takes about 80 minutes on this die |
 
-`scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records.
+`scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records, and
+`scripts/marker_picture` draws a deck marker over the layout around it.
 
 ## Tools
 
@@ -135,9 +138,10 @@ every corner, and then the project's own checks, then the same for the class-1 r
 
 ## Status
 
-Release 1.0 is signed off, and one check beyond sign-off, the kit's deck over the whole die, is open (below). Run
-`e10_release`, one `make signoff` on a fresh clone of commit cd76641 with an empty build folder, gave SIGNOFF PASS
-for both revisions, in both modes and at every corner, and every own check of both passed (runs/e10_release.rst):
+Release 1.0 is signed off. One own check beyond sign-off, the kit's deck over the whole die, fails on three markers
+of one rule (below). Run `e10_release`, one `make signoff` on a fresh clone of commit cd76641 with an empty build
+folder, gave SIGNOFF PASS for both revisions, in both modes and at every corner, and every own check in it of both
+passed (runs/e10_release.rst):
 
     SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
@@ -147,14 +151,17 @@ In the clone sign-off found no locked limits to compare against, so `lock` was n
 databases gave, for the base, SIGNOFF PASS with 28 checks (figures held to the record of `e9_routed_repair`), and
 for the revision SIGNOFF PASS with 29 checks. The ECO added 165 cells and moved, removed and resized none.
 
-The run was stopped at its last step, the whole-die deck (`scripts/deck_drc`), which that commit still ran inside
-`make signoff`; every sign-off run and own check before it had ended and passed. Sign-off's `drc` judges the kit's
-deck on 66 of the die's 330 windows. Run on its own over the base's whole GDS in six parts, the deck had finished
-the rules of WELL, GATE, SDT, LISD, LIG, M2, M3, M5 to M9 and V0, V2, V3, V5, V7 to V9 when this was written, with
-markers only in nine rules that the flow's stock block or sign-off's sample also shows (M5.S.5 with 804 the most;
-runs/e10_release.rst). The rest of the deck had not ended, among it ACTIVE.LUP.1, which sizes the active area by 30
-um and had run for 100 minutes, so the whole die has no deck verdict yet, and the revision's whole GDS was not run
-through the deck. `make deck-drc` is now a target of its own.
+Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/deck_drc` runs the whole deck over
+each revision's whole GDS of `e10_release` and holds each rule's markers to the flow's stock gcd and to sign-off's
+sample (run `e11_deck`, runs/e11_deck.rst). Every rule ran on the whole of both dies; the latch-up rule
+ACTIVE.LUP.1 ran with its 30 um sizing in two steps, which give the same region, and the V1 section tiled, since
+neither ended in hours as shipped, and the own tests in `make deck-drc-test` hold both forms to the shipped ones on
+small cases. Of 17 rules with markers, 16 are broken by the stock block or have markers in sign-off's sample. The
+check fails on the 17th, M1.S.4-5, with three markers in the same places on both revisions: at pin A2 of three of
+the 52 AO31x2 cells, the router's V1 cut stands 9 nm past the pin's arm, and its M1 enclosure leaves a stub 30 nm
+from the end of the pin's other arm (runs/e11_deck_m1s45.png). Sign-off counts the rule among those that stock
+blocks break, and its sample had no window there. Routing the three nets again calls for a new GDS and the whole
+sign-off of both revisions, which was not started; the item is open.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
