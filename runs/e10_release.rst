@@ -247,3 +247,6 @@ Unchecked
   and are estimates.
 - Hold at FF has 6.0 ps of margin, which a top-level flat timing of the block may take.
 - Why the global route after the tree differs by 0.8 ps from ``e9_routed_repair`` was not traced.
+  Run ``e11_deck`` later ran the tree and global-route stages again from this run's placement: their
+  reports equal this run's byte for byte, and ``e8_gated_tree_grid2`` read the same global-route figures,
+  so the 0.8 ps is ``e9_routed_repair``'s own (runs/e11_deck.rst).

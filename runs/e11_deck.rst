@@ -127,7 +127,17 @@ there. The project's check holds the rule to its two references only, so it fail
 
 Moving those three cuts means routing the three nets again (``_069444_``, ``_016927_`` and
 ``_030683_``) with another access to A2, and then a new GDS, the whole sign-off of the base, the
-class-1 ECO and its sign-off, and both decks again. That was not started in this session.
+class-1 ECO and its sign-off, and both decks again. One trial was run on a scratch copy of the base's
+final database, outside the flow and not committed: M1 and V1 obstructions 4 nm larger than each of
+the three cuts, the three nets' wires destroyed inside an incremental global route, a detailed route
+on 6 threads (23 minutes, peak 14.8 GB) and the obstructions removed, then the GDS streamed with
+``flow/gds.py``. The router ended with 6 markers, all against the obstructions; for ``_016927_`` it
+found no other access and shorted into them. The M1, V1, M2 and V0 sections on 4 um clips around the
+three places, before and after: M1.S.4-5 is gone at ``_069444_`` and ``_030683_`` and stays at
+``_016927_``; one V1.S.4 marker (a rule that the stock block breaks) is new near ``_069444_``; the
+other differences lie on the clips' edges. So an obstruction serves two of the three pins, and the
+third needs another remedy, such as moving or swapping its cell. The trial's database was not timed
+or signed off.
 
 Repeatability of the flow
 -------------------------
@@ -139,6 +149,12 @@ four threads. Their timing, clock and metrics reports equal those of ``e10_relea
 ``e8_gated_tree_grid2`` (2ed0b10) read the same global-route figures as ``e10_release`` (-27.9 ps,
 -670.3 ps), and so the 0.8 ps is ``e9_routed_repair``'s own. Its databases are gone, so what differed
 in that run's inputs was not traced further.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of ad33f8b with an empty HOME: 10 passed, 0 failed, among them
+``make deck-drc-test`` with its new latch-up and tiled-V1 cases in 217 s.
 
 Unchecked
 ---------
