@@ -160,8 +160,9 @@ small cases. Of 17 rules with markers, 16 are broken by the stock block or have 
 check fails on the 17th, M1.S.4-5, with three markers in the same places on both revisions: at pin A2 of three of
 the 52 AO31x2 cells, the router's V1 cut stands 9 nm past the pin's arm, and its M1 enclosure leaves a stub 30 nm
 from the end of the pin's other arm (runs/e11_deck_m1s45.png). Sign-off counts the rule among those that stock
-blocks break, and its sample had no window there. Routing the three nets again calls for a new GDS and the whole
-sign-off of both revisions, which was not started; the item is open.
+blocks break, and its sample had no window there. A scratch reroute of the three nets with their V1 spots blocked
+cleared two of the three, and the router found no other access at the third; a fix calls for a new GDS and the
+whole sign-off of both revisions, which was not started. The item is open.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
