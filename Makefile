@@ -27,7 +27,7 @@ export CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER MACRO_C
                CLOCK_UNGATED_BUFFER CLOCK_BRANCH_BUFFER CLOCK_MACRO_BUFFER \
                REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS HOLD_MARGIN_PS
 export ROUTE_REPAIR DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERATIONS FILL_CELLS GDS_ALLOW_EMPTY
-export ECO_SETUP_MARGIN_PS ECO_ROUTE_ITERATIONS ECO_REROUTE
+export ECO_SETUP_MARGIN_PS ECO_ROUTE_ITERATIONS ECO_REROUTE ACCESS_BLOCKED
 export ROUTE_DRC_REPORT := $(REPORTS_DIR)/route_drc.rpt
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -162,15 +162,17 @@ ROUTE_VARS  := $(COMMON_VARS) FILL_CELLS DETAIL_ROUTE_THREADS DETAIL_ROUTE_ITERA
 ECO_VARS    := $(COMMON_VARS) DONT_USE_CELLS ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS \
                ECO_SETUP_MARGIN_PS HOLD_MARGIN_PS REPAIR_TNS_PERCENT REPAIR_ITERATIONS HOLD_REPAIR_ITERATIONS ECO_REROUTE
 ECO_ROUTE_VARS := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS FILL_CELLS DETAIL_ROUTE_THREADS ECO_ROUTE_ITERATIONS
+ACCESS_VARS := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS DETAIL_ROUTE_THREADS ECO_ROUTE_ITERATIONS ACCESS_BLOCKED
 FINISH_VARS := $(COMMON_VARS) FILL_CELLS
 GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
 
-.PHONY: cts route-global route eco eco-route final gds
+.PHONY: cts route-global route eco eco-route access final gds
 cts: $(BUILD)/cts.odb
 route-global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco-route: $(BUILD)/eco_route.odb
+access: $(BUILD)/access.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -212,11 +214,21 @@ $(STAMPS)/eco_route.sha: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call run_openroad,$(BUILD)/eco.odb,eco_route)
 
+# PIN ACCESS REPAIR
+# The nets that reach a pin through a spot of ACCESS_BLOCKED routed again (flow/access.tcl)
+# ROUTED_ECO=0 takes the detailed route as it stands, without the repair on extracted parasitics
+ROUTED_ECO   ?= 1
+ACCESS_INPUT := $(BUILD)/$(if $(filter 1,$(ROUTED_ECO)),eco_route,route).odb
+
+$(STAMPS)/access.sha: $(ACCESS_INPUT) FORCE
+	$(call stamp,$(ACCESS_INPUT) $(FUNC_SDC) flow/load.tcl flow/access.tcl,$(ACCESS_VARS))
+
+$(BUILD)/access.odb: $(STAMPS)/access.sha
+	$(call run_openroad,$(ACCESS_INPUT),access)
+
 # FINISHING
 # Also writes $(BUILD)/final.def, final.v and final.spef
-# ROUTED_ECO=0 finishes the detailed route as it stands
-ROUTED_ECO  ?= 1
-FINAL_INPUT := $(BUILD)/$(if $(filter 1,$(ROUTED_ECO)),eco_route,route).odb
+FINAL_INPUT := $(BUILD)/access.odb
 
 $(STAMPS)/final.sha: $(FINAL_INPUT) FORCE
 	$(call stamp,$(FINAL_INPUT) $(FUNC_SDC) flow/load.tcl flow/finish.tcl flow/timing_report.tcl \

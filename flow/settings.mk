@@ -136,5 +136,13 @@ ECO_ROUTE_ITERATIONS ?= 24
 # changed: only the nets of changed cells lose their wires; all: every net, routed again from its guides
 ECO_REROUTE          ?= all
 
+# PIN ACCESS
+# Spots of a cell pin where a V1 cut breaks the kit's deck though the technology LEF allows it, as a master
+# pattern, the pin and the cut's box in the master's frame (um); flow/access.tcl routes their nets again.
+# AO31x2, A2: a cut on the pin's lower arm at this spot stands 9 nm past the arm, and its M1 enclosure
+# leaves a stub 30 nm from the end of the pin's upper arm, which breaks M1.S.4-5 (run e11_deck, at
+# three of the 52 cells of e10_release).
+ACCESS_BLOCKED       ?= AO31x2_ASAP7_75t_* A2 0.342 0.108 0.360 0.126
+
 # GDS
 GDS_ALLOW_EMPTY      ?= fake.*

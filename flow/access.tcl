@@ -1,0 +1,272 @@
+# PIN ACCESS REPAIR ON THE ROUTED DATABASE
+# The router may reach a cell pin through a V1 cut at a spot that the technology LEF allows and the kit's
+# deck does not. ACCESS_BLOCKED lists such spots, each as a master pattern, a pin and the cut's box in the
+# master's own frame (um). Each net that reaches a listed pin through a cut on its spot is routed again with
+# M1 and V1 blocked over the spot. A net that the router can then only route into the blockage, or that
+# keeps the cut, has its cell mirrored about its vertical axis (which the row's site allows), and all the
+# cell's nets are routed again with the spot blocked in its new place. The stage fails if a listed spot is
+# still used or the router leaves a marker. With nothing matched, the database passes through unchanged.
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] load.tcl]
+set stage access
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set v1 [$tech findLayer V1]
+set m1 [$tech findLayer M1]
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+set drc_report $reports/access_drc.rpt
+set log_lines {}
+proc note {line} {
+  global log_lines
+  puts "access: $line"
+  lappend log_lines $line
+}
+
+# Blocked spots, in database units of the master's frame
+set spots {}
+foreach {pattern pin x1 y1 x2 y2} $::env(ACCESS_BLOCKED) {
+  lappend spots [list $pattern $pin [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+}
+if {[llength $spots] * 6 != [llength $::env(ACCESS_BLOCKED)]} {
+  error "access: ACCESS_BLOCKED needs six fields a spot: $::env(ACCESS_BLOCKED)"
+}
+
+# A box of the master's frame placed as the instance stands
+proc placed_box {inst box} {
+  lassign $box a b c d
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  switch [$inst getOrient] {
+    R0   { return [list [expr {$x0 + $a}] [expr {$y0 + $b}] [expr {$x0 + $c}] [expr {$y0 + $d}]] }
+    MX   { return [list [expr {$x0 + $a}] [expr {$y0 + $h - $d}] [expr {$x0 + $c}] [expr {$y0 + $h - $b}]] }
+    MY   { return [list [expr {$x0 + $w - $c}] [expr {$y0 + $b}] [expr {$x0 + $w - $a}] [expr {$y0 + $d}]] }
+    R180 { return [list [expr {$x0 + $w - $c}] [expr {$y0 + $h - $d}] [expr {$x0 + $w - $a}] [expr {$y0 + $h - $b}]] }
+    default { error "access: orientation [$inst getOrient] of [$inst getName] is not handled" }
+  }
+}
+
+# The V1 cuts of a net's wire, as boxes
+proc v1_cuts {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::new_dbWireDecoder]
+  $decoder begin $wire
+  set cuts {}
+  set x 0
+  set y 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+          lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+            [expr {$y + [$box yMax]}]]
+        }
+      }
+    }
+  }
+  odb::delete_dbWireDecoder $decoder
+  return $cuts
+}
+
+proc overlaps {p q} {
+  lassign $p a b c d
+  lassign $q e f g h
+  return [expr {$a < $g && $c > $e && $b < $h && $d > $f}]
+}
+
+# Every listed pin whose net has a V1 cut on the pin's blocked spot: {instance pin net spot}
+proc blocked_access {} {
+  global block spots
+  set found {}
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    foreach spot $spots {
+      lassign $spot pattern pin_name
+      if {![string match $pattern $master_name]} {
+        continue
+      }
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL"} {
+        error "access: $master_name has no pin $pin_name"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set placed [placed_box $inst [lrange $spot 2 5]]
+      foreach cut [v1_cuts $net] {
+        if {[overlaps $cut $placed]} {
+          lappend found [list $inst $pin_name $net $spot]
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# M1 and V1 blocked over a placed spot, 4 nm larger on each side
+proc block_spot {inst spot} {
+  global block m1 v1
+  lassign [placed_box $inst [lrange $spot 2 5]] a b c d
+  set grow 4
+  set made {}
+  foreach layer [list $m1 $v1] {
+    lappend made [odb::dbObstruction_create $block $layer [expr {$a - $grow}] [expr {$b - $grow}] \
+      [expr {$c + $grow}] [expr {$d + $grow}]]
+  }
+  return $made
+}
+
+# The router's markers: {count nets-into-blockages}
+proc read_markers {} {
+  global drc_report
+  if {![file exists $drc_report]} {
+    return {0 {}}
+  }
+  set handle [open $drc_report]
+  set text [read $handle]
+  close $handle
+  set count [regexp -all -line {^violation type} $text]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources] && [string match *obstruction* $sources]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    }
+  }
+  return [list $count [lsort -unique $nets]]
+}
+
+# The nets' wires taken off inside an incremental global route, after the edits that it is given, and a
+# detailed route of them. A stop of the router (such as DRT-1231, a pin without an access point) stops the stage.
+proc route_again {nets {edits {}}} {
+  global drc_report
+  global_route -start_incremental
+  uplevel #0 $edits
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+  set_thread_count $::env(DETAIL_ROUTE_THREADS)
+  file delete -force $drc_report
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+  set_thread_count $::env(NUM_THREADS)
+}
+
+# Cells mirrored about their vertical axis in place, with their listed spots blocked in the new place
+proc mirror {insts} {
+  global spots obstructions
+  foreach inst $insts {
+    set bbox [$inst getBBox]
+    set x0 [$bbox xMin]
+    set y0 [$bbox yMin]
+    set before [$inst getOrient]
+    set after [dict get {R0 MY MY R0 MX R180 R180 MX} $before]
+    $inst setOrient $after
+    $inst setLocation $x0 $y0
+    set bbox [$inst getBBox]
+    if {[$bbox xMin] != $x0 || [$bbox yMin] != $y0 || [$inst getOrient] ne $after} {
+      error "access: [$inst getName] did not stay in place when mirrored"
+    }
+    note "round 2: [$inst getName] mirrored from $before to $after"
+    foreach spot $spots {
+      if {[string match [lindex $spot 0] [[$inst getMaster] getName]]} {
+        lappend obstructions {*}[block_spot $inst $spot]
+      }
+    }
+  }
+}
+
+# FIRST ROUND: the spot blocked, the net routed again
+set found [blocked_access]
+note "[llength $found] listed pins reached through a blocked spot"
+set rounds 0
+if {[llength $found]} {
+  incr rounds
+  set obstructions {}
+  set nets {}
+  foreach entry $found {
+    lassign $entry inst pin_name net spot
+    note "round 1: [$inst getName] ([[$inst getMaster] getName], [$inst getOrient]) pin $pin_name, net [$net getName]"
+    lappend obstructions {*}[block_spot $inst $spot]
+    lappend nets $net
+  }
+  route_again $nets
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  lassign [read_markers] markers into_blockage
+  note "round 1: $markers router markers, nets into a blockage: [join $into_blockage {, }]"
+
+  # SECOND ROUND: the cell mirrored, all its nets routed again
+  set again {}
+  foreach entry [blocked_access] {
+    lappend again [lindex $entry 0]
+  }
+  foreach entry $found {
+    lassign $entry inst pin_name net
+    if {[$net getName] in $into_blockage} {
+      lappend again $inst
+    }
+  }
+  set again [lsort -unique $again]
+  if {[llength $again]} {
+    incr rounds
+    set nets {}
+    foreach inst $again {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+    }
+    set obstructions {}
+    route_again [lsort -unique $nets] [list mirror $again]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    lassign [read_markers] markers into_blockage
+    note "round 2: $markers router markers, nets into a blockage: [join $into_blockage {, }]"
+  }
+  if {$markers} {
+    error "access: the router left $markers markers ($drc_report)"
+  }
+}
+
+# CHECK
+set left [blocked_access]
+foreach entry $left {
+  lassign $entry inst pin_name net
+  note "still through a blocked spot: [$inst getName]/$pin_name, net [$net getName]"
+}
+if {[llength $left]} {
+  error "access: [llength $left] listed pins are still reached through a blocked spot"
+}
+check_placement -verbose
+note "rounds of routing: $rounds; no listed pin is reached through a blocked spot"
+set handle [open $reports/access.txt w]
+puts $handle [join $log_lines "\n"]
+close $handle
+write_db $::env(STAGE_OUTPUT)
