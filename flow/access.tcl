@@ -2,10 +2,12 @@
 # The router may reach a cell pin through a V1 cut at a spot that the technology LEF allows and the kit's
 # deck does not. ACCESS_BLOCKED lists such spots, each as a master pattern, a pin and the cut's box in the
 # master's own frame (um). Each net that reaches a listed pin through a cut on its spot is routed again with
-# M1 and V1 blocked over the spot. A net that the router can then only route into the blockage, or that
-# keeps the cut, has its cell mirrored about its vertical axis (which the row's site allows), and all the
-# cell's nets are routed again with the spot blocked in its new place. The stage fails if a listed spot is
-# still used or the router leaves a marker. With nothing matched, the database passes through unchanged.
+# M1 and V1 blocked over the spot. Where the router then finds no other access (it routes into the
+# blockage, or keeps the cut), the cell moves along its row by the fewest odd number of sites that reach
+# free room, which puts its pins on the other phase of the M1 and M3 tracks, and all its nets are routed
+# again with the spot blocked in the new place. Markers that only stand beside a blockage go with it. The
+# stage fails if a listed spot is still used or the router leaves any other marker. With nothing matched,
+# the database passes through unchanged.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 set stage access
@@ -139,25 +141,42 @@ proc block_spot {inst spot} {
   return $made
 }
 
-# The router's markers: {count nets-into-blockages}
+# The router's markers: {markers-apart-from-blockages nets-into-a-blockage markers-beside-a-blockage}.
+# A spacing marker against a blockage goes when the blockage is taken off; a short into one does not.
 proc read_markers {} {
   global drc_report
   if {![file exists $drc_report]} {
-    return {0 {}}
+    return {0 {} 0}
   }
   set handle [open $drc_report]
   set text [read $handle]
   close $handle
-  set count [regexp -all -line {^violation type} $text]
+  set total [regexp -all -line {^violation type} $text]
+  set other 0
+  set beside 0
   set nets {}
+  set type ""
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources] && [string match *obstruction* $sources]} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      continue
+    }
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![string match *obstruction* $sources]} {
+      incr other
+    } elseif {[string match *Short* $type]} {
       foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend nets $name
       }
+    } else {
+      incr beside
     }
   }
-  return [list $count [lsort -unique $nets]]
+  if {[regexp -all -line {^\s*srcs:} $text] != $total} {
+    error "access: $drc_report has markers without a srcs line"
+  }
+  return [list $other [lsort -unique $nets] $beside]
 }
 
 # The nets' wires taken off inside an incremental global route, after the edits that it is given, and a
@@ -174,22 +193,64 @@ proc route_again {nets {edits {}}} {
   set_thread_count $::env(NUM_THREADS)
 }
 
-# Cells mirrored about their vertical axis in place, with their listed spots blocked in the new place
-proc mirror {insts} {
-  global spots obstructions
+# Cells moved along their rows, the fillers having been taken off, by the fewest odd number of sites (at
+# most 21) that reach free room, with their listed spots blocked in the new place
+proc move_cells {insts} {
+  global block spots obstructions dbu
   foreach inst $insts {
     set bbox [$inst getBBox]
     set x0 [$bbox xMin]
     set y0 [$bbox yMin]
-    set before [$inst getOrient]
-    set after [dict get {R0 MY MY R0 MX R180 R180 MX} $before]
-    $inst setOrient $after
-    $inst setLocation $x0 $y0
-    set bbox [$inst getBBox]
-    if {[$bbox xMin] != $x0 || [$bbox yMin] != $y0 || [$inst getOrient] ne $after} {
-      error "access: [$inst getName] did not stay in place when mirrored"
+    set width [expr {[$bbox xMax] - $x0}]
+    set row "NULL"
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x0 + $width} {
+        set row $candidate
+      }
     }
-    note "round 2: [$inst getName] mirrored from $before to $after"
+    if {$row eq "NULL"} {
+      error "access: no row holds [$inst getName]"
+    }
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set used {}
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if {$other ne $inst && [$box yMin] < $y0 + ([$bbox yMax] - $y0) && [$box yMax] > $y0} {
+        lappend used [list [$box xMin] [$box xMax]]
+      }
+    }
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      if {[$box yMin] < $y0 + ([$bbox yMax] - $y0) && [$box yMax] > $y0} {
+        lappend used [list [$box xMin] [$box xMax]]
+      }
+    }
+    set x1 ""
+    foreach steps {1 3 5 7 9 11 13 15 17 19 21} {
+      foreach sign {-1 1} {
+        set x [expr {$x0 + $sign * $steps * $site}]
+        if {$x1 ne "" || $x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $used {
+          if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set x1 $x
+        }
+      }
+    }
+    if {$x1 eq ""} {
+      error "access: no free room within 21 sites of [$inst getName] in its row"
+    }
+    $inst setLocation $x1 $y0
+    note "round 2: [$inst getName] moved by [expr {($x1 - $x0) / $site}] sites, to ([expr {double($x1) / $dbu}], [expr {double($y0) / $dbu}]) um"
     foreach spot $spots {
       if {[string match [lindex $spot 0] [[$inst getMaster] getName]]} {
         lappend obstructions {*}[block_spot $inst $spot]
@@ -216,10 +277,11 @@ if {[llength $found]} {
   foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
   }
-  lassign [read_markers] markers into_blockage
-  note "round 1: $markers router markers, nets into a blockage: [join $into_blockage {, }]"
+  lassign [read_markers] markers into_blockage beside
+  note "round 1: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
+    blockage: [join $into_blockage {, }]"
 
-  # SECOND ROUND: the cell mirrored, all its nets routed again
+  # SECOND ROUND: the cell moved to the other track phase, all its nets routed again
   set again {}
   foreach entry [blocked_access] {
     lappend again [lindex $entry 0]
@@ -243,15 +305,19 @@ if {[llength $found]} {
       }
     }
     set obstructions {}
-    route_again [lsort -unique $nets] [list mirror $again]
+    remove_fillers
+    route_again [lsort -unique $nets] [list move_cells $again]
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
-    lassign [read_markers] markers into_blockage
-    note "round 2: $markers router markers, nets into a blockage: [join $into_blockage {, }]"
+    lassign [read_markers] markers into_blockage beside
+    note "round 2: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
+      blockage: [join $into_blockage {, }]"
+    filler_placement $::env(FILL_CELLS)
+    global_connect
   }
-  if {$markers} {
-    error "access: the router left $markers markers ($drc_report)"
+  if {$markers || [llength $into_blockage]} {
+    error "access: the router left $markers markers and [llength $into_blockage] nets in a blockage ($drc_report)"
   }
 }
 

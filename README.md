@@ -75,7 +75,7 @@ content of its inputs changes:
 | `make route` | fill and detailed route, stopped at a bound of iterations |
 | `make eco` | repair of setup and hold on the extracted parasitics of the detailed route |
 | `make eco-route` | detailed route of the nets that the repair changed, and extraction |
-| `make access` | the nets that reach a cell pin through a V1 spot that the deck forbids (`ACCESS_BLOCKED`) routed again, the cell mirrored where the router finds no other access |
+| `make access` | the nets that reach a cell pin through a V1 spot that the deck forbids (`ACCESS_BLOCKED`) routed again, the cell moved to the other track phase where the router finds no other access |
 | `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
 | `make gds` | GDS streamed with KLayout |
 | `make signoff` | the whole sign-off run and the own checks of the base, then of the class-priority revision (`make class-eco-signoff`); `ROUTED_ECO=0` finishes the base's detailed route without the repair |
