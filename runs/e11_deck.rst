@@ -166,3 +166,9 @@ Unchecked
   rests on the sizing argument above and on the test case, not on a run of both forms on the die.
 - The stock reference is the flow's gcd alone, a far smaller block than this one; whether larger stock
   blocks break M1.S.4-5, M4.S.5 or M5.S.5 as often was not checked.
+
+Follow-up
+---------
+
+Run ``e12_release`` (runs/e12_release.rst) routed the three nets again in a new flow stage, ``make
+access``, with their V1 spots blocked, and the whole deck then passed on both revisions.

@@ -48,3 +48,9 @@ signoff,7.7,0.0,6.0,0,0,10456.1,cd76641,e10_release,24.5,6.0
 signoff,7.7,0.0,6.0,0,0,10475.3,cd76641,e10_release_eco,24.5,6.0
 deck_drc,,,,,3,,fda2b39,e11_deck,,
 deck_drc,,,,,3,,fda2b39,e11_deck_eco,,
+access,,,,,10,,ec89e4b,e12_access_mirror,,
+final,7.7,0.0,6.0,,0,10456.1,3bb7242,e12_release,,
+signoff,7.7,0.0,6.0,0,0,10456.1,3bb7242,e12_release,24.5,6.0
+signoff,7.7,0.0,6.0,0,0,10475.3,3bb7242,e12_release_eco,24.5,6.0
+deck_drc,,,,,0,,3bb7242,e12_release,,
+deck_drc,,,,,0,,3bb7242,e12_release_eco,,
