@@ -216,6 +216,23 @@ $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call run_openroad,$(BUILD)/eco.odb,eco_route)
 
 # PIN ACCESS REPAIR
+# access_stage INPUT,OUTPUT,REPORTS,LOGS: round 1 in one session, and round 2 in another when round 1 names
+# cells for it, since the router keeps the blockages of its first run in the session
+define access_stage
+	@mkdir -p $(3) $(4)
+	rm -f $(3)/access_again.txt $(2).round1
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(2).round1 STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=1 \
+	  $(OPENROAD) -log $(4)/access.log flow/access.tcl > /dev/null || { tail -20 $(4)/access.log; exit 1; }
+	if [ -s $(3)/access_again.txt ]; then \
+	  STAGE_INPUT=$(2).round1 STAGE_OUTPUT=$(2).tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=2 \
+	    $(OPENROAD) -log $(4)/access_2.log flow/access.tcl > /dev/null || { tail -20 $(4)/access_2.log; exit 1; }; \
+	  rm -f $(2).round1; \
+	else \
+	  mv $(2).round1 $(2).tmp; \
+	fi
+	@mv $(2).tmp $(2)
+endef
+
 # The nets that reach a pin through a spot of ACCESS_BLOCKED routed again (flow/access.tcl)
 # ROUTED_ECO=0 takes the detailed route as it stands, without the repair on extracted parasitics
 ROUTED_ECO   ?= 1
@@ -225,7 +242,7 @@ $(STAMPS)/access.sha: $(ACCESS_INPUT) FORCE
 	$(call stamp,$(ACCESS_INPUT) $(FUNC_SDC) flow/load.tcl flow/access.tcl,$(ACCESS_VARS))
 
 $(BUILD)/access.odb: $(STAMPS)/access.sha
-	$(call run_openroad,$(ACCESS_INPUT),access)
+	$(call access_stage,$(ACCESS_INPUT),$@,$(REPORTS_DIR),$(LOGS))
 
 # FINISHING
 # Also writes $(BUILD)/final.def, final.v and final.spef

@@ -97,10 +97,7 @@ $(ECO_BUILD)/class_eco_route.odb: $(ECO_BUILD)/class_eco.odb flow/eco_route.tcl
 
 # The base's pin access repair, on the revision's cells
 $(ECO_BUILD)/class_access.odb: $(ECO_BUILD)/class_eco_route.odb flow/access.tcl
-	STAGE_INPUT=$< STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO_REPORTS) \
-	  $(OPENROAD) -log $(ECO_LOGS)/class_access.log flow/access.tcl > /dev/null \
-	  || { tail -20 $(ECO_LOGS)/class_access.log; exit 1; }
-	@mv $@.tmp $@
+	$(call access_stage,$<,$@,$(ECO_REPORTS),$(ECO_LOGS))
 
 # Also writes final.def, final.v and final.spef beside it
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/class_access.odb flow/finish.tcl flow/timing_report.tcl flow/clock_report.tcl

@@ -5,9 +5,9 @@
 # M1 and V1 blocked over the spot. Where the router then finds no other access (it routes into the
 # blockage, or keeps the cut), the cell moves along its row by the fewest odd number of sites that reach
 # free room, which puts its pins on the other phase of the M1 and M3 tracks, and all its nets are routed
-# again with the spot blocked in the new place. Markers that only stand beside a blockage go with it. The
-# stage fails if a listed spot is still used or the router leaves any other marker. With nothing matched,
-# the database passes through unchanged.
+# again with the spot blocked in the new place, in a second session (ACCESS_ROUND = 2). Markers that only
+# stand beside a blockage go with it. The stage fails if a listed spot is still used or the router leaves
+# any other marker. With nothing matched, the database passes through unchanged.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] load.tcl]
 set stage access
@@ -259,66 +259,98 @@ proc move_cells {insts} {
   }
 }
 
-# FIRST ROUND: the spot blocked, the net routed again
-set found [blocked_access]
-note "[llength $found] listed pins reached through a blocked spot"
+# The router keeps the blockages of its first run in the session after they are taken off (a second run in
+# one session reported spacing to them, and stopped the stage), so each round runs in a session of its own:
+# round 1 names the cells for round 2 in $reports/access_again.txt, and make starts round 2 on its database.
+set again_file $reports/access_again.txt
 set rounds 0
-if {[llength $found]} {
-  incr rounds
-  set obstructions {}
-  set nets {}
-  foreach entry $found {
-    lassign $entry inst pin_name net spot
-    note "round 1: [$inst getName] ([[$inst getMaster] getName], [$inst getOrient]) pin $pin_name, net [$net getName]"
-    lappend obstructions {*}[block_spot $inst $spot]
-    lappend nets $net
-  }
-  route_again $nets
-  foreach obstruction $obstructions {
-    odb::dbObstruction_destroy $obstruction
-  }
-  lassign [read_markers] markers into_blockage beside
-  note "round 1: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
-    blockage: [join $into_blockage {, }]"
-
-  # SECOND ROUND: the cell moved to the other track phase, all its nets routed again
-  set again {}
-  foreach entry [blocked_access] {
-    lappend again [lindex $entry 0]
-  }
-  foreach entry $found {
-    lassign $entry inst pin_name net
-    if {[$net getName] in $into_blockage} {
-      lappend again $inst
-    }
-  }
-  set again [lsort -unique $again]
-  if {[llength $again]} {
+if {$::env(ACCESS_ROUND) == 1} {
+  # FIRST ROUND: the spot blocked, the net routed again
+  set found [blocked_access]
+  note "[llength $found] listed pins reached through a blocked spot"
+  if {[llength $found]} {
     incr rounds
-    set nets {}
-    foreach inst $again {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend nets $net
-        }
-      }
-    }
     set obstructions {}
-    remove_fillers
-    route_again [lsort -unique $nets] [list move_cells $again]
+    set nets {}
+    foreach entry $found {
+      lassign $entry inst pin_name net spot
+      note "round 1: [$inst getName] ([[$inst getMaster] getName], [$inst getOrient]) pin $pin_name, net [$net getName]"
+      lappend obstructions {*}[block_spot $inst $spot]
+      lappend nets $net
+    }
+    route_again $nets
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
     lassign [read_markers] markers into_blockage beside
-    note "round 2: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
+    note "round 1: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
       blockage: [join $into_blockage {, }]"
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+
+    # Cells for the second round: those still reached through a spot, or whose net went into a blockage
+    set again {}
+    foreach entry [blocked_access] {
+      lappend again [[lindex $entry 0] getName]
+    }
+    foreach entry $found {
+      lassign $entry inst pin_name net
+      if {[$net getName] in $into_blockage} {
+        lappend again [$inst getName]
+      }
+    }
+    set again [lsort -unique $again]
+    if {[llength $again]} {
+      note "round 1: round 2 to move [join $again {, }]"
+      set handle [open $again_file w]
+      puts $handle [join $again "\n"]
+      close $handle
+      set handle [open $reports/access.txt w]
+      puts $handle [join $log_lines "\n"]
+      close $handle
+      write_db $::env(STAGE_OUTPUT)
+      exit 0
+    }
+    if {$markers || [llength $into_blockage]} {
+      error "access: the router left $markers markers and [llength $into_blockage] nets in a blockage ($drc_report)"
+    }
   }
+} elseif {$::env(ACCESS_ROUND) == 2} {
+  # SECOND ROUND: the cells moved to the other track phase, all their nets routed again
+  set rounds 2
+  set handle [open $again_file]
+  set again {}
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "access: round 2 names $name, which is not in the database"
+    }
+    lappend again $inst
+  }
+  close $handle
+  set nets {}
+  foreach inst $again {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+  }
+  set obstructions {}
+  remove_fillers
+  route_again [lsort -unique $nets] [list move_cells $again]
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  lassign [read_markers] markers into_blockage beside
+  note "round 2: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
+    blockage: [join $into_blockage {, }]"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   if {$markers || [llength $into_blockage]} {
     error "access: the router left $markers markers and [llength $into_blockage] nets in a blockage ($drc_report)"
   }
+} else {
+  error "access: ACCESS_ROUND is $::env(ACCESS_ROUND), not 1 or 2"
 }
 
 # CHECK
@@ -332,7 +364,7 @@ if {[llength $left]} {
 }
 check_placement -verbose
 note "rounds of routing: $rounds; no listed pin is reached through a blocked spot"
-set handle [open $reports/access.txt w]
+set handle [open $reports/access.txt [expr {$::env(ACCESS_ROUND) == 2 ? "a" : "w"}]]
 puts $handle [join $log_lines "\n"]
 close $handle
 write_db $::env(STAGE_OUTPUT)
