@@ -220,15 +220,15 @@ $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 # cells for it, since the router keeps the blockages of its first run in the session
 define access_stage
 	@mkdir -p $(3) $(4)
-	rm -f $(3)/access_again.txt $(2).round1
-	STAGE_INPUT=$(1) STAGE_OUTPUT=$(2).round1 STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=1 \
+	rm -f $(3)/access_again.txt $(2:.odb=_round1.odb)
+	STAGE_INPUT=$(1) STAGE_OUTPUT=$(2:.odb=_round1.odb) STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=1 \
 	  $(OPENROAD) -log $(4)/access.log flow/access.tcl > /dev/null || { tail -20 $(4)/access.log; exit 1; }
 	if [ -s $(3)/access_again.txt ]; then \
-	  STAGE_INPUT=$(2).round1 STAGE_OUTPUT=$(2).tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=2 \
+	  STAGE_INPUT=$(2:.odb=_round1.odb) STAGE_OUTPUT=$(2).tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(3) ACCESS_ROUND=2 \
 	    $(OPENROAD) -log $(4)/access_2.log flow/access.tcl > /dev/null || { tail -20 $(4)/access_2.log; exit 1; }; \
-	  rm -f $(2).round1; \
+	  rm -f $(2:.odb=_round1.odb); \
 	else \
-	  mv $(2).round1 $(2).tmp; \
+	  mv $(2:.odb=_round1.odb) $(2).tmp; \
 	fi
 	@mv $(2).tmp $(2)
 endef

@@ -44,21 +44,37 @@ Attempts
 ~~~~~~~~
 
 ============ ================================================================================
-commit       what the stage did on ``e10_release``'s ``eco_route.odb``
+commit       what the stage did
 ============ ================================================================================
-ec89e4b      Round 1 blocked the three spots and routed the three nets again: 6 router
-             markers, all spacing against the blockages. The stage took each net with a
-             marker against a blockage as having no other access and mirrored all three cells
-             in place (round 2): 10 markers were left after 24 iterations (spacing and cut
-             spacing around the mirrored pins, and a short), and the stage stopped.
-3bb7242      Only a short into a blockage sends a net to round 2. Round 1 as before: 6
-             markers, all spacing against the blockages, which go with them; no listed pin
-             reached through its spot. One round, 6 minutes 54 seconds of detailed route on
-             12 threads, peak 16.5 GB; the stage took 10 minutes.
+ec89e4b      On ``e10_release``'s ``eco_route.odb``: round 1 blocked the three spots and routed
+             the three nets again: 6 router markers, all spacing against the blockages. The
+             stage took each net with a marker against a blockage as having no other access and
+             mirrored all three cells in place in round 2, in the same session: 10 markers were
+             left after 24 iterations and the stage stopped. Nine of them lay on the places of
+             round 1's markers, at blockages that had been taken off, and the tenth was a cut
+             short at one of them (below).
+3bb7242      Only a short into a blockage sends a net to round 2. On the same database, round 1
+             as before: 6 markers, all spacing against the blockages, which go with them; no
+             listed pin reached through its spot. One round, 6 minutes 54 seconds of detailed
+             route on 12 threads, peak 16.5 GB; the stage took 10 minutes. This is the layout of
+             this run.
+3bb7242      From an empty build folder (below), on that run's own ``eco_route.odb``: round 1 left
+             ``_016927_`` in its blockage, round 2 moved ``_099256_`` by one site in the same
+             session, and the router again reported 10 markers at round 1's blockages; the stage
+             stopped.
+d1032c0      Round 2 runs in a session of its own (below).
 ============ ================================================================================
 
-In the trial of ``e11_deck`` (6 threads) the router had shorted ``_016927_`` into its blockage; on
-12 threads it found another access, so the move of round 2 has not yet run on this die.
+A second detailed route in one OpenROAD session keeps the blockages of the first, though they have
+been taken off the database: in each of the three runs above that reached round 2, its markers lay at
+round 1's blockages and named no blockage as their source. A scratch run of 3bb7242's stage with round 2
+forced on ``_099256_`` (a copy of the script, not committed) gave the same. Since d1032c0, round 1 writes
+its database and names the cells for round 2 in ``access_again.txt``, and ``make``'s ``access_stage``
+then runs round 2 in a second session on that database, for both revisions.
+
+Whether round 1 suffices at ``_016927_`` varies with the router's run: ``e11_deck``'s trial (6 threads,
+from the final database) and the run from an empty folder left it in its blockage, while this run (12
+threads) and a scratch run of the stage at 6 threads on the same ``eco_route.odb`` routed it clear.
 
 The deck's M1 and V1 sections on 4 um clips around the three places of the new GDS: M1.S.4-5 is gone
 at all three. The clips' other markers lie on their edges or are V1.S.4, which the stock block breaks.
@@ -205,8 +221,20 @@ both. The read-back tables lie within 0.2 ps of ``e10_release``'s, the mean arri
 0.1 ps, the models' clock-tree paths moved by under 0.1 ps, and the two LEF files are equal to each
 other and to ``e10_release``'s. doc/integration.rst now names this run; none of its figures changed.
 
-The second round of the stage, untested on the die
---------------------------------------------------
+A run from an empty build folder
+--------------------------------
 
-A run of the stage at 6 threads in another folder, on the same ``eco_route.odb``, also ended after
-round 1 with the three nets clear, so the move of round 2 has not been needed on this die.
+``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 3bb7242 with an empty build folder, started
+at 23:10 beside this run's deck and release runs, did not give ``e10_release``'s layout. Synthesis,
+floorplan, grid and placement gave the same databases byte for byte; in the tree stage, the detailed
+placer's mirroring turned 37,946 cells where ``e10_release``'s turned 37,945, and the global route after
+the tree read -28.7 ps where ``e10_release`` read -27.9 (``e9_routed_repair`` had also read -28.7). The
+routed repair then read +8.1 ps setup and +5.0 ps hold on extracted parasitics (``e10_release``: +7.7,
++6.0). The flow is thus not repeatable to the byte from placement on, though ``e11_deck``'s rerun of the
+tree and global route from ``e10_release``'s placement matched; what differs between runs was not
+traced.
+
+On that layout the access stage found three listed pins (``_099256_``, ``_131394_`` and a third cell,
+``_138033_``, in place of ``_091787_``), round 1 left ``_016927_`` in its blockage, and round 2 failed
+as above. The clone was moved to d1032c0, whose earlier stages have the same inputs, and ``make signoff``
+went on from the access stage in the same build folder.

@@ -152,8 +152,11 @@ the whole-die deck included:
 The run is `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 3bb7242 whose build folder held the
 stage databases of `e10_release` up to the routed ECO; those stages' inputs are unchanged since `e10_release`, which
 was the same command on a fresh clone of cd76641 with an empty build folder (runs/e10_release.rst). A run of
-3bb7242 from an empty build folder has not yet ended; until it does, the flow from an empty folder to the new
-layout rests on `e10_release` and on this run. In the clone sign-off found no locked limits to compare against, so
+3bb7242 from an empty build folder did not give the same layout: from the tree stage on, the flow is not
+repeatable to the byte (one cell more mirrored by the detailed placer, -28.7 ps against -27.9 at global route), and
+on its layout the access stage needed its second round, which stopped on a fault of the stage that d1032c0 fixes
+(runs/e12_release.rst). That run goes on at d1032c0; until it ends, the flow from an empty folder to a signed-off
+layout with this stage rests on `e10_release` and on this run. In the clone sign-off found no locked limits to compare against, so
 `lock` was not applicable there; `signoff run --only lock` on the same files in the project's checkout passed for
 both. `signoff run --release` on the same databases gave SIGNOFF PASS with 28 checks for the base and 29 for the
 revision, with the figures held to the record of `e10_release`. The ECO added 165 cells and moved, removed and
@@ -168,8 +171,8 @@ stock block or have markers in sign-off's sample. The three M1.S.4-5 markers of 
 cut onto pin A2 of three AO31x2 cells, runs/e11_deck_m1s45.png) are gone: the new stage `make access`
 (`flow/access.tcl`) routes again every net that reaches a pin through a V1 spot listed in `ACCESS_BLOCKED`, with
 M1 and V1 blocked over the spot, and on this die round 1 cleared all three (runs/e12_access_m1s45.png). Its second
-round, which moves a cell to the other track phase where the router finds no other access, has not been needed
-on this die.
+round moves a cell to the other track phase where the router finds no other access; since d1032c0 it runs in a
+session of its own, since the router keeps round 1's blockages in its session.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
