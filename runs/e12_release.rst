@@ -62,7 +62,9 @@ ec89e4b      On ``e10_release``'s ``eco_route.odb``: round 1 blocked the three s
              ``_016927_`` in its blockage, round 2 moved ``_099256_`` by one site in the same
              session, and the router again reported 10 markers at round 1's blockages; the stage
              stopped.
-d1032c0      Round 2 runs in a session of its own (below).
+d1032c0      Round 2 runs in a session of its own (below). In the run from an empty folder, round
+             2 read round 1's database as Verilog (its name did not end in .odb) and stopped.
+597ed38      Round 1's database is named ``access_round1.odb``.
 ============ ================================================================================
 
 A second detailed route in one OpenROAD session keeps the blockages of the first, though they have
@@ -236,5 +238,5 @@ traced.
 
 On that layout the access stage found three listed pins (``_099256_``, ``_131394_`` and a third cell,
 ``_138033_``, in place of ``_091787_``), round 1 left ``_016927_`` in its blockage, and round 2 failed
-as above. The clone was moved to d1032c0, whose earlier stages have the same inputs, and ``make signoff``
-went on from the access stage in the same build folder.
+as above. The clone was moved to d1032c0 and then to 597ed38, whose earlier stages have the same inputs,
+and ``make signoff`` went on from the access stage in the same build folder.

@@ -54,3 +54,6 @@ signoff,7.7,0.0,6.0,0,0,10456.1,3bb7242,e12_release,24.5,6.0
 signoff,7.7,0.0,6.0,0,0,10475.3,3bb7242,e12_release_eco,24.5,6.0
 deck_drc,,,,,0,,3bb7242,e12_release,,
 deck_drc,,,,,0,,3bb7242,e12_release_eco,,
+route_global,-28.7,-690.9,6.4,0,,10435.9,3bb7242,e12_clean,,
+eco_route,8.1,0.0,5.0,,0,,3bb7242,e12_clean,,
+access,,,,,10,,3bb7242,e12_clean,,

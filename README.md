@@ -154,8 +154,8 @@ stage databases of `e10_release` up to the routed ECO; those stages' inputs are 
 was the same command on a fresh clone of cd76641 with an empty build folder (runs/e10_release.rst). A run of
 3bb7242 from an empty build folder did not give the same layout: from the tree stage on, the flow is not
 repeatable to the byte (one cell more mirrored by the detailed placer, -28.7 ps against -27.9 at global route), and
-on its layout the access stage needed its second round, which stopped on a fault of the stage that d1032c0 fixes
-(runs/e12_release.rst). That run goes on at d1032c0; until it ends, the flow from an empty folder to a signed-off
+on its layout the access stage needed its second round, which stopped on faults of the stage that d1032c0 and
+597ed38 fix (runs/e12_release.rst). That run goes on at 597ed38; until it ends, the flow from an empty folder to a signed-off
 layout with this stage rests on `e10_release` and on this run. In the clone sign-off found no locked limits to compare against, so
 `lock` was not applicable there; `signoff run --only lock` on the same files in the project's checkout passed for
 both. `signoff run --release` on the same databases gave SIGNOFF PASS with 28 checks for the base and 29 for the
