@@ -240,3 +240,49 @@ On that layout the access stage found three listed pins (``_099256_``, ``_131394
 ``_138033_``, in place of ``_091787_``), round 1 left ``_016927_`` in its blockage, and round 2 failed
 as above. The clone was moved to d1032c0 and then to 597ed38, whose earlier stages have the same inputs,
 and ``make signoff`` went on from the access stage in the same build folder.
+
+At 597ed38 round 1 again left ``_016927_`` in its blockage and named ``_099256_`` for round 2; in its
+own session, round 2 moved ``_099256_`` by one site to the left, to (133.92, 73.17) um, routed its five
+nets with the spot blocked in the new place, and the router left no marker (``rounds of routing: 2``).
+
+Sign-off of that run's base (run ``e12_clean``), at 597ed38::
+
+    SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+================ =========================================================================
+check            e12_clean
+================ =========================================================================
+slack, setup     +8.1 ps at SS, TT +295.8, FF +376.8
+slack, hold      +19.4 SS, +13.4 TT, +5.0 FF
+clocks           slew 31.1 ps at TT; port registers within 35.5 ps of the mean at SS
+electrical       no pin over; worst slew 0.265 ns against 0.32
+IR drop          0.913% VDD, 0.921% VSS (estimate)
+power            112.4 mW (estimate)
+drc              pass on 66 of 330 windows; 27,524 markers in the 16 rules that stock blocks break
+placed cells     89,059
+own checks       x-check, scan shift (17 chains, 1,581,645 comparisons), probe bench, layout (SLVT
+                 0 of 89,059; LVT 28.1%), floorplan and scan: PASS; clock ``clk`` 291.0 to 353.3 ps
+                 at SS (62.4 ps spread with the macro pins), 173.9 to 215.6 ps at FF; idle power
+                 PASS, 10.6% (3.196 of 30.153 mW, estimate)
+================ =========================================================================
+
+The worst path of each mode of that run is in ``runs/e12_clean_paths.txt``, and its layout is
+``runs/e12_clean_layout.png``. ``make cell-count`` on its base: 89,058 placed cells apart from the 16
+register files (3,726 hold buffers, 127 of them in front of register-file inputs).
+
+The class-1 ECO on that base added 165 cells and moved, removed and resized none (sign-off counts 440
+nets rerouted); the revision's access stage found no listed pin::
+
+    SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Setup +8.1 ps at SS; hold +19.2 SS, +13.3 TT, +5.0 FF; clock slew 31.1 ps; port registers within 35.5 ps.
+Its own checks passed: x-check, scan shift (17 chains of 56 to 412 flops, 1,595,356 comparisons), layout
+(SLVT 0 of 89,224), clock (``clk`` 291.0 to 353.4 ps at SS), idle power 10.6% (3.199 of 30.171 mW,
+estimate). ``make signoff`` ended with status 0.
+
+The whole deck on that run's base GDS (four copies at a time beside the revision's build, then again
+with sign-off's sample, all 29 reports taken by their stamps)::
+
+    DECK DRC: PASS
+
+16 rules with markers (9,499), all broken by the stock block or in sign-off's sample; no M1.S.4-5.

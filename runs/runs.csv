@@ -57,3 +57,7 @@ deck_drc,,,,,0,,3bb7242,e12_release_eco,,
 route_global,-28.7,-690.9,6.4,0,,10435.9,3bb7242,e12_clean,,
 eco_route,8.1,0.0,5.0,,0,,3bb7242,e12_clean,,
 access,,,,,10,,3bb7242,e12_clean,,
+final,8.1,0.0,5.0,,0,10456.1,597ed38,e12_clean,,
+signoff,8.1,0.0,5.0,0,0,10456.1,597ed38,e12_clean,19.4,5.0
+signoff,8.1,0.0,5.0,0,0,10475.3,597ed38,e12_clean_eco,19.2,5.0
+deck_drc,,,,,0,,597ed38,e12_clean,,

@@ -10,14 +10,14 @@ hasp_arb,core_area_um2,28964
 hasp_arb,die_area_um2,30485
 hasp_arb,excepted_endpoints,390
 hasp_arb,exceptions,20
-hasp_arb,hold_slack_ns,0.005974
+hasp_arb,hold_slack_ns,0.004976
 hasp_arb,max_delays_ns,15.2
 hasp_arb,period_ns,1.2
-hasp_arb,power_mw,112.355
-hasp_arb,setup_slack_ns,0.007748
+hasp_arb,power_mw,112.357
+hasp_arb,setup_slack_ns,0.008119
 hasp_arb,synth_cells,81018
 hasp_arb,timed_endpoints,32548
-hasp_arb,wire_length_um,617961
+hasp_arb,wire_length_um,617935
 hasp_arb_eco,bench_grants_per_slot,32
 hasp_arb_eco,bench_idle_end_ns,2107.2
 hasp_arb_eco,bench_idle_start_ns,187.2
@@ -30,11 +30,11 @@ hasp_arb_eco,die_area_um2,30485
 hasp_arb_eco,eco_cells_added_moved,165
 hasp_arb_eco,excepted_endpoints,396
 hasp_arb_eco,exceptions,20
-hasp_arb_eco,hold_slack_ns,0.006008
+hasp_arb_eco,hold_slack_ns,0.004956
 hasp_arb_eco,max_delays_ns,15.2
 hasp_arb_eco,period_ns,1.2
-hasp_arb_eco,power_mw,112.37
-hasp_arb_eco,setup_slack_ns,0.007728
+hasp_arb_eco,power_mw,112.371
+hasp_arb_eco,setup_slack_ns,0.008117
 hasp_arb_eco,synth_cells,81075
 hasp_arb_eco,timed_endpoints,32560
-hasp_arb_eco,wire_length_um,619693
+hasp_arb_eco,wire_length_um,619680

@@ -6,59 +6,60 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e12_release_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e12_clean_layout.png)
 
-The picture is the final layout of the base in run `e12_release` (commit 3bb7242), 213.84 by 142.56 um of die,
+The picture is the final layout of the base in run `e12_clean` (commit 597ed38), 213.84 by 142.56 um of die,
 with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
 
 ## Targets
 
-Every figure below comes from run `e12_release` (runs/e12_release.rst): one `make signoff SIGNOFF_ARGS=--record`
-on a fresh clone of commit 3bb7242 whose build folder held `e10_release`'s stage databases up to the routed ECO, whose
-inputs are unchanged since that run (`e10_release` was the same command on a fresh clone of cd76641 with an empty
-build folder). It ran the pin access stage, finishing, the GDS, the whole sign-off of the base and its own checks,
-the class-1 ECO on the base's final database, and the whole sign-off of the revision and its own checks; then
-`scripts/deck_drc` on each revision's whole GDS. Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF
-and TT as well. Paths through the register files and the power figures rest on their typical-only view and are
-estimates.
+Every figure below comes from run `e12_clean` (runs/e12_release.rst): `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone with an empty build folder. Synthesis through the routed ECO ran at commit 3bb7242; the access stage
+stopped there in its second round, and the clone was moved to 597ed38, which fixes that round and leaves the earlier
+stages' inputs unchanged, and went on in the same build folder: the pin access stage, finishing, the GDS, the whole
+sign-off of the base and its own checks, the class-1 ECO on the base's final database, and the whole sign-off of
+the revision and its own checks; then `scripts/deck_drc` on each revision's whole GDS. Timing is judged at SS
+(0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through the register files and the power figures
+rest on their typical-only view and are estimates. Run `e12_release` (3bb7242, from `e10_release`'s databases, a
+different layout) also passed everything below; its figures are in the same record.
 
 Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | 3bb7242 | sign-off bench `test=workload`, `e12_release` |
-| Uncontended latency | at most 18 cycles | 15 | 3bb7242 | sign-off bench `test=latency`, `e12_release` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +7.7 ps | 3bb7242 | sign-off, `e12_release` |
-| Hold | 10 ps uncertainty | met, +24.5 ps at SS, +15.3 ps at TT, +6.0 ps at FF | 3bb7242 | sign-off, `e12_release` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | 3bb7242 | sign-off, `e12_release` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | 3bb7242 | sign-off, `e12_release` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 32.4 ps, port registers within 36.6 ps | 3bb7242 | sign-off, `e12_release` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 290.7 to 357.8 ps at SS, 67.1 ps spread; 173.4 to 218.2 ps at FF | 3bb7242 | `scripts/check_clock` on the sign-off parasitics, `e12_release` |
-| Global-route overflow | none | none | 3bb7242 | `e12_release` |
-| Detailed route | no violations | 0 markers, 0 opens | 3bb7242 | sign-off `routing`, `e12_release` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,664 in the 16 rules that stock blocks break). Whole die (own check): PASS, every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample; the 3 M1.S.4-5 markers of `e11_deck` are gone (runs/e12_release.rst) | 3bb7242 | sign-off `drc`, `scripts/deck_drc`, `e12_release` |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,056 after routing, 3,722 of them hold buffers (runs/e10_release.rst) | 3bb7242 | sign-off, `e12_release` |
-| Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | 3bb7242 | `make floorplan-check`, sign-off, `e12_release` |
+| Throughput | at least 32 grants per slot | 32.000 | 597ed38 | sign-off bench `test=workload`, `e12_clean` |
+| Uncontended latency | at most 18 cycles | 15 | 597ed38 | sign-off bench `test=latency`, `e12_clean` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +8.1 ps | 597ed38 | sign-off, `e12_clean` |
+| Hold | 10 ps uncertainty | met, +19.4 ps at SS, +13.4 ps at TT, +5.0 ps at FF | 597ed38 | sign-off, `e12_clean` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | 597ed38 | sign-off, `e12_clean` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | 597ed38 | sign-off, `e12_clean` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 31.1 ps, port registers within 35.5 ps | 597ed38 | sign-off, `e12_clean` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 291.0 to 353.3 ps at SS, 62.4 ps spread; 173.9 to 215.6 ps at FF | 597ed38 | `scripts/check_clock` on the sign-off parasitics, `e12_clean` |
+| Global-route overflow | none | none | 597ed38 | `e12_clean` |
+| Detailed route | no violations | 0 markers, 0 opens | 597ed38 | sign-off `routing`, `e12_clean` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,524 in the 16 rules that stock blocks break). Whole die (own check): PASS, every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample; no M1.S.4-5 marker, the access stage having routed 3 nets again and moved one cell by a site (runs/e12_release.rst) | 597ed38 | sign-off `drc`, `scripts/deck_drc`, `e12_clean` |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,059 after routing, 3,726 of them hold buffers (`make cell-count`) | 597ed38 | sign-off, `e12_clean` |
+| Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | 597ed38 | `make floorplan-check`, sign-off, `e12_clean` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 89,056 (LVT 28.0%, RVT 72.0%) | 3bb7242 | `scripts/check_layout` on the final database, `e12_release` |
-| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | 3bb7242 | sign-off, `e12_release` |
-| Idle standard-cell power | at most 15% of the sustained run's | 10.6%, 3.195 of 30.151 mW at TT (estimate) | 3bb7242 | `scripts/idle_power` on the sign-off parasitics, `e12_release` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 3bb7242 | sign-off, `e12_release` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | 3bb7242 | sign-off, `e12_release` |
+| SLVT cells | at most 35% | 0% of 89,059 (LVT 28.1%, RVT 71.9%) | 597ed38 | `scripts/check_layout` on the final database, `e12_clean` |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | 597ed38 | sign-off, `e12_clean` |
+| Idle standard-cell power | at most 15% of the sustained run's | 10.6%, 3.196 of 30.153 mW at TT (estimate) | 597ed38 | `scripts/idle_power` on the sign-off parasitics, `e12_clean` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 597ed38 | sign-off, `e12_clean` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | 597ed38 | sign-off, `e12_clean` |
 
 Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF PASS, 28
 checks passed.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 3bb7242 | sign-off, `e12_release` |
-| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 437 nets rerouted | 3bb7242 | sign-off `frozen` and goals, `e12_release` |
-| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | 3bb7242 | sign-off, `e12_release` |
-| Setup and hold | as the base | +7.7 ps at SS; hold +24.5 SS, +15.3 TT, +6.0 FF | 3bb7242 | sign-off, `e12_release` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.264 ns against 0.32 | 3bb7242 | sign-off `electrical`, `e12_release` |
-| Other sign-off checks | as the base | all pass (clocks 32.4 ps and 36.7 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 3bb7242 | sign-off, `e12_release` |
-| Layout rules, whole die | as the base | own check PASS: every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 3bb7242 | `scripts/deck_drc`, `e12_release` |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | 3bb7242 | `e12_release` |
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 597ed38 | sign-off, `e12_clean` |
+| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 440 nets rerouted | 597ed38 | sign-off `frozen` and goals, `e12_clean` |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | 597ed38 | sign-off, `e12_clean` |
+| Setup and hold | as the base | +8.1 ps at SS; hold +19.2 SS, +13.3 TT, +5.0 FF | 597ed38 | sign-off, `e12_clean` |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.265 ns against 0.32 | 597ed38 | sign-off `electrical`, `e12_clean` |
+| Other sign-off checks | as the base | all pass (clocks 31.1 ps and 35.5 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 597ed38 | sign-off, `e12_clean` |
+| Layout rules, whole die | as the base | own check running at the time of writing (see Status) | 597ed38 | `scripts/deck_drc`, `e12_clean` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | 597ed38 | `e12_clean` |
 
 ## Build and test
 
@@ -141,38 +142,40 @@ every corner, and then the project's own checks, then the same for the class-1 r
 
 ## Status
 
-Both revisions are signed off, and the kit's whole deck passes on both. Run `e12_release` (runs/e12_release.rst)
-gave SIGNOFF PASS for both revisions, in both modes and at every corner, and every own check of both passed,
-the whole-die deck included:
+Both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave SIGNOFF PASS for both revisions, in both
+modes and at every corner, and every own check of both passed; the kit's whole deck passed on the base, and on the
+revision it was still running when this was written:
 
     SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    DECK DRC: PASS   (hasp_arb and hasp_arb_eco)
+    DECK DRC: PASS   (hasp_arb)
 
-The run is `make signoff SIGNOFF_ARGS=--record` on a fresh clone of commit 3bb7242 whose build folder held the
-stage databases of `e10_release` up to the routed ECO; those stages' inputs are unchanged since `e10_release`, which
-was the same command on a fresh clone of cd76641 with an empty build folder (runs/e10_release.rst). A run of
-3bb7242 from an empty build folder did not give the same layout: from the tree stage on, the flow is not
-repeatable to the byte (one cell more mirrored by the detailed placer, -28.7 ps against -27.9 at global route), and
-on its layout the access stage needed its second round, which stopped on faults of the stage that d1032c0 and
-597ed38 fix (runs/e12_release.rst). That run goes on at 597ed38; until it ends, the flow from an empty folder to a signed-off
-layout with this stage rests on `e10_release` and on this run. In the clone sign-off found no locked limits to compare against, so
-`lock` was not applicable there; `signoff run --only lock` on the same files in the project's checkout passed for
-both. `signoff run --release` on the same databases gave SIGNOFF PASS with 28 checks for the base and 29 for the
-revision, with the figures held to the record of `e10_release`. The ECO added 165 cells and moved, removed and
-resized none.
+Synthesis through the routed ECO ran at commit 3bb7242. There the new access stage needed its second round and
+stopped on two faults of that round (the router keeps the first round's blockages within its session, and the
+second session was handed a database name that the flow reads as Verilog), which d1032c0 and 597ed38 fix; the
+clone was moved to 597ed38, whose earlier stages have the same inputs, and the run went on in the same folder. In
+the clone sign-off found no locked limits to compare against, so `lock` was not applicable there; `signoff run
+--only lock` on the same files in the project's checkout passed for both.
+
+Run `e12_release`, the same command at 3bb7242 on `e10_release`'s stage databases, gave another layout, and it
+too passed sign-off for both revisions (27 and 28 checks), `signoff run --release` (28 and 29), the views' read-back
+and the whole deck on both. The two runs differ from the tree stage on: the detailed placer mirrored one cell more
+in the clean run, and its global route read -28.7 ps against -27.9, so the flow is not repeatable to the byte from
+a given placement; what differs between runs was not traced. The ECO added 165 cells and moved, removed and resized
+none in both.
 
 Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/deck_drc` runs the whole deck over
 each revision's whole GDS and holds each rule's markers to the flow's stock gcd and to sign-off's sample. Every rule
-ran on the whole of both dies; the latch-up rule ACTIVE.LUP.1 ran with its 30 um sizing in two steps, which give
+ran on the whole of each die; the latch-up rule ACTIVE.LUP.1 ran with its 30 um sizing in two steps, which give
 the same region, and the V1 section tiled, since neither ended in hours as shipped, and the own tests in `make
 deck-drc-test` hold both forms to the shipped ones on small cases only. All 16 rules with markers are broken by the
 stock block or have markers in sign-off's sample. The three M1.S.4-5 markers of run `e11_deck` (the router's V1
-cut onto pin A2 of three AO31x2 cells, runs/e11_deck_m1s45.png) are gone: the new stage `make access`
+cut onto pin A2 of three AO31x2 cells, runs/e11_deck_m1s45.png) are gone: the stage `make access`
 (`flow/access.tcl`) routes again every net that reaches a pin through a V1 spot listed in `ACCESS_BLOCKED`, with
-M1 and V1 blocked over the spot, and on this die round 1 cleared all three (runs/e12_access_m1s45.png). Its second
-round moves a cell to the other track phase where the router finds no other access; since d1032c0 it runs in a
-session of its own, since the router keeps round 1's blockages in its session.
+M1 and V1 blocked over the spot (runs/e12_access_m1s45.png), and where the router finds no other access it moves
+the cell by a site to the other track phase and routes its nets again in a second session. In `e12_release` the
+first round cleared all three pins; in `e12_clean` it cleared two, and the second moved `_099256_` one site left.
 
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
