@@ -6,13 +6,14 @@ PCS abuts its north and south edges, and its east edge drives the crossbar drive
 two revisions with the same outline and pins, the base ``hasp_arb`` and the class-1 rule ECO ``hasp_arb_eco``. The
 outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um with a 2.16 um margin).
 
-Both revisions passed sign-off (SIGNOFF PASS) and their own checks in run ``e12_release``, one ``make signoff`` at
-commit 3bb7242 that took the stage databases of run ``e10_release`` (a clean checkout of cd76641, with the same
-inputs up to the routed ECO) through the pin access stage, signed the base off, made the ECO from its final database
-and signed that off; the kit's deck over each whole die passed in the same run. Every figure below that comes from
-a layout was taken from that run and from the views that ``make views-check`` and ``make class-eco-views`` built
-and read back from its two routed databases, except where a figure names another run. The views of ``e12_release``
-read back within 0.2 ps of those of ``e10_release``, and every figure below rounds to the same value from either.
+Both revisions passed sign-off (SIGNOFF PASS) and their own checks in run ``e12_clean``, one ``make signoff`` from
+an empty build folder (synthesis to the routed ECO at commit 3bb7242, the rest at 597ed38, which leaves the earlier
+stages' inputs unchanged) that built the base, signed it off, made the ECO from its final database and signed that
+off; the kit's deck over the whole die passed on the base. Every figure below that comes from a layout was taken
+from that run and from the views that ``make views-check`` and ``make class-eco-views`` built and read back from its
+two routed databases, except where a figure names another run. Run ``e12_release`` gave another layout, also signed
+off; the figures from its views differ from these by up to 5 ps (the ``clk`` insertion at SS and the hold margin
+behind the AHB outputs at FF), and its LEF is the same.
 Items still open are marked open.
 
 
@@ -103,9 +104,9 @@ chip limit is taken from the block specification and is still to be confirmed fo
 Figure                      Plan estimate               Measured
 ==========================  ==========================  ====================================================
 Block power, sustained      about 64 mW                 112.4 mW with the register files, sign-off on run
-                                                        ``e12_release``, both revisions
-Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.38 mV), 0.92% VSS (6.45 mV), sign-off
-                                                        on run ``e12_release``, both revisions
+                                                        ``e12_clean``, both revisions
+Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.39 mV), 0.92% VSS (6.45 mV), sign-off
+                                                        on run ``e12_clean``, both revisions
 ==========================  ==========================  ====================================================
 
 The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). Both rails
@@ -141,23 +142,23 @@ Each clock pin drives its own tree inside the block, with the SRAM clock pins on
 insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
 arrival is the average over the registers of the time midway between their early and late arrivals, with the
 sign-off derates. It is the point that the port budgets count from. Both come from the base's models of run
-``e12_release``: the insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
+``e12_clean``: the insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` values over the rising and falling edge, and the ECO's models differ from the base's by at
 most 0.5 ps in either figure.
 
 ======  ======  ==========================  ================
 Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
 ======  ======  ==========================  ================
-clk     SS      227 to 316                  271.2
-clk     TT      176 to 247                  209.3
-clk     FF      146 to 206                  173.6
+clk     SS      228 to 312                  270.5
+clk     TT      176 to 243                  208.5
+clk     FF      146 to 203                  172.8
 hclk    SS      83 to 115                   100.4
-hclk    TT      61 to 81                    73.4
+hclk    TT      61 to 81                    73.5
 hclk    FF      49 to 63                    58.3
 ======  ======  ==========================  ================
 
 Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port. On run
-``e12_release`` it gives 306.7, 228.4 and 185.8 ps for ``clk`` and 113.4, 81.5 and 64.1 ps for ``hclk`` at SS,
+``e12_clean`` it gives 305.6, 227.5 and 185.0 ps for ``clk`` and 113.4, 81.5 and 64.1 ps for ``hclk`` at SS,
 TT and FF. The top drives the pin with its own cells, so the figures above are the ones to use with the model.
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
@@ -224,7 +225,7 @@ into every arc, and the SDC's port loads would be counted twice, once inside the
 
 No port path passes through a register file. Inputs end at flops, and outputs start at flops.
 
-Read back in OpenSTA in a wrapper, every model of both revisions of run ``e12_release`` gave the same setup and hold
+Read back in OpenSTA in a wrapper, every model of both revisions of run ``e12_clean`` gave the same setup and hold
 as the flat block without derates, to 0.1 ps at every port and corner, and a clock-to-output 0.2 to 0.8 ps below the
 block's late one. Against the block as sign-off times it, with derates, the model is optimistic, and the top must leave the
 margins below.
@@ -234,27 +235,27 @@ Margins at the boundary
 -----------------------
 
 The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat block
-with the sign-off derates, from the views of both revisions of run ``e12_release``, rounded up to the picosecond. Hold
+with the sign-off derates, from the views of both revisions of run ``e12_clean``, rounded up to the picosecond (``scripts/view_margins``). Hold
 at the outputs is the gap between the model's single arc and the block's early clock-to-output.
 
 =======================  ======================  ======  ======  ======
 Ports                    Check at the top        SS      TT      FF
 =======================  ======================  ======  ======  ======
-``link_req_*``           hold into the block     25 ps   19 ps   15 ps
+``link_req_*``           hold into the block     24 ps   18 ps   15 ps
 ``scan_in``              hold into the block     24 ps   18 ps   15 ps
 ``ahb_*`` inputs         hold into the block     11 ps   8 ps    6 ps
 ``link_gnt_*``           hold from the block     46 ps   32 ps   25 ps
-``xbar_*``               hold from the block     46 ps   34 ps   26 ps
+``xbar_*``               hold from the block     46 ps   33 ps   25 ps
 ``scan_out``             hold from the block     59 ps   43 ps   34 ps
-``ahb_h*`` outputs       hold from the block     378 ps  251 ps  185 ps
-inputs, all              setup into the block    26 ps   20 ps   17 ps
+``ahb_h*`` outputs       hold from the block     379 ps  251 ps  188 ps
+inputs, all              setup into the block    27 ps   20 ps   17 ps
 outputs, all             setup from the block    40 ps   28 ps   21 ps
 =======================  ======================  ======  ======  ======
 
 The top must keep at least these margins at the boundary, at each corner it closes. Every AHB output has paths of
 very different length behind its one arc (``ahb_hreadyout`` read 233 ps early and 663 ps late at SS with derates on run ``e9_routed_repair``),
 so hold from them must not be judged from the model at all. Time them flat with the netlist and its SPEF, or give the
-AHB master's capture a hold margin of 378 ps at SS.
+AHB master's capture a hold margin of 379 ps at SS.
 
 
 Scan and test
@@ -290,7 +291,7 @@ Revision          Sign-off configuration          Function
 Both revisions have the same outline, pins and supply, and both are held to the same sign-off targets. The ECO adds or
 moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
 netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make views`` writes a
-LEF for each revision. The two LEF files written from the databases of run ``e12_release`` are equal byte for byte. The base ships until the storage customer qualifies the rule.
+LEF for each revision. The two LEF files written from the databases of run ``e12_clean`` are equal byte for byte, and equal to those of ``e12_release``. The base ships until the storage customer qualifies the rule.
 
 With the rule's bit at 0 the ECO revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
 ignores writes to it, so software can tell the revisions apart by writing the new bit and reading it back. The bit,

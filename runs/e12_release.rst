@@ -221,7 +221,9 @@ each with its own ``--out``::
 ``make views-check`` and ``make class-eco-views`` on this run's databases: ``VIEWS CHECK: PASS`` for
 both. The read-back tables lie within 0.2 ps of ``e10_release``'s, the mean arrivals are the same to
 0.1 ps, the models' clock-tree paths moved by under 0.1 ps, and the two LEF files are equal to each
-other and to ``e10_release``'s. doc/integration.rst now names this run; none of its figures changed.
+other and to ``e10_release``'s. doc/integration.rst named this run at first, with the claim that none of its figures changed; the margins
+computed from the read-back tables in fact give 184 ps, not 185, behind the AHB outputs at FF. It now takes its
+figures from ``e12_clean`` (below).
 
 A run from an empty build folder
 --------------------------------
@@ -286,3 +288,12 @@ with sign-off's sample, all 29 reports taken by their stamps)::
     DECK DRC: PASS
 
 16 rules with markers (9,499), all broken by the stock block or in sign-off's sample; no M1.S.4-5.
+
+``make views-check`` and ``make class-eco-views`` on that run's databases: ``VIEWS CHECK: PASS`` for both,
+and the two LEF files are equal to each other and to ``e12_release``'s. doc/integration.rst takes its
+insertion delays, mean arrivals and boundary margins from these views. Against ``e12_release``'s, the
+``clk`` insertion at SS ends at 312 ps instead of 316, and the margins change by a picosecond or less
+except the hold margin behind the AHB outputs (379 ps at SS instead of 378, 188 at FF instead of 184).
+The margins were computed by ``scripts/view_margins`` from the read-back tables of both revisions (largest
+optimism of the model against the derated block in each group, rounded up); the same computation on ``e10_release``'s tables
+gives the table that doc/integration.rst held before.

@@ -111,8 +111,9 @@ every corner, and then the project's own checks, then the same for the class-1 r
 | `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
 | `scripts/deck_drc` | the kit's deck on the whole die, each rule's markers held to the flow's stock block and to sign-off's sample; `make deck-drc` and `make class-eco-deck-drc`, run on their own, since the deck takes about 80 minutes on this die |
 
-`scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records, and
-`scripts/marker_picture` draws a deck marker over the layout around it.
+`scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records,
+`scripts/marker_picture` draws a deck marker over the layout around it, and `scripts/view_margins` computes the
+boundary margins of doc/integration.rst from the views' read-back tables.
 
 ## Tools
 
