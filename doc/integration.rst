@@ -9,7 +9,7 @@ outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um wit
 Both revisions passed sign-off (SIGNOFF PASS) and their own checks in run ``e12_clean``, one ``make signoff`` from
 an empty build folder (synthesis to the routed ECO at commit 3bb7242, the rest at 597ed38, which leaves the earlier
 stages' inputs unchanged) that built the base, signed it off, made the ECO from its final database and signed that
-off; the kit's deck over the whole die passed on the base. Every figure below that comes from a layout was taken
+off; the kit's deck over the whole die passed on both. Every figure below that comes from a layout was taken
 from that run and from the views that ``make views-check`` and ``make class-eco-views`` built and read back from its
 two routed databases, except where a figure names another run. Run ``e12_release`` gave another layout, also signed
 off; the figures from its views differ from these by up to 5 ps (the ``clk`` insertion at SS and the hold margin

@@ -288,6 +288,13 @@ with sign-off's sample, all 29 reports taken by their stamps)::
     DECK DRC: PASS
 
 16 rules with markers (9,499), all broken by the stock block or in sign-off's sample; no M1.S.4-5.
+On the revision's GDS, seven copies at a time after its sign-off (51.1 minutes)::
+
+    DECK DRC: PASS
+
+16 rules with markers (9,542), the same 16, none beyond the references. Both revisions of ``e12_clean``
+thus pass sign-off, every own check and the whole deck, and runs/signoff.csv holds that run's figures.
+``signoff run --release`` was not run on its databases (it was on ``e12_release``'s).
 
 ``make views-check`` and ``make class-eco-views`` on that run's databases: ``VIEWS CHECK: PASS`` for both,
 and the two LEF files are equal to each other and to ``e12_release``'s. doc/integration.rst takes its

@@ -61,3 +61,4 @@ final,8.1,0.0,5.0,,0,10456.1,597ed38,e12_clean,,
 signoff,8.1,0.0,5.0,0,0,10456.1,597ed38,e12_clean,19.4,5.0
 signoff,8.1,0.0,5.0,0,0,10475.3,597ed38,e12_clean_eco,19.2,5.0
 deck_drc,,,,,0,,597ed38,e12_clean,,
+deck_drc,,,,,0,,597ed38,e12_clean_eco,,

@@ -58,7 +58,7 @@ checks passed.
 | Setup and hold | as the base | +8.1 ps at SS; hold +19.2 SS, +13.3 TT, +5.0 FF | 597ed38 | sign-off, `e12_clean` |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.265 ns against 0.32 | 597ed38 | sign-off `electrical`, `e12_clean` |
 | Other sign-off checks | as the base | all pass (clocks 31.1 ps and 35.5 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 597ed38 | sign-off, `e12_clean` |
-| Layout rules, whole die | as the base | own check running at the time of writing (see Status) | 597ed38 | `scripts/deck_drc`, `e12_clean` |
+| Layout rules, whole die | as the base | own check PASS: every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 597ed38 | `scripts/deck_drc`, `e12_clean` |
 | Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | 597ed38 | `e12_clean` |
 
 ## Build and test
@@ -145,12 +145,11 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 
 Both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave SIGNOFF PASS for both revisions, in both
-modes and at every corner, and every own check of both passed; the kit's whole deck passed on the base, and on the
-revision it was still running when this was written:
+modes and at every corner, and every own check of both passed, the kit's deck over each whole die included:
 
     SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    DECK DRC: PASS   (hasp_arb)
+    DECK DRC: PASS   (hasp_arb and hasp_arb_eco)
 
 Synthesis through the routed ECO ran at commit 3bb7242. There the new access stage needed its second round and
 stopped on two faults of that round (the router keeps the first round's blockages within its session, and the
