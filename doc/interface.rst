@@ -380,3 +380,36 @@ Resets
   * An access in the first cycle after either reset ends follows `Resets`_. A ``CONTROL`` write whose address
     phase falls before the AHB logic leaves reset is held with wait states and then performed, so its bit 1
     takes effect like that of any later write.
+
+Read-only write error (revision hasp_arb_metal)
+-----------------------------------------------
+
+The revision hasp_arb_metal is delivered beside the base and has the same ports and registers. It changes one
+response: a write to a read-only register gets the two-cycle ERROR response and has no effect, as a transfer to
+an unmapped address does. Every read, and every transfer to ``CONTROL``, ``PORT_ENABLE`` and ``SNAPSHOT``, behaves
+exactly as in the base, cycle for cycle. The revision is made in metal alone, on spare cells of the base (see
+*Hasp-ARB plan*, section Spare cells).
+
+=======  ===========================================  =====================================  ==================
+Offset   Register                                     Write (NONSEQ or SEQ, word, aligned)   Read
+=======  ===========================================  =====================================  ==================
+0x000    ``CONTROL``                                  OKAY, performed                         OKAY
+0x004    ``PORT_ENABLE``                              OKAY, performed                         OKAY
+0x008    ``STATUS``                                   ERROR, no effect                        OKAY
+0x00C    ``SNAPSHOT``                                 as in the base                          OKAY, reads 0
+0x010    ``SLOTS`` to ``GRANT_UNDERFLOW`` (0x038)     ERROR, no effect                        OKAY, wait while busy
+0x03C    unmapped, as every address from 0x03C on     ERROR, no effect                        ERROR
+=======  ===========================================  =====================================  ==================
+
+The check is made in the address phase from ``ahb_hwrite`` and ``ahb_haddr[5:2]``, together with the checks of
+the base, so a write to a read-only register in a burst gets ERROR in its own data phase and leaves the burst's
+other beats as they are. IDLE and BUSY transfers still get a zero-wait OKAY. Only the response and the absence of
+effect change: the written register reads the same value afterwards, and no counter, snapshot or enable moves.
+
+Resets
+  * During AHB reset nothing gets ERROR, as in the base. A write to a read-only register whose address phase
+    falls in AHB reset is held with wait states until the slave's logic leaves reset, two ``hclk`` edges after
+    ``hresetn`` rises, and then gets the two-cycle ERROR response. A write whose address phase falls in the first
+    cycle after that gets ERROR in its data phase, like one at any later time.
+  * During core reset alone a write to a read-only register gets ERROR, since the check does not depend on the
+    core. ``STATUS`` still reads ready 0.

@@ -507,6 +507,61 @@ them:
 These arguments come from reading the RTL and from the twelve main runs passing on each mutant. They are not
 proved formally.
 
+Spare cells
+-----------
+
+A change found after the masks are made can be made in metal alone only if gates wait for it in the layout. We place
+spare groups in the base for that. Their mix follows the changes that this block is likely to take: a decode term
+or a qualifier added to an AHB response or a register load, an inverted or gated enable, a compare bit in a bank's
+read-to-write logic, a counter or status bit, or a register stage on a late path.
+
+=================  ==========================  ======  =============================================================
+Function           Cell                        Count   Use
+=================  ==========================  ======  =============================================================
+NAND2, NOR2        NAND2x1, NOR2x1 (RVT)       1 + 1   decode terms and qualifiers
+Inverter           INVx1                       2       polarity, and the select of the multiplexer
+AOI21, OAI21       AOI21x1, OAI21x1            1 + 1   an extra term on an existing AND or OR
+AOI22, OAI22       AOI22x1, OAI22x1            1 + 1   two terms at once
+XOR2, XNOR2        XOR2x1, XNOR2x1             1 + 1   compares, parity and counter bits
+Multiplexer        AO22x1 with one inverter    1       a load enable or a bypass
+Buffers            BUFx2, BUFx4                1 + 1   a stronger or a longer net
+Scan flop          SDFHx1                      1       a register stage or a status bit
+Low tie            TIELOx1                     1       holds every input of the group
+=================  ==========================  ======  =============================================================
+
+The kit has no multiplexer cell, so AO22 with one of the group's inverters on its select serves as one. The kit's
+AOI and OAI cells with one two-input term are AOI21 and OAI21, which have three inputs, and AOI22 and OAI22 take two
+such terms. Only the x1 drives and larger are used, as in synthesis, and RVT keeps their leakage low.
+
+A group is 15 cells and 1.85 um2. The routed base of run ``e12_clean`` holds 10,456 um2 of standard cells, so 1%
+is 105 um2, or 56 groups (103.7 um2). That adds 0.36 points to the utilization at placement, which the floorplan
+check reads as 47.7% against the band of 46% to 48%.
+
+Placement
+  The groups are placed after global placement, when the logic has found its place. The core is cut into 12 by 8
+  tiles of about 17.5 um, and the tiles are visited row by row in a serpentine. Each tile takes the groups that its
+  running share of the placed cell area rounds to, so the groups follow the logic and add up to 56. A group starts at
+  its tile's logic centroid, as two short rows of cells, and detailed placement then finds it legal sites. The AHB
+  slave and counters in the west, each bank's read-to-write logic in its channel, the engine field, and the grant
+  issue and crossbar registers in the east thus all get groups in proportion to their cells. No row lies inside a
+  macro halo, and the place stage stops if a spare cell lands in one. The stage writes the spare cells and their
+  places to reports/spares.txt.
+
+Ties and protection
+  * Every input of a group is tied to the group's own low tie, the flop's clock, data, scan input and scan enable
+    included. Every output is open.
+  * The gates and the tie are ``dont_touch``, and so is the tie net, so that buffer removal and repair leave them
+    alone. The flop is not, since the clock tree builder stops on a ``dont_touch`` flop.
+  * A tied flop has no clock, so no timing check and no clock tree sink. The floorplan and scan check counts tied
+    spare flops apart and leaves them out of the chains and of the scan enable. Once a change uses one, it is judged
+    as every other scan flop.
+  * A change that needs a register takes a spare flop's clock pin off its tie and joins the nearest leaf net of its
+    clock, as the new flops of ``hasp_arb_eco`` did, and threads its scan input and output into the nearest chain.
+    Both are metal changes.
+
+Equivalence and timing see no spare, since a tied cell with open outputs drives nothing. ``make cell-count`` counts
+the spares apart from the logic.
+
 Class-1 rule (ECO)
 ------------------
 
@@ -534,3 +589,41 @@ The base RTL and scripts stay as they are, so that make still rebuilds the froze
 in ``eco/`` that make applies to a copy, and the ECO is a script on the routed database. The ECO netlist is proved
 equivalent to the patched RTL and signed off at the same targets under the ECO's configuration, which lists what
 is frozen.
+
+Read-only write error (metal-only ECO)
+--------------------------------------
+
+The third revision, ``hasp_arb_metal``, answers a write to a read-only register (``STATUS`` and the counters,
+0x008 and 0x010 to 0x038) with the two-cycle ERROR response, as it answers a transfer to an unmapped address.
+*Hasp-ARB interface* specifies it. It is made after the base masks, so it uses spare cells only: no cell is added,
+removed, moved or resized, the base layers and fill stay, and only routing masks change.
+
+The change adds one term to the address-phase check that the slave registers in ``data_illegal``:
+
+    read_only = (haddr[5:2] == 2) || (haddr[5:2] >= 4)
+    data_illegal_next = base check || (hwrite && read_only)
+
+``data_illegal`` already blocks the register write, the snapshot start and the read data, and drives the ERROR
+response, so nothing else changes. In gates, with w the word address ``ahb_haddr[5:2]``:
+
+=========  ===================================  ================================
+Spare      Inputs                               Output
+=========  ===================================  ================================
+INV        w[0]                                 not w[0]
+NAND2      w[1], not w[0]                       not (STATUS decode of w[1:0])
+NOR2       w[3], w[2]                           w below 4
+NAND2      w below 4, not STATUS                ``read_only``
+AOI21      ``ahb_hwrite``, ``read_only``;       not (next ``data_illegal``)
+           the base check
+INV        AOI21 output                         next ``data_illegal``, to the flop
+=========  ===================================  ================================
+
+``data_illegal`` sits behind the address-phase clock gate of the slave, so its D input is the check itself, and the
+six gates go between the base check's OR and the flop. The inputs come from the buffered ``ahb_hwrite`` and
+``ahb_haddr`` nets, which already run through the slave. The path is an AHB input path with 1.8 ns of outside delay
+in the 4 ns ``hclk`` period, so six more gates are well inside it.
+
+The script picks the spares by query: for each function, the nearest free spare to the cells that it joins. Only
+the nets whose pins change are routed again: the flop's D net and the base check's net, the new nets, the input nets
+that gain a load, and the tie nets of the groups used. Every other net is held, and the new wiring is kept to M2 and
+M3 with their vias, so that the lower masks alone change. M8, M9 and their vias are never touched.

@@ -23,6 +23,10 @@ global_placement {*}$placement_options
 source_scan_step [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+global_connect
+
 # REPAIR
 # The resizer leaves nets under case analysis alone, so the SDC's constants on scan_en and test_mode
 # are lifted while their fanout is buffered for shift
@@ -39,6 +43,32 @@ global_connect
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SPARES CLEAR OF THE HALOS
+lassign $::env(MACRO_HALO) halo_x halo_y
+set halo_x [expr {round($halo_x * $dbu)}]
+set halo_y [expr {round($halo_y * $dbu)}]
+set in_halo {}
+set spare_list [open $reports/spares.txt w]
+foreach inst $spare_insts {
+  set box [$inst getBBox]
+  puts $spare_list [format "%-24s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set keep_out [$macro getBBox]
+    if {[$box xMin] < [$keep_out xMax] + $halo_x && [$box xMax] > [$keep_out xMin] - $halo_x &&
+        [$box yMin] < [$keep_out yMax] + $halo_y && [$box yMax] > [$keep_out yMin] - $halo_y} {
+      lappend in_halo "[$inst getName] in the halo of [$macro getName]"
+    }
+  }
+}
+close $spare_list
+if {[llength $in_halo] > 0} {
+  error "spares: [join $in_halo {; }]"
+}
 
 # REPORTS
 estimate_parasitics -placement

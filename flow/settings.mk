@@ -74,6 +74,15 @@ ROUTING_LAYERS           ?= M2-M7
 CLOCK_ROUTING_LAYERS     ?= M4-M7
 MACRO_POWER_W            ?= 1.5e-3
 SUPPLY_V                 ?= 0.63
+# Spare groups, as function and cell, with one low tie each. The kit has no multiplexer cell, so AO22 with one of
+# the inverters on its select serves as one. doc/plan.rst derives the count from 1% of the routed cell area.
+SPARE_GROUPS             ?= 56
+SPARE_TILES              ?= 12 8
+SPARE_GROUP              ?= nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R inv_a INVx1_ASAP7_75t_R \
+                            inv_b INVx1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
+                            aoi22 AOI22x1_ASAP7_75t_R oai22 OAI22x1_ASAP7_75t_R xor2 XOR2x1_ASAP7_75t_R \
+                            xnor2 XNOR2x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R buf2 BUFx2_ASAP7_75t_R \
+                            buf4 BUFx4_ASAP7_75t_R flop SDFHx1_ASAP7_75t_R
 
 # GLOBAL ROUTE
 # Critical nets are routed first and repair aims 30 ps past zero, so that the second route after

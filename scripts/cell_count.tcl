@@ -1,7 +1,7 @@
 # Counts the placed instances of a database by unit of the plan and by origin: cells from synthesis
 # (flops and clock gates apart from logic), hold buffers, other repair buffers, clock tree cells, and
-# physical-only cells (taps, fill, decap). Hold buffers in front of register-file inputs are counted
-# apart.
+# physical-only cells (taps, fill, decap). Hold buffers in front of register-file inputs and spare cells are
+# counted apart.
 #
 #   openroad -exit -db FILE scripts/cell_count.tcl    (CELL_COUNT_OUT names the report, default stdout)
 #
@@ -126,8 +126,13 @@ set unit_of [dict create]
 # charged to the unit of the nearest register or macro that it feeds (a breadth-first walk back from
 # them over drivers), and what feeds none to the unit of the nearest one that feeds it.
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {continue}
+  if {[regexp {^spare_g[0-9]+_} [$inst getName]]} {
+    lappend spares $inst
+    continue
+  }
   if {[is_physical $inst]} {incr physical; continue}
   if {[is_macro $inst]} {
     incr macros
@@ -205,7 +210,24 @@ lappend lines $row
 lappend lines ""
 lappend lines "register-file macros: $macros"
 lappend lines "physical-only cells (taps, fill, decap): $physical"
-lappend lines "placed instances with macros, without physical-only cells: [expr {$grand + $macros}]"
+# SPARES
+# A spare is in use once one of its inputs has left its group's tie net
+set spare_area 0.0
+set spare_used {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $spares {
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_tie")} {
+      lappend spare_used [$inst getName]
+      break
+    }
+  }
+}
+lappend lines "spare cells, apart from the table: [llength $spares] ([format %.1f $spare_area] um2), [llength $spare_used] in use[expr {[llength $spare_used] ? ": [join $spare_used {, }]" : ""}]"
+lappend lines "placed instances with macros and spares, without physical-only cells: [expr {$grand + $macros + [llength $spares]}]"
 lappend lines "hold buffers whose chain ends on a register-file input: $macro_hold"
 lappend lines "cells with no register or macro before or behind them: [llength $unresolved]"
 

@@ -458,14 +458,42 @@ proc port_named {block name} {
   return ""
 }
 
+# True when every input of a cell is held by a low tie
+proc tied_low {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Flops
+# A spare flop has its clock, data and scan pins on its group's low tie and stays out of the chains. Once a change
+# takes it into use, it is judged as every other scan flop.
 set scan_flops {}
+set spare_flops {}
 set plain_flops {}
 set reset_flops {}
 set gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match spare_g*_flop [$inst getName]] && [tied_low $inst]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDFH* $master]} {
     lappend scan_flops $inst
   } elseif {[string match DFFASR* $master]} {
     lappend reset_flops [plain [$inst getName]]
@@ -487,7 +515,7 @@ if {[llength $plain_flops]} {
 } elseif {![llength $scan_flops]} {
   report FAIL scan_flops "no scan flop"
 } else {
-  report PASS scan_flops "[llength $scan_flops] scan flops; unscanned only the reset synchronizer stages [join $reset_flops {, }]"
+  report PASS scan_flops "[llength $scan_flops] scan flops; unscanned only the reset synchronizer stages [join $reset_flops {, }] and [llength $spare_flops] tied spare flops"
 }
 
 # Scan enables of flops and clock gates
