@@ -290,6 +290,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory floorplan-check || status=1; \
 	$(MAKE) --no-print-directory class-eco-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # PICTURE
@@ -297,9 +298,11 @@ signoff: $(BUILD)/final.gds
 PICTURE_ODB ?= $(BUILD)/route_global.odb
 PICTURE_PNG ?= runs/layout.png
 PICTURE_WIRES ?= 0
+PICTURE_MARK  ?=
 .PHONY: picture
 picture:
-	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIRES=$(PICTURE_WIRES) $(OPENROAD_GUI) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
+	PICTURE_ODB=$(PICTURE_ODB) PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIRES=$(PICTURE_WIRES) PICTURE_MARK='$(PICTURE_MARK)' \
+	  $(OPENROAD_GUI) flow/picture.tcl > $(LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 clean-flow:
@@ -373,6 +376,19 @@ deck-drc-test: $(DECK_STOCK)
 	$(PYTHON_EXE) tests/cases/deck_latchup.py build/checks/deck_drc_test/latchup
 	$(PYTHON_EXE) tests/cases/deck_tiled.py build/checks/deck_drc_test/tiled
 
+# MASK COMPARISON
+# mask-diff-test shows scripts/mask_diff failing on a revision that changes M5 outside the allowed layers, and
+# passing the same pair when M5 is allowed
+.PHONY: mask-diff-test
+mask-diff-test:
+	@mkdir -p build/checks/mask_diff_test
+	$(PYTHON_EXE) tests/cases/mask_case.py build/checks/mask_diff_test
+	@if scripts/mask_diff -base build/checks/mask_diff_test/base.gds -revised build/checks/mask_diff_test/revised.gds \
+	    -allowed "M1 V1 M2"; then echo "mask-diff-test: FAIL, the M5 change passed"; exit 1; fi
+	scripts/mask_diff -base build/checks/mask_diff_test/base.gds -revised build/checks/mask_diff_test/revised.gds \
+	  -allowed "M1 V1 M2 M5"
+	@echo "mask-diff-test: PASS, the M5 change failed and passed once M5 was allowed"
+
 # FLOORPLAN AND SCAN TARGETS
 # The check that CI runs on its shorter placement, here on the flow's placement with its repair
 .PHONY: floorplan-check
@@ -386,3 +402,5 @@ include flow/views.mk
 
 # CLASS PRIORITY REVISION
 include eco/eco.mk
+
+include eco/metal.mk

@@ -174,3 +174,90 @@ when that test or run passes.
        OKAY after a copy and ERROR otherwise.
      - ``test=core_reset`` asserts core reset at 20 times around the request.
      - passes
+
+Spare cells and the metal-only revision
+---------------------------------------
+
+The spare cells and the revision ``hasp_arb_metal`` changed the plan, so the changed plan and *Hasp-ARB interface*
+were reviewed again against the specification alone, in the same way, before the layout work. The review worked
+spare flops in the scan, four-state and equivalence checks, utilization and timing, the ERROR response at each
+register and across ``hresetn``, and the masks that the change can reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A BUSY beat at 0x008 with ``ahb_hwrite`` 1 inside a write burst, an IDLE left at 0x010, or a write to
+       another slave whose address decodes as read-only. If the new term were ORed outside the transfer qualifier,
+       each would set ``data_illegal`` and get ERROR.
+     - serious (if so)
+     - No fault in the design: ``data_illegal`` loads only at a selected NONSEQ or SEQ address phase, behind the
+       address-phase clock gate, so the term is qualified with the base check. The plan now says so.
+     - The revision's bench drives BUSY and IDLE beats and a deselected write at read-only addresses and expects a
+       zero-wait OKAY; sign-off ``equiv`` proves the routed netlist against the patched RTL.
+     - open
+   * - S2
+     - A spare SDFHx1 with its clock tied low. OpenSTA's ``check_setup`` reports an unclocked register pin for each,
+       which sign-off's constrained check could count.
+     - serious (if so)
+     - Kept tied: the early sign-off run on the placed database with spares passed ``constrained`` and ``sdc``
+       (run e13_spares). The whole sign-off run decides it.
+     - Sign-off ``constrained`` and ``timing`` on the base with spares.
+     - open
+   * - S3
+     - A change that takes a spare flop into use: the SE pin still tied, the nearest ``hclk`` leaf gated by the
+       register write, the nearest chain on the other clock, and shift hold with no delay cell to add.
+     - moderate
+     - The plan gives the rule: SE to ``scan_en``, an ungated leaf or the gate whose enable suits the register, a
+       chain of the flop's own clock next to a flop of the same leaf, and the chain's length and inversion read
+       from the netlist. This revision uses no flop.
+     - Not exercised by this revision. The floorplan and scan check fails a spare flop that is taken off its tie and
+       left out of the chains (``tests/cases/untie_spare_flop.tcl`` in CI).
+     - open
+   * - S4
+     - A net that gains a load but already runs on M4 to M6, such as the port side of ``ahb_haddr``. Routed again
+       whole on M2 and M3, its old upper wiring goes, so V3 and up change as well.
+     - moderate
+     - The script takes each input from the net of the port's buffer chain that already runs on M3 and below, and
+       joins the new term at an input of the check's OR whose net does so too. Every other net is held as fixed
+       wiring.
+     - ``scripts/mask_diff`` on the base and revision GDS, and sign-off ``frozen`` with the unchanged layers
+       listed.
+     - open
+   * - S5
+     - ``dont_touch`` on the spare gates and tie nets stops the edit (ODB-0370, ODB-0372), and a connect on a pin
+       still on its tie can leave it there silently.
+     - moderate
+     - The script lifts ``dont_touch`` from each cell and net it edits, disconnects before it connects, reads every
+       pin back and stops on a mismatch, and sets ``dont_touch`` again.
+     - The metal ECO stage; ``make cell-count`` lists the spares in use.
+     - open
+   * - S6
+     - A write to 0x010 sampled while ``hresetn`` is low. The Resets section gives OKAY there, while the new section
+       said the write is held and then gets ERROR.
+     - moderate
+     - The revision's reset text now follows the base: nothing gets ERROR while ``hresetn`` is low, and only a
+       transfer between the rise of ``hresetn`` and the slave leaving reset is held and then gets ERROR, with its
+       check taken at its own address phase.
+     - The revision's bench, with read-only and ``CONTROL`` writes at each of those edges.
+     - open
+   * - S7
+     - A counter write while ``STATUS.busy`` is 1, right after a ``SNAPSHOT`` write. The outcome was not stated.
+     - moderate
+     - Stated: ERROR at once, since only reads wait for busy.
+     - The revision's bench, with the cycles counted.
+     - open
+   * - S8
+     - Groups by area alone put about two thirds of them in the engine field and left some bank channels with
+       none, although the plan's likely changes sit in the AHB slave, the channels and the counters.
+     - minor
+     - One group per bank at the centroid of its cells, in its channel, then the other 40 by area.
+     - reports/spares.txt of the place stage, and the layout picture with the spares marked.
+     - open

@@ -406,10 +406,18 @@ the base, so a write to a read-only register in a burst gets ERROR in its own da
 other beats as they are. IDLE and BUSY transfers still get a zero-wait OKAY. Only the response and the absence of
 effect change: the written register reads the same value afterwards, and no counter, snapshot or enable moves.
 
+A write to a counter while ``STATUS.busy`` is 1 gets ERROR at once, since only reads wait for busy. A SEQ beat
+after a refused write, and a read right after it, behave as they do after any ERROR.
+
 Resets
-  * During AHB reset nothing gets ERROR, as in the base. A write to a read-only register whose address phase
-    falls in AHB reset is held with wait states until the slave's logic leaves reset, two ``hclk`` edges after
-    ``hresetn`` rises, and then gets the two-cycle ERROR response. A write whose address phase falls in the first
-    cycle after that gets ERROR in its data phase, like one at any later time.
+  * While ``hresetn`` is low the slave answers as in the base: ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 from the
+    first rising edge at which it is low, so nothing gets ERROR. The master drives IDLE in reset, as AHB-Lite
+    requires.
+  * A write to a read-only register whose address phase falls after ``hresetn`` rises but before the slave's logic
+    leaves reset, two ``hclk`` edges later, is held with wait states like any transfer there, and then gets the
+    two-cycle ERROR response. Its check is taken from the bus at its own address phase, with the checks of the
+    base, so what the bus shows after that does not matter.
+  * A write whose address phase falls in the first cycle after the logic leaves reset gets ERROR in its data phase,
+    like one at any later time.
   * During core reset alone a write to a read-only register gets ERROR, since the check does not depend on the
     core. ``STATUS`` still reads ready 0.

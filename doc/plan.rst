@@ -538,14 +538,15 @@ is 105 um2, or 56 groups (103.7 um2). That adds 0.36 points to the utilization a
 check reads as 47.7% against the band of 46% to 48%.
 
 Placement
-  The groups are placed after global placement, when the logic has found its place. The core is cut into 12 by 8
-  tiles of about 17.5 um, and the tiles are visited row by row in a serpentine. Each tile takes the groups that its
-  running share of the placed cell area rounds to, so the groups follow the logic and add up to 56. A group starts at
-  its tile's logic centroid, as two short rows of cells, and detailed placement then finds it legal sites. The AHB
-  slave and counters in the west, each bank's read-to-write logic in its channel, the engine field, and the grant
-  issue and crossbar registers in the east thus all get groups in proportion to their cells. No row lies inside a
-  macro halo, and the place stage stops if a spare cell lands in one. The stage writes the spare cells and their
-  places to reports/spares.txt.
+  The groups are placed after global placement, when the logic has found its place. Each of the 16 banks first
+  gets one group at the centroid of its own cells, which stand in its channel beside the macro, since the bank's
+  read-to-write logic is where a counting or class rule would change. The other 40 are spread by area: the core is
+  cut into 12 by 8 tiles of about 17.5 um, the tiles are visited row by row in a serpentine, and each tile takes
+  the groups that its running share of the placed cell area rounds to. A group starts at its bank's or its tile's
+  logic centroid, as two short rows of cells, and detailed placement then finds it legal sites. So the AHB slave
+  and counters in the west, every channel, the engine field, and the grant issue and crossbar registers in the
+  east all get groups, the field in proportion to its cells. No row lies inside a macro halo, and the place stage
+  stops if a spare cell lands in one. The stage writes the spare cells and their places to reports/spares.txt.
 
 Ties and protection
   * Every input of a group is tied to the group's own low tie, the flop's clock, data, scan input and scan enable
@@ -555,9 +556,12 @@ Ties and protection
   * A tied flop has no clock, so no timing check and no clock tree sink. The floorplan and scan check counts tied
     spare flops apart and leaves them out of the chains and of the scan enable. Once a change uses one, it is judged
     as every other scan flop.
-  * A change that needs a register takes a spare flop's clock pin off its tie and joins the nearest leaf net of its
-    clock, as the new flops of ``hasp_arb_eco`` did, and threads its scan input and output into the nearest chain.
-    Both are metal changes.
+  * A change that needs a register takes a spare flop's clock pin off its tie and joins it to an ungated leaf net
+    of its clock, or to the leaf of the clock gate whose enable suits the new register, as the new flops of
+    ``hasp_arb_eco`` joined existing leaves. Its scan enable moves to ``scan_en``, and it is threaded into a chain
+    of its own clock next to a flop of the same leaf, with the chain's length and inversion taken from the netlist
+    by the scan checks. Hold in shift must then be met by the group's two buffers, since no delay cell can be
+    added. All of these are metal changes.
 
 Equivalence and timing see no spare, since a tied cell with open outputs drives nothing. ``make cell-count`` counts
 the spares apart from the logic.
@@ -604,7 +608,11 @@ The change adds one term to the address-phase check that the slave registers in 
     data_illegal_next = base check || (hwrite && read_only)
 
 ``data_illegal`` already blocks the register write, the snapshot start and the read data, and drives the ERROR
-response, so nothing else changes. In gates, with w the word address ``ahb_haddr[5:2]``:
+response, so nothing else changes. It loads only at a selected NONSEQ or SEQ address phase (``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]``), which qualifies the new term as it qualifies the base check: an IDLE or BUSY
+beat, or a transfer to another slave, leaves it alone whatever the address and ``ahb_hwrite`` show.
+
+In gates, with w the word address ``ahb_haddr[5:2]`` and t one input term of the base check's OR:
 
 =========  ===================================  ================================
 Spare      Inputs                               Output
@@ -613,17 +621,21 @@ INV        w[0]                                 not w[0]
 NAND2      w[1], not w[0]                       not (STATUS decode of w[1:0])
 NOR2       w[3], w[2]                           w below 4
 NAND2      w below 4, not STATUS                ``read_only``
-AOI21      ``ahb_hwrite``, ``read_only``;       not (next ``data_illegal``)
-           the base check
-INV        AOI21 output                         next ``data_illegal``, to the flop
+AOI21      ``ahb_hwrite``, ``read_only``; t     not (t or the new term)
+INV        AOI21 output                         t or the new term, into the OR
 =========  ===================================  ================================
 
-``data_illegal`` sits behind the address-phase clock gate of the slave, so its D input is the check itself, and the
-six gates go between the base check's OR and the flop. The inputs come from the buffered ``ahb_hwrite`` and
+``data_illegal`` sits behind the address-phase clock gate of the slave, so its D input is the check itself, an OR of
+terms, and the six gates go in front of one input of that OR. The inputs come from the buffered ``ahb_hwrite`` and
 ``ahb_haddr`` nets, which already run through the slave. The path is an AHB input path with 1.8 ns of outside delay
 in the 4 ns ``hclk`` period, so six more gates are well inside it.
 
 The script picks the spares by query: for each function, the nearest free spare to the cells that it joins. Only
-the nets whose pins change are routed again: the flop's D net and the base check's net, the new nets, the input nets
-that gain a load, and the tie nets of the groups used. Every other net is held, and the new wiring is kept to M2 and
-M3 with their vias, so that the lower masks alone change. M8, M9 and their vias are never touched.
+the nets whose pins change are routed again, each whole: the net of the pin that the new term joins, the new nets,
+the input nets that gain a load, and the tie nets of the groups used. Every other net is held as fixed wiring, so
+the router moves nothing else. ASAP7 pins are on M1, M2 runs across and M3 up and down, so a join between rows
+needs at least V1 with its M1 landing, M2, V2 and M3. The script therefore takes each input from the net of the
+port's buffer chain that already runs on M3 and below only, and joins the new term where the base check's OR
+takes an input whose net does so too, rather than at the flop's D net, which reaches M4. The new wiring is held to
+M2 and M3, so that M1, V1, M2, V2 and M3 are the only masks that can change. M4 to M9 and their vias are never
+touched.

@@ -30,4 +30,13 @@ if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
   gui::set_display_controls "Layers/M8" visible false
   gui::set_display_controls "Layers/M9" visible false
 }
+# MARKED CELLS
+# PICTURE_MARK is a glob of instance names (the spare cells) drawn in the first highlight colour
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 0
+    }
+  }
+}
 save_image -area $area -resolution $resolution $::env(PICTURE_PNG)

@@ -1,7 +1,8 @@
 # SPARE GROUPS
-# Sourced by the place stage after global placement. The groups are spread over a grid of tiles in proportion to
-# the placed logic of each tile, and each group starts at its tile's logic centroid, so detailed placement puts
-# it among the cells that a later change would touch.
+# Sourced by the place stage after global placement. Each bank gets one group at the centroid of its own cells,
+# which lie in its channel. The other groups are spread over a grid of tiles in proportion to the placed logic of
+# each tile, and each starts at its tile's logic centroid, so detailed placement puts it among the cells that a
+# later change would touch.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 lassign $::env(SPARE_TILES) columns rows
@@ -47,14 +48,41 @@ foreach {function cell} $::env(SPARE_GROUP) {
 set tie_master [[ord::get_db] findMaster [lindex $::env(TIELO_CELL) 0]]
 set tie_pin [lindex $::env(TIELO_CELL) 1]
 
+# ONE GROUP PER BANK
+# A bank's cells share its macro's name less the last two levels (g_bank[3].u_bank)
+set bank_sums [dict create]
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] isBlock]} {
+    regsub {[./][^./]+[./][^./]+$} [string map {\\ ""} [$macro getName]] {} prefix
+    dict set bank_sums $prefix {0.0 0.0 0}
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^([^./]+[./][^./]+)[./]} [string map {\\ ""} [$inst getName]] -> prefix] ||
+      ![dict exists $bank_sums $prefix] || [$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [dict get $bank_sums $prefix] sum_x sum_y count
+  set box [$inst getBBox]
+  dict set bank_sums $prefix [list [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}] \
+    [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}] [incr count]]
+}
+set places {}
+dict for {prefix sums} $bank_sums {
+  lassign $sums sum_x sum_y count
+  if {$count == 0} {
+    error "spares: no placed cells of $prefix"
+  }
+  lappend places [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+}
+
 # GROUPS PER TILE
 # Tiles are visited row by row in a serpentine, and each takes the groups that its running share of the logic
 # rounds to, so the total is exactly SPARE_GROUPS and no share is lost between tiles.
-set groups $::env(SPARE_GROUPS)
+set groups [expr {$::env(SPARE_GROUPS) - [llength $places] / 2}]
 set quantum [expr {$logic_area / $groups}]
 set running 0.0
 set given 0
-set places {}
 for {set row 0} {$row < $rows} {incr row} {
   for {set step 0} {$step < $columns} {incr step} {
     set column [expr {$row % 2 ? $columns - 1 - $step : $step}]
