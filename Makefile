@@ -107,7 +107,7 @@ $(BUILD)/pdn.odb: $(STAMPS)/pdn.sha
 # PLACEMENT
 $(STAMPS)/place.sha: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$(BUILD)/pdn.odb $(FUNC_SDC) $(SHIFT_SDC) $(SCAN_SCRIPTS) flow/load.tcl flow/place.tcl \
-	  flow/spares.tcl flow/timing_report.tcl,$(PLACE_VARS))
+	  flow/spares.tcl flow/mirroring.tcl flow/mirror.tcl flow/timing_report.tcl,$(PLACE_VARS))
 
 $(BUILD)/place.odb: $(STAMPS)/place.sha
 	$(call run_openroad,$(BUILD)/pdn.odb,place)
@@ -121,17 +121,16 @@ $(BUILD)/grt.odb: $(STAMPS)/grt.sha
 	$(call run_openroad,$(BUILD)/place.odb,grt,$(OPENROAD_GUI))
 
 # CI
-# Runs through global placement and fails on unconstrained endpoints, constraints that match
-# nothing (read_sdc warns of them), illegal or overlapping macros and unconnected supply pins.
+# The flow's placed database, checked in each mode for unconstrained endpoints, constraints that match nothing
+# (read_sdc warns of them), illegal or overlapping macros and unconnected supply pins
 SDC_UNMATCHED := WARNING STA-0[0-9]+\] .*(not found|no valid objects)
+CI_ODB        ?= $(BUILD)/place.odb
 
-ci-place: $(BUILD)/pdn.odb
+ci-place: $(CI_ODB)
 	@mkdir -p $(LOGS) $(REPORTS_DIR)
-	@rm -f $(BUILD)/ci_place.odb
-	STAGE_INPUT=$(BUILD)/pdn.odb STAGE_OUTPUT=$(BUILD)/ci_place.odb STAGE_SDC=$(FUNC_SDC) $(OPENROAD) \
-	  -log $(LOGS)/ci_place.log flow/ci_place.tcl > /dev/null || true
-	STAGE_INPUT=$(BUILD)/ci_place.odb STAGE_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOGS)/ci_shift.log flow/ci_shift.tcl \
-	  > /dev/null || true
+	@rm -f $(LOGS)/ci_place.log $(LOGS)/ci_shift.log
+	STAGE_INPUT=$(CI_ODB) STAGE_SDC=$(FUNC_SDC) $(OPENROAD) -log $(LOGS)/ci_place.log flow/ci_place.tcl > /dev/null || true
+	STAGE_INPUT=$(CI_ODB) STAGE_SDC=$(SHIFT_SDC) $(OPENROAD) -log $(LOGS)/ci_shift.log flow/ci_shift.tcl > /dev/null || true
 	@grep -h -E "^CI |ERROR" $(LOGS)/ci_place.log $(LOGS)/ci_shift.log
 	@if grep -E "$(SDC_UNMATCHED)" $(LOGS)/ci_place.log $(LOGS)/ci_shift.log; then \
 	  echo "CI FAIL constraints that match nothing"; exit 1; else echo "CI PASS constraints all match"; fi
@@ -181,8 +180,8 @@ gds: $(BUILD)/final.gds
 
 # CLOCK TREE
 $(STAMPS)/cts.sha: $(BUILD)/place.odb FORCE
-	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/cts.tcl flow/clone_gates.tcl flow/timing_report.tcl \
-	  flow/clock_report.tcl,$(CTS_VARS))
+	$(call stamp,$(BUILD)/place.odb $(FUNC_SDC) flow/load.tcl flow/cts.tcl flow/clone_gates.tcl flow/mirroring.tcl \
+	  flow/mirror.tcl flow/timing_report.tcl flow/clock_report.tcl,$(CTS_VARS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call run_openroad,$(BUILD)/place.odb,cts)
@@ -390,7 +389,7 @@ mask-diff-test:
 	@echo "mask-diff-test: PASS, the M5 change failed and passed once M5 was allowed"
 
 # FLOORPLAN AND SCAN TARGETS
-# The check that CI runs on its shorter placement, here on the flow's placement with its repair
+# The floorplan and scan targets on the flow's placed database, as CI checks them
 .PHONY: floorplan-check
 floorplan-check:
 	@mkdir -p $(LOGS)

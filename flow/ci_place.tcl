@@ -2,18 +2,6 @@ source [file join [file dirname [info script]] load.tcl]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] ci_checks.tcl]
 
-# FLOW THROUGH GLOBAL PLACEMENT
-set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-source_scan_step [file join [file dirname [info script]] scan_insert.tcl]
-global_connect
-# The checks need every cell placed, not the placement quality, so the placer runs without its
-# timing and routability passes to keep CI short
-global_placement -density $::env(PLACE_DENSITY)
-source_scan_step [file join [file dirname [info script]] scan_stitch.tcl]
-global_connect
-write_db $::env(STAGE_OUTPUT)
-
 # CONSTRAINTS
 check_constraints func
 

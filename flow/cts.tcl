@@ -88,7 +88,8 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+
+source [file join [file dirname [info script]] mirroring.tcl]
 check_placement -verbose
 
 # TRUNK RULE

@@ -41,7 +41,7 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+source [file join [file dirname [info script]] mirroring.tcl]
 check_placement -verbose
 
 # SPARES CLEAR OF THE HALOS

@@ -141,13 +141,22 @@ foreach {x y} $places {
     $inst setLocation $cursor_x $inst_y
     $inst setPlacementStatus PLACED
     set cursor_x [expr {$cursor_x + [[$inst getMaster] getWidth]}]
-    if {![string match *_flop [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
     lappend spare_insts $inst
     incr index
   }
-  $tie_net setDoNotTouch 1
+}
+
+# The supply pins are joined before dont_touch is set, since global_connect skips dont_touch cells
+global_connect
+foreach inst $spare_insts {
+  if {![string match *_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_tie [$net getName]]} {
+    $net setDoNotTouch 1
+  }
 }
 set group_area [expr {$group_area + double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
 puts [format "spares: %d groups of %d cells, %.2f um2 each, %.1f um2 in all, %.2f%% of %.0f um2 of placed cells" \

@@ -88,21 +88,24 @@ content of its inputs changes:
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
 | `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
-| `make ci-place` | the shorter flow through global placement that CI runs |
+| `make ci-place` | CI's checks of the placed database in both modes: constraints that match nothing, unconstrained endpoints, macros and supply pins |
 
 The test command, which CI runs, is
 
     signoff run signoff/hasp_arb.toml --only lock,design,bench,coverage,mutants -j 8
 
-and `.ci/run` adds the bench with the snapshot probe, the flow through global placement, `signoff run --early` on
-the placed database and the floorplan and scan check, and runs each own check once on a damaged input.
+and `.ci/run` adds the bench with the snapshot probe, the sources of both revisions with sign-off's lock, design
+and bench checks of each (`signoff/hasp_arb_eco.toml`, `signoff/hasp_arb_metal.toml`), and the flow through
+placement as `make place` builds it. On that database it runs `make ci-place`, `signoff run --early` and the
+floorplan and scan check, and it runs each own check once on a damaged input. The flow runs in the background on
+4 threads while the benches take 8. Every step writes its log to `build/ci/` and prints one line.
 
 `make signoff` builds the design to GDS, runs the whole `signoff run signoff/hasp_arb.toml` in both modes and at
 every corner, and then the project's own checks, then the same for the class-1 revision. The own checks are
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.tcl` | floorplan and scan targets on a placed database: CI's shorter placement, and the flow's placement in `make signoff` (`make floorplan-check`) |
+| `scripts/check_floorplan.tcl` | floorplan and scan targets on the flow's placed database, in CI and in `make signoff` (`make floorplan-check`) |
 | `scripts/scan_shift` | a shift through every chain of the stitched netlist |
 | `scripts/xcheck` | no control output unknown after reset, in a four-state Icarus simulation |
 | `scripts/probe_bench` | the bench with a probe that fails when the held snapshot changes under a counter read |
