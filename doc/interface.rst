@@ -224,7 +224,8 @@ Offset   Register             Access  Contents
 0x038    ``GRANT_UNDERFLOW``  RO      grants that found no cell
 =======  ===================  ======  ========================================================
 
-``CONTROL`` and ``PORT_ENABLE`` reset to 0 with ``hresetn``. Writes to read-only registers are ignored with OKAY.
+``CONTROL`` and ``PORT_ENABLE`` reset to 0 with ``hresetn``. Writes to read-only registers are ignored with OKAY
+(the revision hasp_arb_metal answers them with ERROR, see `Read-only write error (revision hasp_arb_metal)`_).
 Counters are 32 bits, wrap, count in ``clk`` and are cleared by core reset. ``SLOTS`` counts every boundary from
 boundary 17 on, so it reads the number of slots completed since the block became ready.
 
@@ -413,11 +414,13 @@ Resets
   * While ``hresetn`` is low the slave answers as in the base: ``ahb_hreadyout`` 1 and ``ahb_hresp`` 0 from the
     first rising edge at which it is low, so nothing gets ERROR. The master drives IDLE in reset, as AHB-Lite
     requires.
-  * A write to a read-only register whose address phase falls after ``hresetn`` rises but before the slave's logic
-    leaves reset, two ``hclk`` edges later, is held with wait states like any transfer there, and then gets the
-    two-cycle ERROR response. Its check is taken from the bus at its own address phase, with the checks of the
-    base, so what the bus shows after that does not matter.
-  * A write whose address phase falls in the first cycle after the logic leaves reset gets ERROR in its data phase,
-    like one at any later time.
+  * A write to a read-only register whose address phase is sampled at the first rising edge of ``hclk`` after
+    ``hresetn`` rises, while the slave's logic is still in reset, is held with a wait state like any transfer there,
+    and then gets the two-cycle ERROR response. Its check is taken from the bus at its own address phase, with the
+    checks of the base, so what the bus shows after that does not matter.
+  * A write sampled at the second edge, at which the logic leaves reset, or later gets ERROR in its data phase at
+    once.
+  * A transfer whose address phase does not select the slave (``ahb_hsel`` low) is not seen, and the data phase
+    that follows it gets a zero-wait OKAY, as after IDLE.
   * During core reset alone a write to a read-only register gets ERROR, since the check does not depend on the
     core. ``STATUS`` still reads ready 0.

@@ -41,12 +41,9 @@ metal-bench: $(METAL_SIM)
 
 # WRONG DESIGNS
 # Each patch in tests/cases/read_only_*.patch breaks the patched RTL in one way, and the read-only run must fail
-# on it with every message that the patch names. eco/run_faults starts each one with +test=class_priority, so
-# its text is run here with the run, log and messages renamed, and with its own path as $0 so that it still
-# starts from the project root.
+# on it with every message that the patch names.
 metal-faults: $(METAL_SOURCE)/design.json
-	bash -c "$$(sed -e 's/class_priority/read_only/g' -e 's/class priority/read-only/g' eco/run_faults)" eco/run_faults \
-	  -source $(METAL_SOURCE) -out $(METAL_BUILD)/faults -jobs $(METAL_JOBS) $(METAL_FAULTS)
+	eco/run_faults -source $(METAL_SOURCE) -out $(METAL_BUILD)/faults -jobs $(METAL_JOBS) -test read_only $(METAL_FAULTS)
 
 # SYNTHESIS
 # The base synthesis rule on the revision's file list, left out of the sub-make as in eco/eco.mk

@@ -80,7 +80,7 @@
      take_snapshot("first snapshot");
      for (int r = 0; r < COUNTERS; r++)
        write_register(COUNTER_ADDRESS + 12'(4 * r), 32'hFFFF_FFFF);
-@@ -1686,11 +1686,264 @@
+@@ -1686,11 +1686,326 @@
      end_run();
    endtask
  
@@ -155,7 +155,8 @@
 +    write_register(PORT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
 +    expect_unchanged("read-only registers back to back");
 +
-+    // Right behind a SNAPSHOT write, where busy is still 1 and only the counter reads after it wait
++    // Right behind a SNAPSHOT write, so the refused write's address phase and first data-phase cycle fall while
++    // busy is still 1. Busy can clear during its ERROR response, so the counter reads after it need not wait.
 +    foreach (patterns[n]) begin
 +      ahb_item_t write;
 +      bit [31:0] values [COUNTERS];
@@ -321,6 +322,66 @@
 +    expect_unchanged("write to a read-only register after core reset");
 +  endtask
 +
++  // IDLE, BUSY and unselected beats, and the transfers around them, complete in one cycle with OKAY
++  function automatic void expect_okay_at_once(ahb_item_t item, string context_name);
++    string kind = !item.select ? "unselected write" : item.trans == 2'b00 ? "IDLE beat" :
++                  item.trans == 2'b01 ? "BUSY beat" : item.write ? "write" : "read";
++    if (item.error || item.waits != 0)
++      sb.fail($sformatf("%s: %0s at 0x%03h got %0s in a %0d-cycle data phase, expected OKAY in one", context_name,
++                        kind, item.address, item.error ? "ERROR" : "OKAY", item.waits + 1));
++  endfunction
++
++  // Beats that are no transfer but carry ahb_hwrite 1 and a read-only address
++  task automatic read_only_quiet_beats();
++    string name = "IDLE and BUSY beats at read-only addresses";
++
++    // Write burst paused at STATUS, whose SEQ beat is then refused
++    ahb_items.delete();
++    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b1, 32'h6996_C33C));
++    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b1, 32'hFFFF_FFFF));
++    ahb_items[$].trans = 2'b01;
++    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b1, 32'hFFFF_FFFF));
++    ahb_items[$].trans = 2'b11;
++
++    // Write burst ended by a BUSY beat at SLOTS
++    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
++    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b1, 32'hFFFF_FFFF));
++    ahb_items[$].trans = 2'b01;
++
++    // IDLE at both, with the slave still selected
++    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b1, 32'hFFFF_FFFF));
++    ahb_items[$].trans = 2'b00;
++    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b1, 32'hFFFF_FFFF));
++    ahb_items[$].trans = 2'b00;
++    ahb_items.push_back(new_item(PORT_ENABLE_ADDRESS, 1'b0, 0));
++    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b1, 32'h0));
++    ahb_items[$].trans = 2'b00;
++    ahb_items.push_back(new_item(STATUS_ADDRESS, 1'b0, 0));
++    ahb_execute();
++
++    foreach (ahb_items[n])
++      if (!(transfer(ahb_items[n]) && ahb_items[n].write && read_only(ahb_items[n].address)))
++        expect_okay_at_once(ahb_items[n], name);
++    judge_items(name);
++    write_register(PORT_ENABLE_ADDRESS, 32'hFFFF_FFFF);
++    expect_unchanged(name);
++
++    // A write of 0 to SLOTS with ahb_hsel 0, in the data phase of a CONTROL write of 1. A slave that took the
++    // unselected write into the register of the last transfer would clear CONTROL here.
++    name = "write to SLOTS with ahb_hsel 0";
++    ahb_items.delete();
++    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b1, 32'h1));
++    ahb_items.push_back(new_item(COUNTER_ADDRESS, 1'b1, 32'h0));
++    ahb_items[$].select = 1'b0;
++    ahb_items.push_back(new_item(CONTROL_ADDRESS, 1'b0, 0));
++    ahb_execute();
++    foreach (ahb_items[n])
++      expect_okay_at_once(ahb_items[n], name);
++    if (ahb_items[2].read_data != 32'h1)
++      sb.fail($sformatf("%s: CONTROL read 0x%08h after it, expected 0x00000001", name, ahb_items[2].read_data));
++    expect_unchanged(name);
++  endtask
++
 +  task automatic test_read_only();
 +    random_traffic(60, 0, 10, 6);
 +    set_enables(1'b1, 32'hFFFF_FFFF);
@@ -330,6 +391,7 @@
 +    read_only_writes();
 +    read_write_registers();
 +    read_only_bursts();
++    read_only_quiet_beats();
 +    take_snapshot("snapshot after refused writes");
 +    read_only_after_ahb_reset();
 +    set_enables(1'b1, 32'hFFFF_FFFF);
@@ -346,7 +408,7 @@
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1834,5 +2087,13 @@
+@@ -1834,5 +2149,13 @@
        finish_run();
      end
    end

@@ -1,17 +1,19 @@
 #!/usr/bin/env bash
-# Usage: eco/run_faults -source DIR -out DIR [-jobs N] FAULT.patch ...
+# Usage: eco/run_faults -source DIR -out DIR [-jobs N] [-test NAME] FAULT.patch ...
 set -u
 cd "$(dirname "$0")/.."
 
 source=""
 out=""
 jobs=2
+test=class_priority
 faults=()
 while [ $# -gt 0 ]; do
   case "$1" in
     -source) source="$2"; shift 2 ;;
     -out) out="$2"; shift 2 ;;
     -jobs) jobs="$2"; shift 2 ;;
+    -test) test="$2"; shift 2 ;;
     -*) echo "unknown argument $1"; exit 2 ;;
     *) faults+=("$1"); shift ;;
   esac
@@ -19,8 +21,8 @@ done
 [ -f "$source/design.json" ] || { echo "ECO FAULTS FAIL: no patched sources in $source"; exit 1; }
 [ "${#faults[@]}" -gt 0 ] || { echo "ECO FAULTS FAIL: no wrong designs"; exit 1; }
 
-# A wrong design is caught when the class priority run fails with every line that its patch names after
-# "Fails:". A run that passes, or fails only in other ways, leaves the check unproven.
+# A wrong design is caught when the chosen run fails with every line that its patch names after "Fails:".
+# A run that passes, or fails only in other ways, leaves the check unproven.
 missed=0
 for fault in "${faults[@]}"; do
   name=$(basename "$fault" .patch)
@@ -45,9 +47,10 @@ for fault in "${faults[@]}"; do
     continue
   fi
 
-  timeout 300 "$copy/obj/Vhasp_arb_tb" +test=class_priority +period_ns=1.2 > "$copy/class_priority.log" 2>&1
-  if grep -q "^BENCH PASS" "$copy/class_priority.log"; then
-    echo "MISSED  $name: the class priority run passed"
+  log="$copy/$test.log"
+  timeout 300 "$copy/obj/Vhasp_arb_tb" +test="$test" +period_ns=1.2 > "$log" 2>&1
+  if grep -q "^BENCH PASS" "$log"; then
+    echo "MISSED  $name: the $test run passed"
     missed=$((missed + 1))
     continue
   fi
@@ -57,7 +60,7 @@ for fault in "${faults[@]}"; do
     continue
   fi
   while read -r expected; do
-    count=$(grep -c -F "BENCH FAIL $expected" "$copy/class_priority.log")
+    count=$(grep -c -F "BENCH FAIL $expected" "$log")
     if [ "$count" -eq 0 ]; then
       echo "MISSED  $name: no failure '$expected'"
       missed=$((missed + 1))
