@@ -92,7 +92,7 @@ proc free_spare {inst} {
   regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_tie")} {
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
       return 0
     }
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
@@ -326,7 +326,7 @@ dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  if {[string match spare_g*_tie $name]} {
+  if {[string match spare_g*_low $name]} {
     $net setDoNotTouch 1
   }
 }

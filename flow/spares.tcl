@@ -114,7 +114,7 @@ set spare_insts {}
 foreach {x y} $places {
   set prefix [format "spare_g%02d" $number]
   incr number
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   [$tie findITerm $tie_pin] connect $tie_net
   set members [list $tie]
@@ -154,7 +154,7 @@ foreach inst $spare_insts {
   }
 }
 foreach net [$block getNets] {
-  if {[string match spare_g*_tie [$net getName]]} {
+  if {[string match spare_g*_low [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

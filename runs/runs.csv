@@ -62,3 +62,5 @@ signoff,8.1,0.0,5.0,0,0,10456.1,597ed38,e12_clean,19.4,5.0
 signoff,8.1,0.0,5.0,0,0,10475.3,597ed38,e12_clean_eco,19.2,5.0
 deck_drc,,,,,0,,597ed38,e12_clean,,
 deck_drc,,,,,0,,597ed38,e12_clean_eco,,
+signoff,13.7,,3.7,,,,5375675,e14_release,,
+signoff_metal,,,-23.2,,,,5375675,e14_release_metal,,

@@ -220,7 +220,7 @@ foreach inst $spares {
   set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_tie")} {
+    if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne "${group}_low")} {
       lappend spare_used [$inst getName]
       break
     }

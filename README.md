@@ -146,6 +146,14 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 
 ## Status
 
+Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is not signed off. Its first
+run from an empty build folder, `e14_release` at 5375675 (runs/e14_release.rst), failed sign-off on all three
+revisions: the spare groups' tie cell and its net had one name, which stopped every check that reads the netlist
+through Yosys; the scan-shift and clock checks counted the tied spare flops; and the metal-only ECO script left the
+nets it held with no wire. Timing, routing, LVS, bench, coverage and mutants passed on the base and the class-1
+revision (setup +13.7 ps, hold +3.7 ps). The name is fixed at the next commit; the other two are open. Release 1.0,
+below, stands at its own commit.
+
 Both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave SIGNOFF PASS for both revisions, in both
 modes and at every corner, and every own check of both passed, the kit's deck over each whole die included:
@@ -183,6 +191,5 @@ first round cleared all three pins; in `e12_clean` it cleared two, and the secon
 The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
 with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
 fixed at freeze. The placed design is 1.8 times the specification's size estimate; runs/synth_engines.rst gives
-the count by unit. On the gated RTL the CI's shorter placement, without repair, reads 45.9% utilization and leaves
-one bank's logic on the far side of its macro, while the flow's placement passes the same check in `make signoff`.
-The two items stand open in `signoff/pending`.
+the count by unit. CI now checks the flow's own placement (`make place`), so the floorplan and scan check judges what is built,
+and `signoff/pending` has no rows.
