@@ -31,7 +31,11 @@ Causes found
    the names that eco/read_only_error.tcl and scripts/cell_count.tcl look for). Not yet run through the flow.
 2. ``scripts/scan_shift`` counts the 56 tied spare flops as scan flops (6,668 against 6,612 in the chain list), and
    ``scripts/check_clock`` lists their tied clock pins as sinks reached by no clock. Both scripts must leave tied
-   spare flops out, as the floorplan check does. Open.
+   spare flops out, as the floorplan check does. Fixed at the commit after the name: both leave out spare flops
+   whose every input is held by a low tie (scripts/tied_low.tcl, as the floorplan check) and print the count.
+   Run on this run's base database and sign-off parasitics, ``scripts/check_clock`` gave CLOCK CHECK PASS with
+   56 tied spare flops left out at each corner, and ``scripts/scan_shift`` passed the count and then stopped, as
+   expected, on the old tie name when Icarus compiled the netlist.
 3. The metal-only ECO (eco/read_only_error.tcl) left 90,468 of 90,482 signal nets with no wire: the nets held as
    special wiring lost their own wires in the detailed route, and only the changed and new nets kept theirs. The
    router reported 0 markers, and the script checked only the changed nets. Hence ``routing`` and ``lvs`` (opens)

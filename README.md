@@ -151,7 +151,7 @@ run from an empty build folder, `e14_release` at 5375675 (runs/e14_release.rst),
 revisions: the spare groups' tie cell and its net had one name, which stopped every check that reads the netlist
 through Yosys; the scan-shift and clock checks counted the tied spare flops; and the metal-only ECO script left the
 nets it held with no wire. Timing, routing, LVS, bench, coverage and mutants passed on the base and the class-1
-revision (setup +13.7 ps, hold +3.7 ps). The name is fixed at the next commit; the other two are open. Release 1.0,
+revision (setup +13.7 ps, hold +3.7 ps). The name and the two checks are fixed at the next commits; the metal-only ECO script is open. Release 1.0,
 below, stands at its own commit.
 
 Both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
