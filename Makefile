@@ -388,6 +388,16 @@ mask-diff-test:
 	  -allowed "M1 V1 M2 M5"
 	@echo "mask-diff-test: PASS, the M5 change failed and passed once M5 was allowed"
 
+# WIRE GUARD
+# wire-guard-test shows eco/wire_guard.tcl, which the metal-only ECO uses to hold every net outside the change to
+# its base wire, finding a destroyed wire and a wire moved onto another net in a routed database
+WIRE_GUARD_ODB ?= $(BUILD)/final.odb
+.PHONY: wire-guard-test
+wire-guard-test:
+	@mkdir -p $(LOGS)
+	$(OPENROAD) -db $(WIRE_GUARD_ODB) tests/cases/wire_guard_case.tcl > $(LOGS)/wire_guard_test.log 2>&1; \
+	  status=$$?; grep -E "wires recorded|expected|WIRE GUARD TEST" $(LOGS)/wire_guard_test.log; exit $$status
+
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan and scan targets on the flow's placed database, as CI checks them
 .PHONY: floorplan-check

@@ -71,7 +71,7 @@ metal-eco: $(METAL_BUILD)/final.gds
 
 $(METAL_STAMPS)/metal_eco.sha: $(METAL_START) FORCE
 	@mkdir -p $(METAL_STAMPS)
-	$(call stamp,$(METAL_START) $(FUNC_SDC) flow/load.tcl eco/read_only_error.tcl,$(METAL_VARS))
+	$(call stamp,$(METAL_START) $(FUNC_SDC) flow/load.tcl eco/read_only_error.tcl eco/wire_guard.tcl,$(METAL_VARS))
 
 $(METAL_BUILD)/metal_eco.odb: $(METAL_STAMPS)/metal_eco.sha
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)

@@ -1,9 +1,10 @@
 # READ-ONLY WRITE ERROR, METAL-ONLY
 # Rewires spare cells of the routed base so that a write to STATUS or a counter sets data_illegal. No cell is
 # added, removed, moved or resized. Only the nets whose pins change are routed again, on ECO_LAYERS, while every
-# other net near the change is held as fixed wiring, so that the router cannot move it.
+# other routed net is held as fixed wiring, so that the router cannot move it, and keeps its own wire unchanged.
 set ::clock_tree_built 1
 source flow/load.tcl
+source [file join [file dirname [info script]] wire_guard.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,35 +44,7 @@ proc distance {a b} {
 
 # Routing layers and vias of a net's wire
 proc wire_layers {net} {
-  set layers {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $layers
-  }
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        foreach box [$via getBoxes] {
-          if {[$box getTechLayer] ne "NULL"} {
-            lappend layers [[$box getTechLayer] getName]
-          }
-        }
-      } else {
-        lappend layers [[$shape getTechLayer] getName]
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-  return [lsort -unique $layers]
+  return [lsort -unique [concat {*}[lmap shape [wire_shapes $net] {lindex $shape 1}]]]
 }
 
 # True when the net's wire, routed again, can only change the allowed layers and their cuts. M1 carries no
@@ -255,8 +228,11 @@ note "[dict size $changed] nets change and [llength $new_nets] are new: [join [l
 
 # HELD WIRING
 # Every other routed net gets a special copy of its wire and is marked special, so that neither router takes it
-# up. The copies go again after routing, and the nets' own wires are never edited. Their guides from the base's
-# global route are dropped, since the detailed router rejects guides above the ECO's layers.
+# up, and its own wire is detached from it and kept aside: the detailed router destroys the wire of every net as
+# it writes its result, special nets too, and writes back only the nets that it routed. After routing the copies
+# go and each kept wire is attached again, unedited. The nets' guides from the base's global route are dropped,
+# since the detailed router rejects guides above the ECO's layers. The wires of all these nets are recorded first,
+# shape by shape, and compared at the end (eco/wire_guard.tcl).
 proc copy_wire {net} {
   set swire [odb::dbSWire_create $net ROUTED]
   set iterator [odb::new_dbWirePathItr]
@@ -282,18 +258,22 @@ proc copy_wire {net} {
   odb::delete_dbWirePathItr $iterator
 }
 
+set wire_record [wire_record $block [dict keys $changed]]
 set held {}
+set kept [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $changed [$net getName]] ||
       [$net getWire] eq "NULL"} {
     continue
   }
   copy_wire $net
+  dict set kept [$net getName] [$net getWire]
+  [$net getWire] detach
   $net setSpecial
   $net clearGuides
   lappend held $net
 }
-note "[llength $held] nets held"
+note "[llength $held] nets held, [dict size $wire_record] wires recorded"
 
 # ROUTING
 # The global router follows the edits, and only the changed and new nets get guides, on the allowed layers
@@ -340,9 +320,16 @@ detailed_route -output_drc $reports/read_only_error_drc.rpt -verbose 1 -no_pin_a
 set_thread_count $::env(NUM_THREADS)
 
 # RELEASE OF THE HELD NETS
+# A held net that the router gave a wire of its own is an error: its kept wire is the one it must have
+set wired {}
 foreach net $held {
   odb::dbNet_destroySWires $net
   $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    lappend wired [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $kept [$net getName]] attach $net
 }
 
 # RESULT
@@ -365,6 +352,12 @@ foreach name [concat [dict keys $changed] $new_nets] {
     }
   }
 }
+foreach name $wired {
+  lappend bad "the router wired the held net $name"
+}
+set moved [wire_compare $block $wire_record]
+note "[llength $moved] of [dict size $wire_record] recorded wires are gone or changed[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {; }]" : ""}]"
+set bad [concat $bad [lrange $moved 0 9]]
 note "$markers router markers; changed nets on [join [lsort -unique [concat {*}[lmap name [concat [dict keys $changed] $new_nets] {wire_layers [$block findNet $name]}]]] {, }]"
 set handle [open $reports/read_only_error.txt w]
 puts $handle [join $log_lines \n]
