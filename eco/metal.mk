@@ -62,7 +62,17 @@ METAL_LOGS    := $(METAL_BUILD)/logs
 METAL_STAMPS  := $(METAL_BUILD)/stamps
 METAL_LAYERS  ?= M2 M3
 METAL_MASKS   ?= M1 V1 M2 V2 M3
-METAL_VARS    := METAL_LAYERS DETAIL_ROUTE_THREADS ECO_ROUTE_ITERATIONS
+# The router does not judge corner spacing between its wires and the held wiring, so the router's checker looks
+# at the change after each round, and each changed net with a marker is routed again, kept off the marker grown
+# by ECO_CHECK_MARGIN um on its layer, for at most ECO_CHECK_ROUNDS rounds in all
+ECO_CHECK_MARGIN ?= 0.04
+ECO_CHECK_ROUNDS ?= 4
+# A used spare with a marker left at its fixed pin access is passed over in the next of at most ECO_SPARE_ATTEMPTS
+# runs of the ECO
+ECO_SPARE_ATTEMPTS ?= 3
+export ECO_CHECK_MARGIN ECO_CHECK_ROUNDS
+METAL_VARS    := METAL_LAYERS DETAIL_ROUTE_THREADS ECO_ROUTE_ITERATIONS ECO_CHECK_MARGIN ECO_CHECK_ROUNDS \
+                 ECO_SPARE_ATTEMPTS
 METAL_SPARES  ?= 6
 
 ifneq ($(abspath $(BUILD)),$(abspath $(METAL_BUILD)))
@@ -71,13 +81,23 @@ metal-eco: $(METAL_BUILD)/final.gds
 
 $(METAL_STAMPS)/metal_eco.sha: $(METAL_START) FORCE
 	@mkdir -p $(METAL_STAMPS)
-	$(call stamp,$(METAL_START) $(FUNC_SDC) flow/load.tcl eco/read_only_error.tcl eco/wire_guard.tcl,$(METAL_VARS))
+	$(call stamp,$(METAL_START) $(FUNC_SDC) flow/load.tcl eco/read_only_error.tcl eco/wire_guard.tcl eco/held_route.tcl eco/check_change.tcl \
+	  eco/repair_round.tcl,$(METAL_VARS))
 
 $(METAL_BUILD)/metal_eco.odb: $(METAL_STAMPS)/metal_eco.sha
 	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
-	STAGE_INPUT=$(METAL_START) STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(METAL_REPORTS) \
-	  ECO_LAYERS="$(METAL_LAYERS)" $(OPENROAD) -log $(METAL_LOGS)/metal_eco.log eco/read_only_error.tcl > /dev/null \
-	  || { tail -20 $(METAL_LOGS)/metal_eco.log; exit 1; }
+	@skip=""; for attempt in $$(seq $(ECO_SPARE_ATTEMPTS)); do \
+	  rm -f $(METAL_REPORTS)/read_only_error_skip.txt; \
+	  echo "metal_eco: attempt $$attempt, spares passed over: $${skip:-none}"; \
+	  if STAGE_INPUT=$(METAL_START) STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(METAL_REPORTS) \
+	    ECO_LAYERS="$(METAL_LAYERS)" ECO_SKIP_SPARES="$$skip" $(OPENROAD) -log $(METAL_LOGS)/metal_eco.log \
+	    eco/read_only_error.tcl > $(METAL_LOGS)/metal_eco.out 2>&1; then exit 0; fi; \
+	  cp $(METAL_LOGS)/metal_eco.out $(METAL_LOGS)/metal_eco_attempt$$attempt.out; \
+	  tail -3 $(METAL_LOGS)/metal_eco.out; \
+	  more=$$(cat $(METAL_REPORTS)/read_only_error_skip.txt 2>/dev/null); \
+	  if [ -z "$$more" ]; then exit 1; fi; \
+	  skip="$$skip $$more"; \
+	done; exit 1
 	@mv $@.tmp $@
 	@cat $(METAL_REPORTS)/read_only_error.txt
 

@@ -4,19 +4,15 @@
 # other routed net is held as fixed wiring, so that the router cannot move it, and keeps its own wire unchanged.
 set ::clock_tree_built 1
 source flow/load.tcl
-source [file join [file dirname [info script]] wire_guard.tcl]
+set eco_dir [file dirname [info script]]
+source [file join $eco_dir wire_guard.tcl]
+source [file join $eco_dir held_route.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 lassign $::env(ECO_LAYERS) bottom_layer top_layer
-set allowed_layers {}
-foreach layer [$tech getLayers] {
-  if {[$layer getRoutingLevel] >= [[$tech findLayer $bottom_layer] getRoutingLevel] &&
-      [$layer getRoutingLevel] <= [[$tech findLayer $top_layer] getRoutingLevel] && [$layer getRoutingLevel] > 0} {
-    lappend allowed_layers [$layer getName]
-  }
-}
+set allowed_layers [layers_between $bottom_layer $top_layer]
 set log_lines {}
 proc note {line} {
   puts "read_only_error: $line"
@@ -42,11 +38,6 @@ proc distance {a b} {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Routing layers and vias of a net's wire
-proc wire_layers {net} {
-  return [lsort -unique [concat {*}[lmap shape [wire_shapes $net] {lindex $shape 1}]]]
-}
-
 # True when the net's wire, routed again, can only change the allowed layers and their cuts. M1 carries no
 # signal wire here, only the V1 landings on cell pins.
 proc low_net {net} {
@@ -60,7 +51,9 @@ proc low_net {net} {
 }
 
 # SPARES
-# A spare is free while every input sits on its group's tie and its output is open
+# A spare is free while every input sits on its group's tie and its output is open. Spares named in
+# ECO_SKIP_SPARES are passed over: a run whose last round leaves a checker marker on a used spare names that spare
+# in read_only_error_skip.txt, since its pin access is fixed, and make runs the ECO again without it.
 proc free_spare {inst} {
   regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
   foreach iterm [$inst getITerms] {
@@ -81,7 +74,7 @@ proc take_spare {function near} {
   set best_distance 0
   foreach inst [$::block getInsts] {
     if {![regexp "^spare_g\[0-9\]+_${function}(_\[ab\])?\$" [$inst getName]] || $inst in $::used_spares ||
-        ![free_spare $inst]} {
+        [$inst getName] in $::env(ECO_SKIP_SPARES) || ![free_spare $inst]} {
       continue
     }
     set gap [distance [centre $inst] $near]
@@ -226,57 +219,75 @@ connect $term_out Y read_only_check
 connect $join_inst $join_pin read_only_check
 note "[dict size $changed] nets change and [llength $new_nets] are new: [join [lsort [dict keys $changed]] {, }]"
 
-# HELD WIRING
-# Every other routed net gets a special copy of its wire and is marked special, so that neither router takes it
-# up, and its own wire is detached from it and kept aside: the detailed router destroys the wire of every net as
-# it writes its result, special nets too, and writes back only the nets that it routed. After routing the copies
-# go and each kept wire is attached again, unedited. The nets' guides from the base's global route are dropped,
-# since the detailed router rejects guides above the ECO's layers. The wires of all these nets are recorded first,
-# shape by shape, and compared at the end (eco/wire_guard.tcl).
-proc copy_wire {net} {
-  set swire [odb::dbSWire_create $net ROUTED]
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $iterator begin [$net getWire]
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        set box [$shape getBox]
-        odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+# CHECK OF THE RELEASED WIRING
+# The router does not judge corner spacing between its own wires and the held special wiring, so once every net
+# is a plain routed net again, the router's checker (drt::check_drc) looks at the area of the change, in a session
+# of its own on the round's database (eco/check_change.tcl). A marker that names a changed or new net is kept as
+# {net layer box type}; markers between two base nets are the base's own.
+proc changed_area {names} {
+  set boxes {}
+  foreach name $names {
+    foreach shape [wire_shapes [$::block findNet $name]] {
+      lappend boxes [lrange $shape 2 end]
+    }
+  }
+  set margin [expr {2 * $::dbu}]
+  set xs [concat [lmap box $boxes {lindex $box 0}] [lmap box $boxes {lindex $box 2}]]
+  set ys [concat [lmap box $boxes {lindex $box 1}] [lmap box $boxes {lindex $box 3}]]
+  return [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+proc check_change {round database names} {
+  set report $::reports/read_only_error_check_$round.rpt
+  file delete $report
+  set ::env(CHECK_ODB) $database
+  set ::env(CHECK_MIN_LAYER) $::min_routing_layer
+  set ::env(CHECK_MAX_LAYER) $::max_routing_layer
+  set ::env(CHECK_BOX) [changed_area $names]
+  set ::env(CHECK_REPORT) $report
+  set log $::reports/read_only_error_check_$round.log
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+        [file join $::eco_dir check_change.tcl] > $log 2>@1} message] || ![file exists $report]} {
+    error "read_only_error: the check of round $round failed ($log): $message"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set found {}
+  set count 0
+  foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+      {^violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    incr count
+    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $::dbu)}}]
+    set nets [lmap source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      string range $source 4 end
+    }]
+    foreach name $nets {
+      if {$name in $names} {
+        lappend found [list $name $layer $box $type [lsearch -inline -not -exact $nets $name]]
+        break
       }
     }
   }
-  odb::delete_dbWirePathItr $iterator
+  if {$count != [regexp -all -line {^violation type} $text]} {
+    error "read_only_error: [regexp -all -line {^violation type} $text] markers in $report, $count read"
+  }
+  note "round $round: the checker found $count markers in the area of the change, [llength $found] on changed nets"
+  return $found
 }
 
 set wire_record [wire_record $block [dict keys $changed]]
-set held {}
-set kept [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $changed [$net getName]] ||
-      [$net getWire] eq "NULL"} {
-    continue
-  }
-  copy_wire $net
-  dict set kept [$net getName] [$net getWire]
-  [$net getWire] detach
-  $net setSpecial
-  $net clearGuides
-  lappend held $net
-}
+hold_nets [dict keys $changed]
 note "[llength $held] nets held, [dict size $wire_record] wires recorded"
 
 # ROUTING
 # The global router follows the edits, and only the changed and new nets get guides, on the allowed layers
+set min_routing_layer [$block getMinRoutingLayer]
+set max_routing_layer [$block getMaxRoutingLayer]
 set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
 global_route -start_incremental
 foreach name $new_nets {
@@ -311,58 +322,101 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental
+set route_names [concat [dict keys $changed] $new_nets]
+set markers [route_free_nets $reports/read_only_error_drc_1.rpt]
+set wired [release_nets]
+note "round 1: [llength $route_names] nets routed, $markers router markers"
 
-# The pins keep the access points of the base's route. Computing them again crashes the router on the held nets
-# as it writes them back (signal 11 in updateDbAccessPoints).
-set_thread_count $::env(DETAIL_ROUTE_THREADS)
-detailed_route -output_drc $reports/read_only_error_drc.rpt -verbose 1 -no_pin_access \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
-set_thread_count $::env(NUM_THREADS)
-
-# RELEASE OF THE HELD NETS
-# A held net that the router gave a wire of its own is an error: its kept wire is the one it must have
-set wired {}
-foreach net $held {
-  odb::dbNet_destroySWires $net
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    lappend wired [$net getName]
-    odb::dbWire_destroy [$net getWire]
-  }
-  [dict get $kept [$net getName]] attach $net
-}
-
-# RESULT
-set markers 0
-if {[file exists $reports/read_only_error_drc.rpt]} {
-  set handle [open $reports/read_only_error_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-set bad {}
-foreach name [concat [dict keys $changed] $new_nets] {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL"} {
-    lappend bad "$name has no wire"
-    continue
-  }
-  foreach layer [wire_layers $net] {
-    if {[[$tech findLayer $layer] getType] eq "ROUTING" && $layer ni $allowed_layers && $layer ne "M1"} {
-      lappend bad "$name runs on $layer"
-    }
-  }
-}
+# RESULT OF THE FIRST ROUND
+# The database keeps the base's routing layers, which set_routing_layers changed for the ECO
+$block setMinRoutingLayer $min_routing_layer
+$block setMaxRoutingLayer $max_routing_layer
+set bad [route_problems $route_names $allowed_layers]
 foreach name $wired {
   lappend bad "the router wired the held net $name"
 }
 set moved [wire_compare $block $wire_record]
-note "[llength $moved] of [dict size $wire_record] recorded wires are gone or changed[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {; }]" : ""}]"
+note "round 1: [llength $moved] of [dict size $wire_record] recorded wires are gone or changed[expr {[llength $moved] ? ": [join [lrange $moved 0 9] {; }]" : ""}]"
 set bad [concat $bad [lrange $moved 0 9]]
-note "$markers router markers; changed nets on [join [lsort -unique [concat {*}[lmap name [concat [dict keys $changed] $new_nets] {wire_layers [$block findNet $name]}]]] {, }]"
-set handle [open $reports/read_only_error.txt w]
-puts $handle [join $log_lines \n]
-close $handle
-if {$markers > 0 || [llength $bad] > 0} {
-  error "read_only_error: $markers markers; [join $bad {; }]"
+proc finish {bad} {
+  set handle [open $::reports/read_only_error.txt w]
+  puts $handle [join $::log_lines \n]
+  close $handle
+  if {[llength $bad] > 0} {
+    error "read_only_error: [join $bad {; }]"
+  }
 }
-write_db $::env(STAGE_OUTPUT)
+if {[llength $bad]} {
+  finish $bad
+}
+set stem [file rootname $::env(STAGE_OUTPUT)]
+set database ${stem}_round1.odb
+write_db $database
+
+set margin [expr {round($::env(ECO_CHECK_MARGIN) * $dbu)}]
+
+# REPAIR ROUNDS
+# Each changed net with a checker marker is routed again, in a session of its own (eco/repair_round.tcl), with
+# every other net held. The other net of the marker gets, in its held copy only, a box on the marker's layer over
+# the marker grown by ECO_CHECK_MARGIN on each side, which the router keeps its spacing from; the boxes of earlier
+# rounds stay, so that a net moved off one marker does not come back to it. Each round's session
+# records every held net's wire and stops if any is gone or changed, so with the first round's comparison every
+# net outside the change keeps the base's wire.
+set round 1
+set boxes {}
+set found [check_change $round $database $route_names]
+while {[llength $found] && $round < $::env(ECO_CHECK_ROUNDS)} {
+  incr round
+  foreach marker $found {
+    lassign $marker name layer box type other
+    if {$other eq ""} {
+      finish [list "round $round: $type on $layer at $box of $name has no net beside it"]
+    }
+    lappend boxes [list $other $layer {*}$box]
+    note "round $round: $type on $layer at [lmap value $box {format %.3f [expr {double($value) / $dbu}]}] um\
+      between $name and $other, $name routed again"
+  }
+  set ::env(REPAIR_INPUT) $database
+  set ::env(REPAIR_OUTPUT) ${stem}_round$round.odb
+  set ::env(REPAIR_FREE) [lsort -unique [lmap marker $found {lindex $marker 0}]]
+  set ::env(REPAIR_BOXES) $boxes
+  set ::env(REPAIR_NAMES) $route_names
+  set ::env(REPAIR_REPORT) $reports/read_only_error_drc_$round.rpt
+  set log $reports/read_only_error_round_$round.log
+  if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(NUM_THREADS) \
+        [file join $eco_dir repair_round.tcl] > $log 2>@1} message] || ![file exists $::env(REPAIR_OUTPUT)]} {
+    finish [list "round $round failed ($log): [lindex [split $message \n] end]"]
+  }
+  set handle [open $log]
+  foreach line [split [read $handle] \n] {
+    if {[string match "repair_round: *" $line]} {
+      note "round $round: [string range $line 14 end]"
+    }
+  }
+  close $handle
+  file delete $database
+  set database $::env(REPAIR_OUTPUT)
+  set found [check_change $round $database $route_names]
+}
+
+# RESULT
+set skip {}
+foreach marker $found {
+  lassign [lindex $marker 2] x1 y1 x2 y2
+  foreach inst $used_spares {
+    set box [$inst getBBox]
+    if {$x2 >= [$box xMin] - $margin && $x1 <= [$box xMax] + $margin && $y2 >= [$box yMin] - $margin &&
+        $y1 <= [$box yMax] + $margin} {
+      lappend skip [$inst getName]
+    }
+  }
+}
+set handle [open $reports/read_only_error_skip.txt w]
+puts $handle [lsort -unique $skip]
+close $handle
+foreach marker $found {
+  lappend bad "[lindex $marker 3] on [lindex $marker 1] at [lindex $marker 2] on [lindex $marker 0] after $round rounds"
+}
+note "$round rounds, [llength $found] checker markers on changed nets; changed nets on [join [lsort -unique [concat {*}[lmap name $route_names {wire_layers [$block findNet $name]}]]] {, }] after the first round"
+finish $bad
+file rename -force $database $::env(STAGE_OUTPUT)
