@@ -201,16 +201,18 @@ register and across ``hresetn``, and the masks that the change can reach.
      - No fault in the design: ``data_illegal`` loads only at a selected NONSEQ or SEQ address phase, behind the
        address-phase clock gate, so the term is qualified with the base check. The plan now says so.
      - The revision's bench drives BUSY and IDLE beats and a deselected write at read-only addresses and expects a
-       zero-wait OKAY; sign-off ``equiv`` proves the routed netlist against the patched RTL.
-     - open
+       zero-wait OKAY; sign-off ``equiv`` proves the routed netlist against the patched RTL. Both passed in the
+       revision's sign-off of run ``e15_release``.
+     - passes
    * - S2
      - A spare SDFHx1 with its clock tied low. OpenSTA's ``check_setup`` reports an unclocked register pin for each,
        which sign-off's constrained check could count.
      - serious (if so)
-     - Kept tied: the early sign-off run on the placed database with spares passed ``constrained`` and ``sdc``
-       (run e13_spares). The whole sign-off run decides it.
-     - Sign-off ``constrained`` and ``timing`` on the base with spares.
-     - open
+     - Kept tied. The whole sign-off of the base with its 56 tied spare flops passed ``constrained``, ``sdc`` and
+       timing in both modes at every corner (run ``e15_release``). The scan-shift and clock checks leave tied spare
+       flops out and print their count, as the floorplan check does.
+     - Sign-off ``constrained`` and ``timing`` on the base with spares, ``e15_release``.
+     - passes
    * - S3
      - A change that takes a spare flop into use: the SE pin still tied, the nearest ``hclk`` leaf gated by the
        register write, the nearest chain on the other clock, and shift hold with no delay cell to add.
@@ -220,7 +222,7 @@ register and across ``hresetn``, and the masks that the change can reach.
        from the netlist. This revision uses no flop.
      - Not exercised by this revision. The floorplan and scan check fails a spare flop that is taken off its tie and
        left out of the chains (``tests/cases/untie_spare_flop.tcl`` in CI).
-     - open
+     - open, not exercised
    * - S4
      - A net that gains a load but already runs on M4 to M6, such as the port side of ``ahb_haddr``. Routed again
        whole on M2 and M3, its old upper wiring goes, so V3 and up change as well.
@@ -229,16 +231,18 @@ register and across ``hresetn``, and the masks that the change can reach.
        joins the new term at an input of the check's OR whose net does so too. Every other net is held as fixed
        wiring.
      - ``scripts/mask_diff`` on the base and revision GDS, and sign-off ``frozen`` with the unchanged layers
-       listed.
-     - open
+       listed. In ``e15_release`` only M1, V1, M2, V2 and M3 changed, and ``frozen`` passed. The ECO also compares
+       every other net's wire with the base's, shape by shape (``eco/wire_guard.tcl``).
+     - passes
    * - S5
      - ``dont_touch`` on the spare gates and tie nets stops the edit (ODB-0370, ODB-0372), and a connect on a pin
        still on its tie can leave it there silently.
      - moderate
      - The script lifts ``dont_touch`` from each cell and net it edits, disconnects before it connects, reads every
        pin back and stops on a mismatch, and sets ``dont_touch`` again.
-     - The metal ECO stage; ``make cell-count`` lists the spares in use.
-     - open
+     - The metal ECO stage; ``make cell-count`` lists the spares in use (6 in ``e15_release``, ``make
+       metal-spares``).
+     - passes
    * - S6
      - A write to 0x010 sampled while ``hresetn`` is low. The Resets section gives OKAY there, while the new section
        said the write is held and then gets ERROR.
@@ -246,18 +250,20 @@ register and across ``hresetn``, and the masks that the change can reach.
      - The revision's reset text now follows the base: nothing gets ERROR while ``hresetn`` is low, and only a
        transfer between the rise of ``hresetn`` and the slave leaving reset is held and then gets ERROR, with its
        check taken at its own address phase.
-     - The revision's bench, with read-only and ``CONTROL`` writes at each of those edges.
-     - open
+     - The revision's bench, with read-only and ``CONTROL`` writes at each of those edges; sign-off ``bench`` and
+       ``gatesim`` of the revision in ``e15_release``.
+     - passes
    * - S7
      - A counter write while ``STATUS.busy`` is 1, right after a ``SNAPSHOT`` write. The outcome was not stated.
      - moderate
      - Stated: ERROR at once, since only reads wait for busy.
-     - The revision's bench, with the cycles counted.
-     - open
+     - The revision's bench, with the cycles counted; sign-off ``bench`` of the revision in ``e15_release``.
+     - passes
    * - S8
      - Groups by area alone put about two thirds of them in the engine field and left some bank channels with
        none, although the plan's likely changes sit in the AHB slave, the channels and the counters.
      - minor
      - One group per bank at the centroid of its cells, in its channel, then the other 40 by area.
-     - reports/spares.txt of the place stage, and the layout picture with the spares marked.
-     - open
+     - reports/spares.txt of the place stage, and the layout picture with the spares marked
+       (``runs/e15_release_spares.png``), which shows a group in each bank channel.
+     - passes

@@ -3,17 +3,21 @@ Hasp-ARB integration notes
 
 Hasp-ARB goes to the chip top as a hard block, flat and one level, with its 16 SRAM macros inside. The control-link
 PCS abuts its north and south edges, and its east edge drives the crossbar drivers across the die. It is delivered in
-two revisions with the same outline and pins, the base ``hasp_arb`` and the class-1 rule ECO ``hasp_arb_eco``. The
-outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x 138.24 um with a 2.16 um margin).
+three revisions with the same outline, pins and supply: the base ``hasp_arb``, the class-1 rule ECO ``hasp_arb_eco``
+and the metal-only ECO ``hasp_arb_metal``. The outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x
+138.24 um with a 2.16 um margin).
 
-Both revisions passed sign-off (SIGNOFF PASS) and their own checks in run ``e12_clean``, one ``make signoff`` from
-an empty build folder (synthesis to the routed ECO at commit 3bb7242, the rest at 597ed38, which leaves the earlier
-stages' inputs unchanged) that built the base, signed it off, made the ECO from its final database and signed that
-off; the kit's deck over the whole die passed on both. Every figure below that comes from a layout was taken
-from that run and from the views that ``make views-check`` and ``make class-eco-views`` built and read back from its
-two routed databases, except where a figure names another run. Run ``e12_release`` gave another layout, also signed
-off; the figures from its views differ from these by up to 5 ps (the ``clk`` insertion at SS and the hold margin
-behind the AHB outputs at FF), and its LEF is the same.
+The base and the class-1 revision passed sign-off (SIGNOFF PASS, 27 and 28 checks) and their own checks in run
+``e15_release``, one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit a926eb6 with an empty build
+folder. It built the base, signed it off, made the class-1 ECO from the base's final database and signed that off.
+The metal-only revision was made from the same base database and signed off in the same build folder at commit
+5b7b1e9, which changes only the metal-only ECO and its make rules. Its sign-off there gave SIGNOFF PASS (28 checks), and its own checks passed.
+
+Every figure below that comes from a layout was taken from ``e15_release`` and from the views that ``make
+views-check`` and ``make class-eco-views`` built and read back from its two routed databases, except where a figure
+names another run. The views were built after the move to 5b7b1e9, which leaves the view scripts as they were. The
+kit's deck over the whole die passed on both revisions of run ``e12_clean`` (release 1.0) and has no result yet on
+the layouts of ``e15_release``.
 Items still open are marked open.
 
 
@@ -21,7 +25,8 @@ Views
 -----
 
 ``make views`` writes the views of one revision into ``build/views/REVISION/``, and every file name starts with the
-revision's name. The cell is ``hasp_arb`` in every view of both revisions, so the top can swap one for the other.
+revision's name. The cell is ``hasp_arb`` in every view of every revision, so the top can swap one revision for
+another.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +67,8 @@ Outline and pins
 ----------------
 
 The macro is 213.84 x 142.56 um with its origin at the lower left corner. All 831 signal pins sit on the outline,
-one rectangle each, and the LEF records their order along each edge. The counts below are read back from the LEF.
+one rectangle each, and the LEF records their order along each edge. The counts below are read back from the LEF
+of the base and the class-1 revision of run ``e15_release``.
 
 =====  ======================================================================================  ====  ====  ====  ====
 Edge   Ports                                                                                   M4    M5    M6    M7
@@ -104,9 +110,9 @@ chip limit is taken from the block specification and is still to be confirmed fo
 Figure                      Plan estimate               Measured
 ==========================  ==========================  ====================================================
 Block power, sustained      about 64 mW                 112.4 mW with the register files, sign-off on run
-                                                        ``e12_clean``, both revisions
-Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.39 mV), 0.92% VSS (6.45 mV), sign-off
-                                                        on run ``e12_clean``, both revisions
+                                                        ``e15_release``, base and class-1 revision
+Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.40 mV), 0.92% VSS (6.45 mV), sign-off
+                                                        on run ``e15_release``, base and class-1 revision
 ==========================  ==========================  ====================================================
 
 The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). Both rails
@@ -142,24 +148,25 @@ Each clock pin drives its own tree inside the block, with the SRAM clock pins on
 insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
 arrival is the average over the registers of the time midway between their early and late arrivals, with the
 sign-off derates. It is the point that the port budgets count from. Both come from the base's models of run
-``e12_clean``: the insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
-``max_clock_tree_path`` values over the rising and falling edge, and the ECO's models differ from the base's by at
-most 0.5 ps in either figure.
+``e15_release``. The insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` values over the rising and falling edge. The class-1 revision's models differ from the
+base's by at most 0.4 ps in either figure. The ``clk`` figures are estimates as far as the SRAM clock pins load the
+tree (see `Estimates`_).
 
 ======  ======  ==========================  ================
 Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
 ======  ======  ==========================  ================
-clk     SS      228 to 312                  270.5
-clk     TT      176 to 243                  208.5
-clk     FF      146 to 203                  172.8
+clk     SS      226 to 313                  268.2
+clk     TT      174 to 245                  206.4
+clk     FF      144 to 205                  170.9
 hclk    SS      83 to 115                   100.4
-hclk    TT      61 to 81                    73.5
+hclk    TT      61 to 81                    73.4
 hclk    FF      49 to 63                    58.3
 ======  ======  ==========================  ================
 
-Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port. On run
-``e12_clean`` it gives 305.6, 227.5 and 185.0 ps for ``clk`` and 113.4, 81.5 and 64.1 ps for ``hclk`` at SS,
-TT and FF. The top drives the pin with its own cells, so the figures above are the ones to use with the model.
+Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port. For the base
+of run ``e15_release`` it gives 303.0, 225.3 and 182.9 ps for ``clk`` and 113.5, 81.5 and 64.1 ps for ``hclk`` at
+SS, TT and FF. The top drives the pin with its own cells, so the figures above are the ones to use with the model.
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
 does. Each clock must run while its reset is released, and ``clk`` must run through the 64-cycle bank sweep that
@@ -225,37 +232,39 @@ into every arc, and the SDC's port loads would be counted twice, once inside the
 
 No port path passes through a register file. Inputs end at flops, and outputs start at flops.
 
-Read back in OpenSTA in a wrapper, every model of both revisions of run ``e12_clean`` gave the same setup and hold
-as the flat block without derates, to 0.1 ps at every port and corner, and a clock-to-output 0.2 to 0.8 ps below the
-block's late one. Against the block as sign-off times it, with derates, the model is optimistic, and the top must leave the
-margins below.
+Read back in OpenSTA in a wrapper, every model of the base and the class-1 revision of run ``e15_release`` gave the
+same setup and hold as the flat block without derates, to 0.1 ps at every port and corner, and a clock-to-output 0.2
+to 0.8 ps below the block's late one. Against the block as sign-off times it, with derates, the model is optimistic,
+and the top must leave the margins below.
 
 
 Margins at the boundary
 -----------------------
 
-The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat block
-with the sign-off derates, from the views of both revisions of run ``e12_clean``, rounded up to the picosecond (``scripts/view_margins``). Hold
-at the outputs is the gap between the model's single arc and the block's early clock-to-output.
+The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat
+block with the sign-off derates, rounded up to the picosecond (``scripts/view_margins``). They come from the views
+of the base and the class-1 revision of run ``e15_release``. The metal-only revision's views were built and read
+back in the same run, but its models have not been put through ``scripts/view_margins`` (open). Hold at the outputs
+is the gap between the model's single arc and the block's early clock-to-output.
 
 =======================  ======================  ======  ======  ======
 Ports                    Check at the top        SS      TT      FF
 =======================  ======================  ======  ======  ======
-``link_req_*``           hold into the block     24 ps   18 ps   15 ps
+``link_req_*``           hold into the block     24 ps   19 ps   15 ps
 ``scan_in``              hold into the block     24 ps   18 ps   15 ps
 ``ahb_*`` inputs         hold into the block     11 ps   8 ps    6 ps
-``link_gnt_*``           hold from the block     46 ps   32 ps   25 ps
-``xbar_*``               hold from the block     46 ps   33 ps   25 ps
-``scan_out``             hold from the block     59 ps   43 ps   34 ps
-``ahb_h*`` outputs       hold from the block     379 ps  251 ps  188 ps
-inputs, all              setup into the block    27 ps   20 ps   17 ps
+``link_gnt_*``           hold from the block     45 ps   32 ps   25 ps
+``xbar_*``               hold from the block     46 ps   33 ps   26 ps
+``scan_out``             hold from the block     58 ps   42 ps   33 ps
+``ahb_h*`` outputs       hold from the block     378 ps  251 ps  185 ps
+inputs, all              setup into the block    27 ps   21 ps   17 ps
 outputs, all             setup from the block    40 ps   28 ps   21 ps
 =======================  ======================  ======  ======  ======
 
 The top must keep at least these margins at the boundary, at each corner it closes. Every AHB output has paths of
-very different length behind its one arc (``ahb_hreadyout`` read 233 ps early and 663 ps late at SS with derates on run ``e9_routed_repair``),
-so hold from them must not be judged from the model at all. Time them flat with the netlist and its SPEF, or give the
-AHB master's capture a hold margin of 379 ps at SS.
+very different length behind its one arc (``ahb_hreadyout`` read 233 ps early and 663 ps late at SS with derates on
+run ``e9_routed_repair``), so hold from them must not be judged from the model at all. Time them flat with the
+netlist and its SPEF, or give the AHB master's capture a hold margin of 378 ps at SS.
 
 
 Scan and test
@@ -281,22 +290,41 @@ Capture is not yet timed as a mode of its own (open).
 Revisions
 ---------
 
-================  ==============================  ====================================================================
-Revision          Sign-off configuration          Function
-================  ==============================  ====================================================================
-``hasp_arb``      ``signoff/hasp_arb.toml``       as in *Hasp-ARB interface*
-``hasp_arb_eco``  ``signoff/hasp_arb_eco.toml``   adds the class-1 rule behind a new ``CONTROL`` bit, reset to 0
-================  ==============================  ====================================================================
+==================  ================================  ================================================================
+Revision            Sign-off configuration            Function
+==================  ================================  ================================================================
+``hasp_arb``        ``signoff/hasp_arb.toml``         as in *Hasp-ARB interface*
+``hasp_arb_eco``    ``signoff/hasp_arb_eco.toml``     adds the class-1 rule behind a new ``CONTROL`` bit, reset to 0
+``hasp_arb_metal``  ``signoff/hasp_arb_metal.toml``   answers a write to a read-only register with ERROR
+==================  ================================  ================================================================
 
-Both revisions have the same outline, pins and supply, and both are held to the same sign-off targets. The ECO adds or
-moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan order. Its GDS,
-netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make views`` writes a
-LEF for each revision. The two LEF files written from the databases of run ``e12_clean`` are equal byte for byte, and equal to those of ``e12_release``. The base ships until the storage customer qualifies the rule.
+The three revisions have the same outline, pins and supply, and all are held to the same sign-off targets. The
+class-1 ECO adds or moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan
+order. Its GDS, netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make
+views`` writes a LEF for each revision. The LEF files of the base and the class-1 revision written in run
+``e15_release`` are equal byte for byte (``cmp``). The base ships until the storage customer qualifies the rule.
 
-With the rule's bit at 0 the ECO revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
+With the rule's bit at 0 the class-1 revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
 ignores writes to it, so software can tell the revisions apart by writing the new bit and reading it back. The bit,
 its reset and the slot from which a change takes effect are given in *Hasp-ARB interface*, section "Class 1 priority
 (revision hasp_arb_eco)".
+
+The metal-only revision is made from the base's final database and changes metal alone. Its script
+(``eco/read_only_error.tcl``) rewires 6 of the base's spare cells on M2 and M3 into the AHB slave's address-phase
+check. No cell is added, removed, moved or resized, and every other net keeps its base wire. The base carries 56
+spare groups of 15 cells, 840 cells in all (103.7 um2), as *Hasp-ARB plan*, section "Spare cells", describes. The
+masks that change are M1, V1, M2, V2 and M3. Every other mask is the base's, the front-end layers and M4 to M9 with
+their vias included. ``make metal-masks`` compares the revision's GDS with the base's mask by mask
+(``scripts/mask_diff``). The revision is signed off against the same targets as the base, and ``make metal-views``
+builds and reads back its views. In run ``e15_release`` its views passed the read-back, and its LEF is equal byte
+for byte to the base's.
+
+The metal-only revision answers a write to a read-only register (``STATUS`` at 0x008 and ``SLOTS`` to
+``GRANT_UNDERFLOW`` at 0x010 to 0x038) with the two-cycle ERROR response, and the write has no effect. Every other
+transfer behaves as in the base. Software can tell it from the base by writing a read-only register, which gets
+ERROR in the metal-only revision and OKAY in the base. A write to ``STATUS`` is a safe probe, since it changes
+nothing in either revision. The response in bursts and around reset is given in *Hasp-ARB interface*, section
+"Read-only write error (revision hasp_arb_metal)".
 
 
 Estimates
@@ -323,13 +351,19 @@ own stages. For the base, after ``make gds``::
     make views
     make views-check
 
-For the ECO revision, after ``make class-eco``, one target builds and reads back the views from ``build/eco/``::
+For the class-1 revision, after ``make class-eco``, one target builds and reads back the views from
+``build/eco/``::
 
     make class-eco-views
 
-``VIEWS_DIR`` moves the output folder, and ``VIEWS_CORNERS`` narrows the corners. The build takes about 8 minutes on
-two threads, most of it in the three model sessions, and ``views-check`` about 5 minutes.
-``views-check`` reads every view back with the tool that consumes it and compares the models with the flat block.
+For the metal-only revision, after ``make metal-eco``, one target does the same from ``build/metal/``::
+
+    make metal-views
+
+``VIEWS_DIR`` moves the output folder, and ``VIEWS_CORNERS`` narrows the corners. ``views-check`` reads every view
+back with the tool that consumes it and compares the models with the flat block. In run ``e15_release`` the build
+of each revision's views took about 5 minutes on two threads, most of it in the three model sessions, and
+``views-check`` about 2.5 minutes.
 
 
 Open items
@@ -339,4 +373,5 @@ Open items
 * The chip's own IR-drop limit, taken here as 3% per rail.
 * Chain lengths and order, from scan stitching.
 * Capture timing, and a ``shift`` mode model with arcs on ``scan_en``.
-* The ECO revision's views and the comparison of its LEF with the base's.
+* The metal-only revision's models in the boundary margins.
+* The kit's deck over the whole die on the layouts of ``e15_release``.

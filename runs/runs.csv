@@ -64,3 +64,9 @@ deck_drc,,,,,0,,597ed38,e12_clean,,
 deck_drc,,,,,0,,597ed38,e12_clean_eco,,
 signoff,13.7,,3.7,,,,5375675,e14_release,,
 signoff_metal,,,-23.2,,,,5375675,e14_release_metal,,
+signoff_metal,13.7,,3.7,,6,10562.6,a926eb6,e15_candidate_metal,24.0,3.7
+signoff_metal,13.7,,3.7,,0,10562.6,5b7b1e9,e15_candidate_metal2,24.0,3.7
+signoff,13.7,,3.7,0,0,10562.6,a926eb6,e15_release,24.0,3.7
+signoff,13.7,,3.7,0,0,10581.8,a926eb6,e15_release_eco,24.0,3.7
+cts,,,,,,,55f16a5,e15_repeat,,
+signoff_metal,13.7,,3.7,0,0,10562.6,5b7b1e9,e15_release_metal,24.0,3.7

@@ -6,60 +6,78 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e12_clean_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e15_release_layout.png)
 
-The picture is the final layout of the base in run `e12_clean` (commit 597ed38), 213.84 by 142.56 um of die,
+The picture is the final layout of the base in run `e15_release` (commit a926eb6), 213.84 by 142.56 um of die,
 with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
+Its 56 groups of spare cells are hidden by the wires there, so they are drawn apart, over the cells alone, in
+runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
+
+## Releases
+
+| Release | Commit | Run | Verdicts |
+|---|---|---|---|
+| 1.0 | cecfd37 | `e12_clean` (runs/e12_release.rst) | SIGNOFF PASS `hasp_arb` (27 checks) and `hasp_arb_eco` (28); whole-die deck PASS on both |
+| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, and the whole-die deck and `--release` have not been run on 1.1 |
 
 ## Targets
 
-Every figure below comes from run `e12_clean` (runs/e12_release.rst): `make signoff SIGNOFF_ARGS=--record` on a
-fresh clone with an empty build folder. Synthesis through the routed ECO ran at commit 3bb7242; the access stage
-stopped there in its second round, and the clone was moved to 597ed38, which fixes that round and leaves the earlier
-stages' inputs unchanged, and went on in the same build folder: the pin access stage, finishing, the GDS, the whole
-sign-off of the base and its own checks, the class-1 ECO on the base's final database, and the whole sign-off of
-the revision and its own checks; then `scripts/deck_drc` on each revision's whole GDS. Timing is judged at SS
-(0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through the register files and the power figures
-rest on their typical-only view and are estimates. Run `e12_release` (3bb7242, from `e10_release`'s databases, a
-different layout) also passed everything below; its figures are in the same record.
+Every figure below comes from run `e15_release` (runs/e15_release.rst): `make signoff SIGNOFF_ARGS=--record` on
+a fresh clone of a926eb6 with an empty build folder, which built the base, signed it off with its own checks, made
+the class-1 ECO from its final database and signed that off with its own checks. Timing is judged at SS (0.63 V,
+100 C) with 5% OCV, and hold at FF and TT as well. Paths through the register files and the power figures rest on
+their typical-only view and are estimates. The whole-die deck figures are those of release 1.0 (`e12_clean`,
+597ed38); the deck has not been run on the 1.1 layout.
 
 Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | 597ed38 | sign-off bench `test=workload`, `e12_clean` |
-| Uncontended latency | at most 18 cycles | 15 | 597ed38 | sign-off bench `test=latency`, `e12_clean` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +8.1 ps | 597ed38 | sign-off, `e12_clean` |
-| Hold | 10 ps uncertainty | met, +19.4 ps at SS, +13.4 ps at TT, +5.0 ps at FF | 597ed38 | sign-off, `e12_clean` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | 597ed38 | sign-off, `e12_clean` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | 597ed38 | sign-off, `e12_clean` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 31.1 ps, port registers within 35.5 ps | 597ed38 | sign-off, `e12_clean` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 291.0 to 353.3 ps at SS, 62.4 ps spread; 173.9 to 215.6 ps at FF | 597ed38 | `scripts/check_clock` on the sign-off parasitics, `e12_clean` |
-| Global-route overflow | none | none | 597ed38 | `e12_clean` |
-| Detailed route | no violations | 0 markers, 0 opens | 597ed38 | sign-off `routing`, `e12_clean` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,524 in the 16 rules that stock blocks break). Whole die (own check): PASS, every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample; no M1.S.4-5 marker, the access stage having routed 3 nets again and moved one cell by a site (runs/e12_release.rst) | 597ed38 | sign-off `drc`, `scripts/deck_drc`, `e12_clean` |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,059 after routing, 3,726 of them hold buffers (`make cell-count`) | 597ed38 | sign-off, `e12_clean` |
-| Utilization | 47% at placement | 47.4% after placement repair; 49.6% routed (cells and macros over the core) | 597ed38 | `make floorplan-check`, sign-off, `e12_clean` |
+| Throughput | at least 32 grants per slot | 32.000 | a926eb6 | sign-off bench `test=workload`, `e15_release` |
+| Uncontended latency | at most 18 cycles | 15 | a926eb6 | sign-off bench `test=latency`, `e15_release` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +13.7 ps | a926eb6 | sign-off, `e15_release` |
+| Hold | 10 ps uncertainty | met, +24.0 ps at SS, +14.3 ps at TT, +3.7 ps at FF | a926eb6 | sign-off, `e15_release` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | a926eb6 | sign-off, `e15_release` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | a926eb6 | sign-off, `e15_release` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 33.0 ps, port registers within 35.1 ps | a926eb6 | sign-off, `e15_release` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 288.6 to 353.6 ps at SS, 65.0 ps spread; 171.7 to 216.8 ps at FF | a926eb6 | `scripts/check_clock` on the sign-off parasitics, `e15_release` |
+| Global-route overflow | none | none | a926eb6 | `e15_release` |
+| Detailed route | no violations | 0 markers, 0 opens | a926eb6 | sign-off `routing`, `e15_release` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): not run on this layout; release 1.0's passed | a926eb6 | sign-off `drc`, `e15_release` |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,935 after routing, 3,760 of them hold buffers and 840 spare cells (`make cell-count`) | a926eb6 | sign-off, `e15_release` |
+| Utilization | 47% at placement | 47.7% after placement repair; 49.9% routed (cells and macros over the core) | a926eb6 | `make floorplan-check`, sign-off, `e15_release` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 89,059 (LVT 28.1%, RVT 71.9%) | 597ed38 | `scripts/check_layout` on the final database, `e12_clean` |
-| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | 597ed38 | sign-off, `e12_clean` |
-| Idle standard-cell power | at most 15% of the sustained run's | 10.6%, 3.196 of 30.153 mW at TT (estimate) | 597ed38 | `scripts/idle_power` on the sign-off parasitics, `e12_clean` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 597ed38 | sign-off, `e12_clean` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | 597ed38 | sign-off, `e12_clean` |
+| SLVT cells | at most 35% | 0% of 89,935 (LVT 27.9%, RVT 72.1%) | a926eb6 | `scripts/check_layout` on the final database, `e15_release` |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | a926eb6 | sign-off, `e15_release` |
+| Idle standard-cell power | at most 15% of the sustained run's | 10.8%, 3.266 of 30.239 mW at TT (estimate) | a926eb6 | `scripts/idle_power` on the sign-off parasitics, `e15_release` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | a926eb6 | sign-off, `e15_release` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | a926eb6 | sign-off, `e15_release` |
 
 Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF PASS, 28
 checks passed.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 597ed38 | sign-off, `e12_clean` |
-| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 440 nets rerouted | 597ed38 | sign-off `frozen` and goals, `e12_clean` |
-| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes; new flops on existing leaves and chains 2 and 16 | 597ed38 | sign-off, `e12_clean` |
-| Setup and hold | as the base | +8.1 ps at SS; hold +19.2 SS, +13.3 TT, +5.0 FF | 597ed38 | sign-off, `e12_clean` |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, worst slew 0.265 ns against 0.32 | 597ed38 | sign-off `electrical`, `e12_clean` |
-| Other sign-off checks | as the base | all pass (clocks 31.1 ps and 35.5 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | 597ed38 | sign-off, `e12_clean` |
-| Layout rules, whole die | as the base | own check PASS: every rule ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 597ed38 | `scripts/deck_drc`, `e12_clean` |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.6% | 597ed38 | `e12_clean` |
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | a926eb6 | sign-off, `e15_release` |
+| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 430 nets rerouted | a926eb6 | sign-off `frozen` and goals, `e15_release` |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes | a926eb6 | sign-off, `e15_release` |
+| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | a926eb6 | sign-off, `e15_release` |
+| Other sign-off checks | as the base | all pass (clocks 33.0 ps and 35.1 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | a926eb6 | sign-off, `e15_release` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | a926eb6 | `e15_release` |
+
+Metal-only revision `hasp_arb_metal`, spare cells of the base rewired by eco/read_only_error.tcl on the base's
+final database of `e15_release`, made and signed off in the same build folder at 5b7b1e9: SIGNOFF PASS, 28 checks
+passed.
+
+| Target | Specification | Measured | Commit | Run |
+|---|---|---|---|---|
+| Function | a write to a read-only register gets ERROR and has no effect, all else as the base | sign-off `bench` (the revision's read-only run among them), `gatesim` and `equiv` against the patched RTL pass | 5b7b1e9 | sign-off, `e15_release` |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 15 nets routed, 6 spare cells in use | 5b7b1e9 | sign-off `frozen` and goals, `make metal-spares`, `e15_release` |
+| Masks | as few as the change allows, never M8, M9 or their vias | M1, V1, M2, V2 and M3 change; every other mask unchanged | 5b7b1e9 | `make metal-masks`, sign-off `frozen` with the unchanged layers, `e15_release` |
+| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | 5b7b1e9 | sign-off, `e15_release` |
+| Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | 5b7b1e9 | sign-off `routing`, the ECO's wire comparison, `e15_release` |
+| Other sign-off checks | as the base | all pass (clocks, drop 0.92%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | 5b7b1e9 | sign-off, `e15_release` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | 5b7b1e9 | `e15_release` |
 
 ## Build and test
 
@@ -81,13 +99,17 @@ content of its inputs changes:
 | `make access` | the nets that reach a cell pin through a V1 spot that the deck forbids (`ACCESS_BLOCKED`) routed again, the cell moved to the other track phase where the router finds no other access |
 | `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
 | `make gds` | GDS streamed with KLayout |
-| `make signoff` | the whole sign-off run and the own checks of the base, then of the class-priority revision (`make class-eco-signoff`); `ROUTED_ECO=0` finishes the base's detailed route without the repair |
+| `make signoff` | the whole sign-off run and the own checks of the base, then of the class-priority revision (`make class-eco-signoff`), then of the metal-only revision (`make metal-signoff`); `ROUTED_ECO=0` finishes the base's detailed route without the repair |
 | `make views` | the hand-off views of a revision, and `make views-check` reads them back |
 | `make eco-source`, `eco-bench`, `eco-faults`, `eco-synth` | the class-priority revision's sources, bench, wrong designs and synthesis |
 | `make class-eco` | the physical ECO of that revision on the routed base database |
+| `make metal-source`, `metal-bench`, `metal-faults`, `metal-synth` | the metal-only revision's patched sources, bench, wrong designs and synthesis |
+| `make metal-eco` | the metal-only ECO on the base's final database: spare cells rewired on M2 and M3 with every other net held to its base wire, checked and repaired in rounds (eco/read_only_error.tcl), then finishing and the GDS |
+| `make metal-masks`, `metal-spares`, `metal-views`, `metal-deck-drc` | the revision's masks against the base's, its count of spares in use, its views and its whole-die deck |
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
 | `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
+| `make mask-diff-test`, `wire-guard-test` | the mask comparison failing on an M5 change, and the ECO's wire comparison naming a destroyed wire and a wire moved onto another net (on a routed database) |
 | `make ci-place` | CI's checks of the placed database in both modes: constraints that match nothing, unconstrained endpoints, macros and supply pins |
 
 The test command, which CI runs, is
@@ -101,7 +123,8 @@ floorplan and scan check, and it runs each own check once on a damaged input. Th
 4 threads while the benches take 8. Every step writes its log to `build/ci/` and prints one line.
 
 `make signoff` builds the design to GDS, runs the whole `signoff run signoff/hasp_arb.toml` in both modes and at
-every corner, and then the project's own checks, then the same for the class-1 revision. The own checks are
+every corner, and then the project's own checks, then the same for the class-1 and the metal-only revisions. The own
+checks are
 
 | Script | Checks |
 |---|---|
@@ -112,6 +135,8 @@ every corner, and then the project's own checks, then the same for the class-1 r
 | `scripts/check_layout` | SLVT share, utilization, outline and pin sides of the final database |
 | `scripts/check_clock` | insertion delay and skew of both clocks, with the macro clock pins |
 | `scripts/idle_power` | idle standard-cell power against the sustained run's, on the final netlist |
+| `scripts/mask_diff` | the metal-only revision's GDS against the base's, mask by mask, every change within the allowed masks (`make metal-masks`) |
+| `eco/wire_guard.tcl` | inside the metal-only ECO: every routed net outside the change keeps its base wire, shape by shape, at every round |
 | `scripts/deck_drc` | the kit's deck on the whole die, each rule's markers held to the flow's stock block and to sign-off's sample; `make deck-drc` and `make class-eco-deck-drc`, run on their own, since the deck takes about 80 minutes on this die |
 
 `scripts/path_excerpt` prints the worst path of each of sign-off's timing reports for the run records,
@@ -138,23 +163,37 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 | `flow/` | Yosys and OpenROAD scripts and the flow settings |
 | `scripts/` | the project's own checks |
 | `tests/` | inputs for the own checks, including damaged inputs that must fail |
-| `signoff/` | sign-off configuration of both revisions, the locked limits and the pending list |
-| `eco/` | the class-priority revision `hasp_arb_eco`: its RTL, model and bench patch, the physical ECO script and their make rules |
+| `signoff/` | sign-off configuration of the three revisions, the locked limits and the pending list |
+| `eco/` | the class-priority revision `hasp_arb_eco` and the metal-only revision `hasp_arb_metal`: their RTL, model and bench patches, the physical ECO scripts and their make rules |
 | `doc/` | plan, interface, design review and integration notes |
 | `runs/` | run table, run records and pictures |
 | `design.json` | design description read by sign-off |
 
 ## Status
 
-Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is not signed off. Its first
-run from an empty build folder, `e14_release` at 5375675 (runs/e14_release.rst), failed sign-off on all three
-revisions: the spare groups' tie cell and its net had one name, which stopped every check that reads the netlist
-through Yosys; the scan-shift and clock checks counted the tied spare flops; and the metal-only ECO script left the
-nets it held with no wire. Timing, routing, LVS, bench, coverage and mutants passed on the base and the class-1
-revision (setup +13.7 ps, hold +3.7 ps). The name and the two checks are fixed at the next commits; the metal-only ECO script is open. Release 1.0,
-below, stands at its own commit.
+Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is not yet released.
 
-Both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
+- Run `e15_release` (runs/e15_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone of a926eb6 with
+  an empty build folder, gave SIGNOFF PASS for `hasp_arb` (27 checks) and `hasp_arb_eco` (28), in both modes and
+  at every corner, and every own check of both passed. The spare tie name and the scan-shift and clock checks that
+  stopped run `e14_release` are fixed there.
+- Its metal-only revision, made by the ECO as it stood at a926eb6, left six corner-spacing markers between new
+  wires and held ones, which the router does not judge. 5b7b1e9 adds check and repair rounds to the ECO; the same
+  clone, moved to 5b7b1e9, redid only the metal-only stage and the revision's sign-off and own checks, and gave
+  SIGNOFF PASS for `hasp_arb_metal` (28 checks) with every own check passing. The ECO took two runs: in the first a
+  marker stayed at the fixed pin access of one spare NAND2, which the second passed over.
+- The views of all three revisions were built and read back in the same folder (VIEWS CHECK PASS each), and
+  their LEF files are equal byte for byte.
+- Not yet run on the 1.1 layouts: the whole-die deck on each revision, and `signoff run --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
+  candidate for release 1.1.
+- The flow now gives one layout: four tree-stage runs from one placed database, with address-space randomization
+  on and off, and two clean runs at two commits gave byte-identical databases from placement to the final
+  database (runs/e15_repeat.rst).
+- `signoff/pending` has no rows.
+
+Release 1.0, below, stands at its own commit.
+
+Release 1.0: both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave SIGNOFF PASS for both revisions, in both
 modes and at every corner, and every own check of both passed, the kit's deck over each whole die included:
 
@@ -172,8 +211,9 @@ the clone sign-off found no locked limits to compare against, so `lock` was not 
 Run `e12_release`, the same command at 3bb7242 on `e10_release`'s stage databases, gave another layout, and it
 too passed sign-off for both revisions (27 and 28 checks), `signoff run --release` (28 and 29), the views' read-back
 and the whole deck on both. The two runs differ from the tree stage on: the detailed placer mirrored one cell more
-in the clean run, and its global route read -28.7 ps against -27.9, so the flow is not repeatable to the byte from
-a given placement; what differs between runs was not traced. The ECO added 165 cells and moved, removed and resized
+in the clean run, and its global route read -28.7 ps against -27.9. The cause was the mirroring pass, whose order
+of equal-length nets followed their memory addresses; it runs in a session of its own since 7568a96, and a clean
+rebuild now gives one layout (runs/e15_repeat.rst). The ECO added 165 cells and moved, removed and resized
 none in both.
 
 Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/deck_drc` runs the whole deck over
