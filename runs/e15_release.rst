@@ -114,8 +114,9 @@ What was not run
   the run's folder (``make views-check``, ``make class-eco-views``, ``make metal-views``: VIEWS CHECK PASS each),
   and the three LEF files are equal byte for byte.
 * The release itself: the three revisions passed at two commits in one build folder, not from one ``make
-  signoff`` at one commit. A fresh clone of 5b7b1e9 with an empty build folder runs ``make signoff`` as the
-  release candidate.
+  signoff`` at one commit. A fresh clone of 5b7b1e9 with an empty build folder started ``make signoff`` as the
+  release candidate; it could not end within the session, and it was stopped in the pin access stage, its stage
+  databases up to there equal byte for byte to this run's (runs/e15_repeat.rst).
 
 Worst paths: runs/e15_release_paths.txt (base) and runs/e15_release_metal_paths.txt (metal-only revision, whose
 worst paths are the base's). Layout: runs/e15_release_layout.png, and the spares over the cells alone in

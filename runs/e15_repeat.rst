@@ -28,20 +28,29 @@ copy 3            off (``setarch -R``)     38,070            958b90625a1a299b...
 
 All four databases are equal byte for byte.
 
-Two clean runs
---------------
+Three clean runs
+----------------
 
-``e15_candidate`` (55f16a5) and ``e15_release`` (a926eb6) are each ``make signoff SIGNOFF_ARGS=--record`` in a
-fresh clone with an empty build folder, started an hour apart. a926eb6 changes only the metal-only ECO script, its
-stamp and a new test, so every base stage has the same inputs in both. Their stage databases compare as follows
-(SHA-256, first 16 digits):
+``e15_candidate`` (55f16a5), ``e15_release`` (a926eb6) and a third run at 5b7b1e9 are each ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, started over four hours. The later commits
+change only the metal-only ECO, its make rules, tests and documents, so every base stage has the same inputs in all
+three. Their stage databases compare as follows (SHA-256, first 16 digits); the third run was stopped in its pin
+access stage, to leave the machine to the whole-die deck.
 
-==================  ==================  ==================
-Stage database      ``e15_candidate``   ``e15_release``
-==================  ==================  ==================
-``place.odb``       b5c3edabde30ae0c    b5c3edabde30ae0c
-``cts.odb``         958b90625a1a299b    958b90625a1a299b
-``route_global``    a2cec1e0ae4eff9a    a2cec1e0ae4eff9a
-``route.odb``       c2d8da69d657104c    c2d8da69d657104c
-``eco.odb``         7f8afe2655b32491    7f8afe2655b32491
-==================  ==================  ==================
+==================  ==================  ==================  ==================
+Stage database      ``e15_candidate``   ``e15_release``     5b7b1e9
+==================  ==================  ==================  ==================
+``place.odb``       b5c3edabde30ae0c    b5c3edabde30ae0c    b5c3edabde30ae0c
+``cts.odb``         958b90625a1a299b    958b90625a1a299b    958b90625a1a299b
+``route_global``    a2cec1e0ae4eff9a    a2cec1e0ae4eff9a    a2cec1e0ae4eff9a
+``route.odb``       c2d8da69d657104c    c2d8da69d657104c    c2d8da69d657104c
+``eco.odb``         7f8afe2655b32491    7f8afe2655b32491    7f8afe2655b32491
+``eco_route.odb``   f7b6bcca5a091a08    f7b6bcca5a091a08    f7b6bcca5a091a08
+``final.odb``       f9e0565041144edb    f9e0565041144edb    not reached
+``final.def``       d82b8f565769b0b8    d82b8f565769b0b8    not reached
+``final.v``         a4461787daf43d71    a4461787daf43d71    not reached
+==================  ==================  ==================  ==================
+
+The final SPEF files differ only in their ``*DATE`` line. The two base GDS files differ in 1,116 bytes, and
+``scripts/mask_diff`` on them found no difference on any mask. So a clean rebuild gives
+one layout at the pinned thread counts, and the figures of either run stand for the other.
