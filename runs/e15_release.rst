@@ -107,9 +107,15 @@ runs/signoff.csv.
 What was not run
 ----------------
 
-* The whole-die deck on the 1.1 layouts. Two decks started side by side on the base and class-1 GDS, at four
-  copies each, took the machine's memory with the metal-only sign-off beside them; the kernel stopped one deck
-  copy and the sign-off, and the decks were stopped. The base's deck was started again alone.
+* The whole-die deck on the class-1 and metal-only revisions. Two decks started side by side on the base and
+  class-1 GDS, at four copies each, took the machine's memory with the metal-only sign-off beside them; the kernel
+  stopped one deck copy and the sign-off, and the decks were stopped. The base's deck, started again alone, passed:
+
+  ::
+
+      rules in the deck: 258; rules with markers: 16; markers: 9983; on rules that neither reference shows: 0;
+      klayout took 62.9 min for 29 of the 29 copies, 4 at a time
+      DECK DRC: PASS
 * ``signoff run --release`` on any revision of 1.1. The views of all three revisions were built and read back in
   the run's folder (``make views-check``, ``make class-eco-views``, ``make metal-views``: VIEWS CHECK PASS each),
   and the three LEF files are equal byte for byte.

@@ -18,7 +18,7 @@ runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
 | Release | Commit | Run | Verdicts |
 |---|---|---|---|
 | 1.0 | cecfd37 | `e12_clean` (runs/e12_release.rst) | SIGNOFF PASS `hasp_arb` (27 checks) and `hasp_arb_eco` (28); whole-die deck PASS on both |
-| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, and the whole-die deck and `--release` have not been run on 1.1 |
+| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, the whole-die deck has passed on the base only, and `--release` has not been run on 1.1 |
 
 ## Targets
 
@@ -26,8 +26,8 @@ Every figure below comes from run `e15_release` (runs/e15_release.rst): `make si
 a fresh clone of a926eb6 with an empty build folder, which built the base, signed it off with its own checks, made
 the class-1 ECO from its final database and signed that off with its own checks. Timing is judged at SS (0.63 V,
 100 C) with 5% OCV, and hold at FF and TT as well. Paths through the register files and the power figures rest on
-their typical-only view and are estimates. The whole-die deck figures are those of release 1.0 (`e12_clean`,
-597ed38); the deck has not been run on the 1.1 layout.
+their typical-only view and are estimates. The whole-die deck ran on the base's GDS of `e15_release` after the run,
+by `scripts/deck_drc` on its own.
 
 Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
@@ -43,7 +43,7 @@ Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable 
 | Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 288.6 to 353.6 ps at SS, 65.0 ps spread; 171.7 to 216.8 ps at FF | a926eb6 | `scripts/check_clock` on the sign-off parasitics, `e15_release` |
 | Global-route overflow | none | none | a926eb6 | `e15_release` |
 | Detailed route | no violations | 0 markers, 0 opens | a926eb6 | sign-off `routing`, `e15_release` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): not run on this layout; release 1.0's passed | a926eb6 | sign-off `drc`, `e15_release` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): PASS, all 258 rules ran; the 16 rules with markers (9,983) are broken by the stock block or in sign-off's sample | a926eb6 | sign-off `drc`, `scripts/deck_drc` on the base GDS of `e15_release` |
 | Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,935 after routing, 3,760 of them hold buffers and 840 spare cells (`make cell-count`) | a926eb6 | sign-off, `e15_release` |
 | Utilization | 47% at placement | 47.7% after placement repair; 49.9% routed (cells and macros over the core) | a926eb6 | `make floorplan-check`, sign-off, `e15_release` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
@@ -184,7 +184,9 @@ Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal
   marker stayed at the fixed pin access of one spare NAND2, which the second passed over.
 - The views of all three revisions were built and read back in the same folder (VIEWS CHECK PASS each), and
   their LEF files are equal byte for byte.
-- Not yet run on the 1.1 layouts: the whole-die deck on each revision, and `signoff run --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
+- The whole-die deck passed on the base's GDS of `e15_release` (all 258 rules ran, 63 minutes on four copies at a
+  time). Not yet run on the 1.1 layouts: the deck on the class-1 and metal-only revisions, and `signoff run
+  --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
   candidate for release 1.1.
 - The flow now gives one layout: four tree-stage runs from one placed database, with address-space randomization
   on and off, and two clean runs at two commits gave byte-identical databases from placement to the final
