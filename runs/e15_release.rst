@@ -107,7 +107,9 @@ runs/signoff.csv.
 What was not run
 ----------------
 
-* The whole-die deck on the class-1 and metal-only revisions. Two decks started side by side on the base and
+* The whole-die deck on the class-1 revision. The metal-only revision's deck, run alone after the base's at seven
+  copies at a time, passed (258 rules, 16 with markers, 9,986 markers, none on a rule that neither reference shows;
+  52.9 minutes). Two decks started side by side on the base and
   class-1 GDS, at four copies each, took the machine's memory with the metal-only sign-off beside them; the kernel
   stopped one deck copy and the sign-off, and the decks were stopped. The base's deck, started again alone, passed:
 

@@ -72,3 +72,4 @@ cts,,,,,,,55f16a5,e15_repeat,,
 signoff_metal,13.7,,3.7,0,0,10562.6,5b7b1e9,e15_release_metal,24.0,3.7
 repeat,,,,,,,5b7b1e9,e15_repeat_third,,
 deck_drc,,,,,0,,a926eb6,e15_release,,
+deck_drc,,,,,0,,5b7b1e9,e15_release_metal,,

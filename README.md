@@ -18,7 +18,7 @@ runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
 | Release | Commit | Run | Verdicts |
 |---|---|---|---|
 | 1.0 | cecfd37 | `e12_clean` (runs/e12_release.rst) | SIGNOFF PASS `hasp_arb` (27 checks) and `hasp_arb_eco` (28); whole-die deck PASS on both |
-| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, the whole-die deck has passed on the base only, and `--release` has not been run on 1.1 |
+| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, the whole-die deck has passed on the base and the metal-only revision but not yet on the class-1 revision, and `--release` has not been run on 1.1 |
 
 ## Targets
 
@@ -77,6 +77,7 @@ passed.
 | Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | 5b7b1e9 | sign-off, `e15_release` |
 | Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | 5b7b1e9 | sign-off `routing`, the ECO's wire comparison, `e15_release` |
 | Other sign-off checks | as the base | all pass (clocks, drop 0.92%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | 5b7b1e9 | sign-off, `e15_release` |
+| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 5b7b1e9 | `scripts/deck_drc` on the revision's GDS of `e15_release` |
 | Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | 5b7b1e9 | `e15_release` |
 
 ## Build and test
@@ -184,9 +185,9 @@ Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal
   marker stayed at the fixed pin access of one spare NAND2, which the second passed over.
 - The views of all three revisions were built and read back in the same folder (VIEWS CHECK PASS each), and
   their LEF files are equal byte for byte.
-- The whole-die deck passed on the base's GDS of `e15_release` (all 258 rules ran, 63 minutes on four copies at a
-  time). Not yet run on the 1.1 layouts: the deck on the class-1 and metal-only revisions, and `signoff run
-  --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
+- The whole-die deck passed on the base's and the metal-only revision's GDS of `e15_release` (all 258 rules ran
+  on each; 9,983 and 9,986 markers, all in the 16 rules that the stock block breaks or sign-off's sample shows).
+  Not yet run on the 1.1 layouts: the deck on the class-1 revision, and `signoff run --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
   candidate for release 1.1.
 - The flow now gives one layout: four tree-stage runs from one placed database, with address-space randomization
   on and off, and two clean runs at two commits gave byte-identical databases from placement to the final
