@@ -467,12 +467,14 @@ proc bank_candidates {macro} {
       lappend target [dict get $::bank_rounds $round $kind]
       lappend inverse [expr {[dict get $::bank_rounds $round $kind] ^ $::sim_mask}]
     }
-    foreach net [lsort -unique $cone] {
-      set value [dict get $values [$net getName]]
+    # In the order of the names: handles sort by the addresses that the run was given, and the search below
+    # keeps the first of the cheapest sets that it meets
+    foreach name [lsort -unique [lmap net $cone {$net getName}]] {
+      set value [dict get $values $name]
       if {$value eq $target} {
-        lappend candidates [list [$net getName] net 1 $kind]
+        lappend candidates [list $name net 1 $kind]
       } elseif {$value eq $inverse} {
-        lappend candidates [list [$net getName] net 0 $kind]
+        lappend candidates [list $name net 0 $kind]
       }
     }
   }
@@ -865,7 +867,7 @@ proc sweep {nets} {
       set inst [$driver getInst]
       foreach pin [$inst getITerms] {
         if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-          lappend next [$pin getNet]
+          lappend next [[$pin getNet] getName]
         }
       }
       set ::added [lsearch -all -inline -not -exact $::added $inst]
@@ -874,7 +876,15 @@ proc sweep {nets} {
       odb::dbNet_destroy $net
       incr removed
     }
-    set nets [lsort -unique $next]
+    # Kept by name, in the order of the names as above, since this pass may have destroyed a net that it met
+    # as an input
+    set nets {}
+    foreach name [lsort -unique $next] {
+      set net [$::block findNet $name]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
   }
   return $removed
 }
