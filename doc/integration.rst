@@ -7,17 +7,22 @@ three revisions with the same outline, pins and supply: the base ``hasp_arb``, t
 and the metal-only ECO ``hasp_arb_metal``. The outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x
 138.24 um with a 2.16 um margin).
 
-The base and the class-1 revision passed sign-off (SIGNOFF PASS, 27 and 28 checks) and their own checks in run
-``e15_release``, one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit a926eb6 with an empty build
-folder. It built the base, signed it off, made the class-1 ECO from the base's final database and signed that off.
-The metal-only revision was made from the same base database and signed off in the same build folder at commit
-5b7b1e9, which changes only the metal-only ECO and its make rules. Its sign-off there gave SIGNOFF PASS (28 checks), and its own checks passed.
+Release 1.1 is run ``e16_release``: one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit dfbb882
+with an empty build folder built the base, signed it off, made the class-1 ECO and the metal-only ECO from the base's
+final database and signed each off (SIGNOFF PASS, 27, 28 and 28 checks), with every own check passing.
+``signoff run --release`` passed on each revision's databases, and the views of each were built and read back
+there (VIEWS CHECK PASS; the three LEF files are equal byte for byte).
 
-Every figure below that comes from a layout was taken from ``e15_release`` and from the views that ``make
-views-check`` and ``make class-eco-views`` built and read back from its two routed databases, except where a figure
-names another run. The views were built after the move to 5b7b1e9, which leaves the view scripts as they were. The
-kit's deck over the whole die passed on both revisions of run ``e12_clean`` (release 1.0) and has no result yet on
-the layouts of ``e15_release``.
+The figures below that come from a layout were taken from run ``e15_release`` (a926eb6, with the metal-only
+revision at 5b7b1e9) and from the views that ``make views-check``, ``make class-eco-views`` and ``make
+metal-views`` built and read back from its routed databases, except where a figure names another run. Release 1.1's
+base final database is byte for byte that of ``e15_release``, and its metal-only GDS has no mask difference from
+``e15_release``'s, so their figures are the release's. Its class-1 revision differs from ``e15_release``'s in one
+patch net of bank 15 (runs/e16_release.rst): its sign-off slacks are within 0.1 ps of ``e15_release``'s, and the
+class-1 figures below are ``e15_release``'s. The kit's deck over the whole die passed on the three layouts of
+release 1.1 (on the class-1 GDS itself, and on the base and metal-only GDS of ``e15_release``, which have the same
+masks).
+
 Items still open are marked open.
 
 
@@ -374,4 +379,3 @@ Open items
 * Chain lengths and order, from scan stitching.
 * Capture timing, and a ``shift`` mode model with arcs on ``scan_en``.
 * The metal-only revision's models in the boundary margins.
-* The kit's deck over the whole die on the layouts of ``e15_release``.

@@ -73,3 +73,13 @@ signoff_metal,13.7,,3.7,0,0,10562.6,5b7b1e9,e15_release_metal,24.0,3.7
 repeat,,,,,,,5b7b1e9,e15_repeat_third,,
 deck_drc,,,,,0,,a926eb6,e15_release,,
 deck_drc,,,,,0,,5b7b1e9,e15_release_metal,,
+signoff,13.7,,3.7,0,0,10562.6,dfbb882,e16_release,24.0,3.7
+signoff,13.7,,3.7,0,0,10581.8,dfbb882,e16_release_eco,24.0,3.7
+signoff_metal,13.7,,3.7,0,0,10562.6,dfbb882,e16_release_metal,24.0,3.7
+release,13.7,,3.7,0,0,10562.6,dfbb882,e16_release,24.0,3.7
+release,13.7,,3.7,0,0,10581.8,dfbb882,e16_release_eco,24.0,3.7
+release,13.7,,3.7,0,0,10562.6,dfbb882,e16_release_metal,24.0,3.7
+deck_drc,,,,,0,,dfbb882,e16_release_eco,,
+deck_drc,,,,,0,,a926eb6,e15_release_eco,,
+repeat,,,,,,,7f8bfc5,e16_class_repeat,,
+signoff,13.7,,3.7,0,0,10581.8,7f8bfc5,e16_class_fixed,24.0,3.7

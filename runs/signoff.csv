@@ -34,10 +34,10 @@ hasp_arb_eco,hold_slack_ns,0.003677
 hasp_arb_eco,max_delays_ns,15.2
 hasp_arb_eco,period_ns,1.2
 hasp_arb_eco,power_mw,112.38
-hasp_arb_eco,setup_slack_ns,0.01373
+hasp_arb_eco,setup_slack_ns,0.013705
 hasp_arb_eco,synth_cells,81075
 hasp_arb_eco,timed_endpoints,32560
-hasp_arb_eco,wire_length_um,620604
+hasp_arb_eco,wire_length_um,620608
 hasp_arb_metal,bench_grants_per_slot,32
 hasp_arb_metal,bench_idle_end_ns,2107.2
 hasp_arb_metal,bench_idle_start_ns,187.2

@@ -8,7 +8,8 @@ instances.
 
 ![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e15_release_layout.png)
 
-The picture is the final layout of the base in run `e15_release` (commit a926eb6), 213.84 by 142.56 um of die,
+The picture is the final layout of the base in run `e15_release` (commit a926eb6), whose final database release
+1.1's run `e16_release` rebuilt byte for byte, 213.84 by 142.56 um of die,
 with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
 Its 56 groups of spare cells are hidden by the wires there, so they are drawn apart, over the cells alone, in
 runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
@@ -18,67 +19,68 @@ runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
 | Release | Commit | Run | Verdicts |
 |---|---|---|---|
 | 1.0 | cecfd37 | `e12_clean` (runs/e12_release.rst) | SIGNOFF PASS `hasp_arb` (27 checks) and `hasp_arb_eco` (28); whole-die deck PASS on both |
-| 1.1 | not yet | `e15_release` (runs/e15_release.rst) | at a926eb6 from an empty build folder: SIGNOFF PASS `hasp_arb` (27) and `hasp_arb_eco` (28); at 5b7b1e9 in the same folder: SIGNOFF PASS `hasp_arb_metal` (28). Views of all three built and read back. Not released, since the three revisions have not passed from one `make signoff` at one commit, the whole-die deck has passed on the base and the metal-only revision but not yet on the class-1 revision, and `--release` has not been run on 1.1 |
+| 1.1 | dfbb882 | `e16_release` (runs/e16_release.rst) | one `make signoff` from an empty build folder: SIGNOFF PASS `hasp_arb` (27 checks), `hasp_arb_eco` (28) and `hasp_arb_metal` (28), every own check passing; `signoff run --release` PASS on each (28, 29, 29); views of each built and read back; whole-die deck PASS on each layout (the class-1 GDS itself; the base and metal-only GDS have no mask difference from those of `e15_release`, whose decks passed) |
 
 ## Targets
 
-Every figure below comes from run `e15_release` (runs/e15_release.rst): `make signoff SIGNOFF_ARGS=--record` on
-a fresh clone of a926eb6 with an empty build folder, which built the base, signed it off with its own checks, made
-the class-1 ECO from its final database and signed that off with its own checks. Timing is judged at SS (0.63 V,
-100 C) with 5% OCV, and hold at FF and TT as well. Paths through the register files and the power figures rest on
-their typical-only view and are estimates. The whole-die deck ran on the base's GDS of `e15_release` after the run,
-by `scripts/deck_drc` on its own.
+Every figure below comes from run `e16_release` (runs/e16_release.rst), release 1.1: `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with an empty build folder, which built the base, signed it off
+with its own checks, made the class-1 and the metal-only ECO from its final database and signed each off with its
+own checks. Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through the
+register files and the power figures rest on their typical-only view and are estimates. The whole-die deck ran on
+the class-1 GDS of `e16_release` by `scripts/deck_drc` on its own; the base and metal-only GDS have no mask
+difference from those of `e15_release`, on which it ran.
 
 Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | a926eb6 | sign-off bench `test=workload`, `e15_release` |
-| Uncontended latency | at most 18 cycles | 15 | a926eb6 | sign-off bench `test=latency`, `e15_release` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +13.7 ps | a926eb6 | sign-off, `e15_release` |
-| Hold | 10 ps uncertainty | met, +24.0 ps at SS, +14.3 ps at TT, +3.7 ps at FF | a926eb6 | sign-off, `e15_release` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | a926eb6 | sign-off, `e15_release` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | a926eb6 | sign-off, `e15_release` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 33.0 ps, port registers within 35.1 ps | a926eb6 | sign-off, `e15_release` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 288.6 to 353.6 ps at SS, 65.0 ps spread; 171.7 to 216.8 ps at FF | a926eb6 | `scripts/check_clock` on the sign-off parasitics, `e15_release` |
-| Global-route overflow | none | none | a926eb6 | `e15_release` |
-| Detailed route | no violations | 0 markers, 0 opens | a926eb6 | sign-off `routing`, `e15_release` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): PASS, all 258 rules ran; the 16 rules with markers (9,983) are broken by the stock block or in sign-off's sample | a926eb6 | sign-off `drc`, `scripts/deck_drc` on the base GDS of `e15_release` |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,935 after routing, 3,760 of them hold buffers and 840 spare cells (`make cell-count`) | a926eb6 | sign-off, `e15_release` |
-| Utilization | 47% at placement | 47.7% after placement repair; 49.9% routed (cells and macros over the core) | a926eb6 | `make floorplan-check`, sign-off, `e15_release` |
+| Throughput | at least 32 grants per slot | 32.000 | dfbb882 | sign-off bench `test=workload`, `e16_release` |
+| Uncontended latency | at most 18 cycles | 15 | dfbb882 | sign-off bench `test=latency`, `e16_release` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +13.7 ps | dfbb882 | sign-off, `e16_release` |
+| Hold | 10 ps uncertainty | met, +24.0 ps at SS, +14.3 ps at TT, +3.7 ps at FF | dfbb882 | sign-off, `e16_release` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | dfbb882 | sign-off, `e16_release` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | dfbb882 | sign-off, `e16_release` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 33.0 ps, port registers within 35.1 ps | dfbb882 | sign-off, `e16_release` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 288.6 to 353.6 ps at SS, 65.0 ps spread; 171.7 to 216.8 ps at FF | dfbb882 | `scripts/check_clock` on the sign-off parasitics, `e16_release` |
+| Global-route overflow | none | none | dfbb882 | `e16_release` |
+| Detailed route | no violations | 0 markers, 0 opens | dfbb882 | sign-off `routing`, `e16_release` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): PASS, all 258 rules ran; the 16 rules with markers (9,983) are broken by the stock block or in sign-off's sample | dfbb882 (deck: a926eb6) | sign-off `drc`, `scripts/deck_drc` on the base GDS of `e15_release`, which has no mask difference from `e16_release`'s |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,935 after routing, 3,760 of them hold buffers and 840 spare cells (`make cell-count`) | dfbb882 | sign-off, `e16_release` |
+| Utilization | 47% at placement | 47.7% after placement repair; 49.9% routed (cells and macros over the core) | dfbb882 | `make floorplan-check`, sign-off, `e16_release` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 89,935 (LVT 27.9%, RVT 72.1%) | a926eb6 | `scripts/check_layout` on the final database, `e15_release` |
-| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | a926eb6 | sign-off, `e15_release` |
-| Idle standard-cell power | at most 15% of the sustained run's | 10.8%, 3.266 of 30.239 mW at TT (estimate) | a926eb6 | `scripts/idle_power` on the sign-off parasitics, `e15_release` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | a926eb6 | sign-off, `e15_release` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | a926eb6 | sign-off, `e15_release` |
+| SLVT cells | at most 35% | 0% of 89,935 (LVT 27.9%, RVT 72.1%) | dfbb882 | `scripts/check_layout` on the final database, `e16_release` |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | dfbb882 | sign-off, `e16_release` |
+| Idle standard-cell power | at most 15% of the sustained run's | 10.8%, 3.266 of 30.239 mW at TT (estimate) | dfbb882 | `scripts/idle_power` on the sign-off parasitics, `e16_release` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | dfbb882 | sign-off, `e16_release` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | dfbb882 | sign-off, `e16_release` |
 
 Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF PASS, 28
 checks passed.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | a926eb6 | sign-off, `e15_release` |
-| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 430 nets rerouted | a926eb6 | sign-off `frozen` and goals, `e15_release` |
-| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes | a926eb6 | sign-off, `e15_release` |
-| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | a926eb6 | sign-off, `e15_release` |
-| Other sign-off checks | as the base | all pass (clocks 33.0 ps and 35.1 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | a926eb6 | sign-off, `e15_release` |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | a926eb6 | `e15_release` |
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | dfbb882 | sign-off, `e16_release` |
+| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 431 nets rerouted | dfbb882 | sign-off `frozen` and goals, `e16_release` |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes | dfbb882 | sign-off, `e16_release` |
+| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | dfbb882 | sign-off, `e16_release` |
+| Other sign-off checks | as the base | all pass (clocks 33.0 ps and 35.1 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | dfbb882 | sign-off, `e16_release` |
+| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers (10,015) are broken by the stock block or in sign-off's sample | dfbb882 | `scripts/deck_drc` on the revision's GDS of `e16_release` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | dfbb882 | `e16_release` |
 
 Metal-only revision `hasp_arb_metal`, spare cells of the base rewired by eco/read_only_error.tcl on the base's
-final database of `e15_release`, made and signed off in the same build folder at 5b7b1e9: SIGNOFF PASS, 28 checks
-passed.
+final database in the same run: SIGNOFF PASS, 28 checks passed.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Function | a write to a read-only register gets ERROR and has no effect, all else as the base | sign-off `bench` (the revision's read-only run among them), `gatesim` and `equiv` against the patched RTL pass | 5b7b1e9 | sign-off, `e15_release` |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 15 nets routed, 6 spare cells in use | 5b7b1e9 | sign-off `frozen` and goals, `make metal-spares`, `e15_release` |
-| Masks | as few as the change allows, never M8, M9 or their vias | M1, V1, M2, V2 and M3 change; every other mask unchanged | 5b7b1e9 | `make metal-masks`, sign-off `frozen` with the unchanged layers, `e15_release` |
-| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | 5b7b1e9 | sign-off, `e15_release` |
-| Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | 5b7b1e9 | sign-off `routing`, the ECO's wire comparison, `e15_release` |
-| Other sign-off checks | as the base | all pass (clocks, drop 0.92%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | 5b7b1e9 | sign-off, `e15_release` |
-| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 5b7b1e9 | `scripts/deck_drc` on the revision's GDS of `e15_release` |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | 5b7b1e9 | `e15_release` |
+| Function | a write to a read-only register gets ERROR and has no effect, all else as the base | sign-off `bench` (the revision's read-only run among them), `gatesim` and `equiv` against the patched RTL pass | dfbb882 | sign-off, `e16_release` |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 15 nets routed, 6 spare cells in use | dfbb882 | sign-off `frozen` and goals, `make metal-spares`, `e16_release` |
+| Masks | as few as the change allows, never M8, M9 or their vias | M1, V1, M2, V2 and M3 change; every other mask unchanged | dfbb882 | `make metal-masks`, sign-off `frozen` with the unchanged layers, `e16_release` |
+| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | dfbb882 | sign-off, `e16_release` |
+| Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | dfbb882 | sign-off `routing`, the ECO's wire comparison, `e16_release` |
+| Other sign-off checks | as the base | all pass (clocks, drop 0.92%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | dfbb882 | sign-off, `e16_release` |
+| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 5b7b1e9 | `scripts/deck_drc` on the revision's GDS of `e15_release`, which has no mask difference from `e16_release`'s |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | dfbb882 | `e16_release` |
 
 ## Build and test
 
@@ -172,26 +174,31 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 
 ## Status
 
-Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is not yet released.
+Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is released at dfbb882.
 
-- Run `e15_release` (runs/e15_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone of a926eb6 with
-  an empty build folder, gave SIGNOFF PASS for `hasp_arb` (27 checks) and `hasp_arb_eco` (28), in both modes and
-  at every corner, and every own check of both passed. The spare tie name and the scan-shift and clock checks that
-  stopped run `e14_release` are fixed there.
-- Its metal-only revision, made by the ECO as it stood at a926eb6, left six corner-spacing markers between new
-  wires and held ones, which the router does not judge. 5b7b1e9 adds check and repair rounds to the ECO; the same
-  clone, moved to 5b7b1e9, redid only the metal-only stage and the revision's sign-off and own checks, and gave
-  SIGNOFF PASS for `hasp_arb_metal` (28 checks) with every own check passing. The ECO took two runs: in the first a
-  marker stayed at the fixed pin access of one spare NAND2, which the second passed over.
-- The views of all three revisions were built and read back in the same folder (VIEWS CHECK PASS each), and
-  their LEF files are equal byte for byte.
-- The whole-die deck passed on the base's and the metal-only revision's GDS of `e15_release` (all 258 rules ran
-  on each; 9,983 and 9,986 markers, all in the 16 rules that the stock block breaks or sign-off's sample shows).
-  Not yet run on the 1.1 layouts: the deck on the class-1 revision, and `signoff run --release` on the three. A run of `make signoff` at 5b7b1e9 from an empty build folder is the
-  candidate for release 1.1.
-- The flow now gives one layout: four tree-stage runs from one placed database, with address-space randomization
-  on and off, and two clean runs at two commits gave byte-identical databases from placement to the final
-  database (runs/e15_repeat.rst).
+- Run `e16_release` (runs/e16_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with
+  an empty build folder, gave SIGNOFF PASS for `hasp_arb` (27 checks), `hasp_arb_eco` (28) and `hasp_arb_metal`
+  (28), in both modes and at every corner, and every own check of the three passed, in 207 minutes. In the same
+  folder, `signoff run --release` passed on each revision's databases (28, 29 and 29 checks), and the views of each
+  were built and read back (VIEWS CHECK PASS; the three LEF files are equal). `signoff run --only lock` in the
+  project's checkout passed for all three.
+- The whole-die deck passed on the class-1 GDS of `e16_release` (258 rules, 16 with markers, 10,015 markers, none
+  on a rule that neither reference shows). The run's base and metal-only GDS have no mask difference from those of
+  `e15_release`, whose decks passed.
+- The base's stage databases of `e16_release` are byte for byte those of `e15_release`, from synthesis to the
+  final database, as in the earlier clean runs of runs/e15_repeat.rst. The metal-only revision's DEF is equal line
+  for line and its GDS has no mask difference; its database differs in bytes that neither carries, not traced.
+- The class-1 revision was not repeatable at dfbb882: `e15_release` and `e16_release` patched bank 15's operand on
+  two different nets of equal cost, since the ECO script sorted net handles, whose order follows the addresses of
+  each run. Both layouts are signed off by their own runs. 7f8bfc5, after the release, takes those nets in the order
+  of their names; four runs of the changed script from the same base database gave byte-identical databases.
+  Run `e16_class_fixed`, the class-1 stages of
+  7f8bfc5 redone in a copy of `e16_release`'s folder, gave SIGNOFF PASS for `hasp_arb_eco` (29 checks with
+  `record`) with its own checks passing; its whole-die deck
+  had not ended when this was committed.
+- The base flow's second pin-access round also orders a few nets by handle (flow/access.tcl). Three clean runs gave
+  the same base, and it was left unchanged so as not to alter the released base.
+- `.ci/run` on a fresh clone of 7f8bfc5 with an empty HOME passed its 14 steps in 1,025 s.
 - `signoff/pending` has no rows.
 
 Release 1.0, below, stands at its own commit.
@@ -216,7 +223,7 @@ too passed sign-off for both revisions (27 and 28 checks), `signoff run --releas
 and the whole deck on both. The two runs differ from the tree stage on: the detailed placer mirrored one cell more
 in the clean run, and its global route read -28.7 ps against -27.9. The cause was the mirroring pass, whose order
 of equal-length nets followed their memory addresses; it runs in a session of its own since 7568a96, and a clean
-rebuild now gives one layout (runs/e15_repeat.rst). The ECO added 165 cells and moved, removed and resized
+rebuild now gives one base layout (runs/e15_repeat.rst), and one class-1 layout since 7f8bfc5 (runs/e16_release.rst). The ECO added 165 cells and moved, removed and resized
 none in both.
 
 Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/deck_drc` runs the whole deck over
