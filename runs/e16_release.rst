@@ -107,7 +107,8 @@ fourth byte-identical one. It gave SIGNOFF PASS for ``hasp_arb_eco`` (29 checks:
 this run's rows, within their bounds; ``lock`` not applicable in the copy), setup +13.7 ps at SS, hold +24.0,
 +14.3 and +3.7 ps at SS, TT and FF, 165 cells added and none moved, removed or resized, 437 nets routed again by
 sign-off's count; x-check, scan shift, layout, clock and idle power (0.108: 3.269 of 30.257 mW) passed. The
-whole-die deck on its GDS had not ended when this record was committed. A clean rebuild of 7f8bfc5 is expected to
+whole-die deck on its GDS, run alone at seven copies afterwards, passed (DECK DRC PASS, all 258 rules ran, 16 with
+markers, 10,035 markers, none on a rule that neither reference shows; 54.3 minutes). A clean rebuild of 7f8bfc5 is expected to
 give this layout, since its base is the same, its ECO database was the same in four runs, and the later stages are
 the flow's, which gave the same databases in every clean run; no clean run of 7f8bfc5 was made. Release 1.1 stays at
 dfbb882 with this run's class-1 layout.

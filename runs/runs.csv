@@ -83,3 +83,4 @@ deck_drc,,,,,0,,dfbb882,e16_release_eco,,
 deck_drc,,,,,0,,a926eb6,e15_release_eco,,
 repeat,,,,,,,7f8bfc5,e16_class_repeat,,
 signoff,13.7,,3.7,0,0,10581.8,7f8bfc5,e16_class_fixed,24.0,3.7
+deck_drc,,,,,0,,7f8bfc5,e16_class_fixed,,

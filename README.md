@@ -195,7 +195,7 @@ Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal
   Run `e16_class_fixed`, the class-1 stages of
   7f8bfc5 redone in a copy of `e16_release`'s folder, gave SIGNOFF PASS for `hasp_arb_eco` (29 checks with
   `record`) with its own checks passing; its whole-die deck
-  had not ended when this was committed.
+  passed (258 rules, 16 with markers, 10,035 markers, none on a rule that neither reference shows).
 - The base flow's second pin-access round also orders a few nets by handle (flow/access.tcl). Three clean runs gave
   the same base, and it was left unchanged so as not to alter the released base.
 - `.ci/run` on a fresh clone of 7f8bfc5 with an empty HOME passed its 14 steps in 1,025 s.
