@@ -42,6 +42,11 @@ set handle [open $reports/${stage}_metrics.txt a]
 puts $handle "overflow_gcells $overflow"
 close $handle
 
+# OVERFLOW
+if {$overflow > 0} {
+  error "global route left $overflow congested cells"
+}
+
 # PICTURES
 if {[gui::enabled]} {
   source [file join [file dirname [info script]] images.tcl]

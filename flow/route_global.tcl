@@ -30,8 +30,7 @@ if {$::env(ROUTE_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS) \
     -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
   detailed_placement
-  # The rerouted nets can leave a few congested cells, which the overflow limit below judges rather than
-  # the router's own error
+  # The overflow judgement below stops the flow, after the database is written
   grt::set_allow_congestion 1
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/route_congestion.rpt
   global_connect
@@ -48,12 +47,9 @@ if {[file exists $reports/route_congestion.rpt]} {
 # still leaves it to look at
 write_db $::env(STAGE_OUTPUT)
 
-# A few congested cells are left to the detailed router rather than stopping the flow, and
-# sign-off judges the routed result
-if {$overflow > $::env(GRT_OVERFLOW_LIMIT)} {
+# OVERFLOW
+if {$overflow > 0} {
   error "global route left $overflow congested cells"
-} elseif {$overflow > 0} {
-  puts "WARNING: global route left $overflow congested cells"
 }
 
 estimate_parasitics -global_routing

@@ -102,7 +102,9 @@ module ahb_slave (
   end
 
   // RESPONSE
-  assign busy = snapshot_request || snapshot_acknowledge_sync;
+  // An acknowledge held in core reset is not counted as busy, since clk may stop there with it set and the
+  // counters take no copy in reset.
+  assign busy = snapshot_request || (snapshot_acknowledge_sync && !core_reset_sync);
   assign counter_read = !data_write && !data_illegal && data_register >= FIRST_COUNTER;
   assign snapshot_write = data_phase && data_write && !data_illegal && data_register == SNAPSHOT;
   assign snapshot_wait = snapshot_write && snapshot_step != SNAPSHOT_RESPOND;
@@ -125,7 +127,8 @@ module ahb_slave (
   // SNAPSHOT WRITE
   // Bit 0 of the data is taken at the end of the first data-phase cycle, so that no response
   // depends on ahb_hwdata within a cycle. A write dropped by AHB reset leaves its request to
-  // finish the handshake on its own.
+  // finish the handshake on its own. A write that sees the core in reset stops waiting on clk,
+  // which may stop there, and ends with ERROR.
   always_ff @(posedge hclk) begin
     if (in_reset)
       snapshot_step <= SNAPSHOT_SAMPLE;
@@ -135,10 +138,12 @@ module ahb_slave (
           if (snapshot_write)
             snapshot_step <= (ahb_hwdata[0] && ready_sync) ? SNAPSHOT_QUEUE : SNAPSHOT_RESPOND;
         SNAPSHOT_QUEUE:
-          if (!busy)
+          if (core_reset_sync)
+            snapshot_step <= SNAPSHOT_RESPOND;
+          else if (!busy)
             snapshot_step <= SNAPSHOT_HANDSHAKE;
         SNAPSHOT_HANDSHAKE:
-          if (snapshot_acknowledge_sync)
+          if (snapshot_acknowledge_sync || core_reset_sync)
             snapshot_step <= SNAPSHOT_RESPOND;
         SNAPSHOT_RESPOND:
           if (!snapshot_refused || error_second)
@@ -154,14 +159,17 @@ module ahb_slave (
       snapshot_refused <= ahb_hwdata[0] && !ready_sync;
     else if (snapshot_step == SNAPSHOT_HANDSHAKE && snapshot_acknowledge_sync)
       snapshot_refused <= !snapshot_done;
+    else if ((snapshot_step == SNAPSHOT_QUEUE || snapshot_step == SNAPSHOT_HANDSHAKE) && core_reset_sync)
+      snapshot_refused <= 1'b1;
   end
 
   // SNAPSHOT REQUEST
-  // A request falls once its acknowledge has crossed back, in AHB reset too, so a reset alone
-  // neither starts a copy nor leaves busy set. With the core also in reset it is cleared at
-  // once, which sets the handshake after power-up.
+  // A request falls once its acknowledge has crossed back, in AHB reset too, so an AHB reset
+  // alone neither starts a copy nor leaves busy set. It also falls as soon as the core is seen
+  // in reset, which sets the handshake after power-up. A level of it still in the clk
+  // synchronizer then reaches the counters while they are in reset, so it takes no copy.
   always_ff @(posedge hclk) begin
-    if (snapshot_acknowledge_sync || (in_reset && core_reset_sync))
+    if (snapshot_acknowledge_sync || core_reset_sync)
       snapshot_request <= 1'b0;
     else if (!in_reset && snapshot_step == SNAPSHOT_QUEUE && !busy)
       snapshot_request <= 1'b1;

@@ -11,6 +11,8 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 [[timing.clock]]
 name = ["clk"]
@@ -78,3 +80,8 @@ max = 18
 [[goal]]
 figure = "die_area_um2"
 max = 30486
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.4

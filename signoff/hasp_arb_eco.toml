@@ -55,13 +55,13 @@ reason = "STATUS.ready and the core reset state are levels, each reaching hclk t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb.snapshot_request_reg", "u_counters.snapshot_acknowledge_reg"]
-reason = "the snapshot request and acknowledge are the levels of a four-phase handshake, each crossing through a two-flop synchronizer"
+reason = "the snapshot request and acknowledge are the levels of a four-phase handshake, each crossing through a two-flop synchronizer, and the request also falls once the core is seen in reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot_data[*]_reg"]
 to = ["ahb_hrdata"]
-reason = "the held snapshot is loaded only at the edge at which the acknowledge rises, and the AHB read mux passes it only while busy is 0, that is while the request and the synchronized acknowledge are both 0"
+reason = "the held snapshot is loaded only at the edge at which the acknowledge rises with the counters out of reset, and the AHB read mux passes it only while busy is 0, that is while the request is 0 and the synchronized acknowledge is 0 or the core is seen in reset, in which no copy is taken"
 
 [[crossing]]
 scheme = "qualified"
