@@ -22,7 +22,7 @@
    output logic [31:0]  port_enable,
    output logic         snapshot_request
  );
-@@ -191,6 +192,13 @@
+@@ -199,6 +200,13 @@
  
    always_ff @(posedge register_clk) begin
      if (in_reset)
@@ -36,7 +36,7 @@
        port_enable <= 32'd0;
      else if (register_write && data_register == PORT_ENABLE)
        port_enable <= ahb_hwdata;
-@@ -207,7 +215,7 @@
+@@ -215,7 +223,7 @@
  
    always_comb begin
      case (data_register)
@@ -348,7 +348,7 @@
  
    // RUN SETTINGS
    string test_name;
-@@ -124,7 +125,8 @@
+@@ -132,7 +133,8 @@
  
    always @(posedge clk) begin
      last_clk_rise = $realtime;
@@ -358,7 +358,7 @@
      sb.note_ready();
  
      // Outputs are judged from the third edge of a core reset on, when they must have been cleared
-@@ -865,9 +867,9 @@
+@@ -873,9 +875,9 @@
      expect_register(CONTROL_ADDRESS, 0);
      expect_register(PORT_ENABLE_ADDRESS, 0);
      expect_register(SNAPSHOT_ADDRESS, 0);
@@ -370,7 +370,7 @@
      expect_register(CONTROL_ADDRESS, 0);
      for (int n = 0; n < 6; n++) begin
        /*verilator unroll_disable*/
-@@ -1174,7 +1176,7 @@
+@@ -1182,7 +1184,7 @@
        if (data[0])
          sb.fail("STATUS.ready read 1 during core reset");
        write_register(SNAPSHOT_ADDRESS, 32'h1, EXPECT_ERROR);
@@ -379,7 +379,7 @@
        expect_held_counters(0, COUNTERS - 1);
      end
      wait_cycles(cycles);
-@@ -1306,6 +1308,7 @@
+@@ -1314,6 +1316,7 @@
    task automatic pulse_ahb_reset(int hclk_cycles);
      hresetn = 1'b0;
      sb.shadow_control = 1'b0;
@@ -387,7 +387,7 @@
      sb.shadow_ports = '0;
      @(posedge hclk);
      repeat (hclk_cycles) begin
-@@ -1409,6 +1412,7 @@
+@@ -1417,6 +1420,7 @@
      hresetn = 1'b0;
      @(posedge hclk);
      sb.shadow_control = 1'b0;
@@ -395,7 +395,7 @@
      sb.shadow_ports = '0;
      repeat (hclk_cycles) begin
        #(HCLK_PERIOD_NS / 2.0);
-@@ -1686,11 +1690,272 @@
+@@ -1929,11 +1933,272 @@
      end_run();
    endtask
  
@@ -664,12 +664,12 @@
    // Each test runs in its own process, which keeps the generated code of every process small
    bit started = 1'b0;
    string tests [$] = '{"workload", "idle", "latency", "review", "core_reset", "ahb_reset", "registers", "enables",
--                       "overflow", "random", "drain", "snapshot"};
-+                       "overflow", "random", "drain", "snapshot", "class_priority"};
+-                       "overflow", "random", "drain", "snapshot", "clock_stop"};
++                       "overflow", "random", "drain", "snapshot", "clock_stop", "class_priority"};
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1834,5 +2099,13 @@
+@@ -2087,5 +2352,13 @@
        finish_run();
      end
    end

@@ -71,7 +71,7 @@
            fail($sformatf("%s: %0d wait states on a transfer other than a counter read or SNAPSHOT write", name,
 --- a/tb/hasp_arb_tb.sv
 +++ b/tb/hasp_arb_tb.sv
-@@ -952,7 +952,7 @@
+@@ -960,7 +960,7 @@
  
      test_bursts();
  
@@ -80,7 +80,7 @@
      take_snapshot("first snapshot");
      for (int r = 0; r < COUNTERS; r++)
        write_register(COUNTER_ADDRESS + 12'(4 * r), 32'hFFFF_FFFF);
-@@ -1686,11 +1686,326 @@
+@@ -1929,11 +1929,326 @@
      end_run();
    endtask
  
@@ -403,12 +403,12 @@
    // Each test runs in its own process, which keeps the generated code of every process small
    bit started = 1'b0;
    string tests [$] = '{"workload", "idle", "latency", "review", "core_reset", "ahb_reset", "registers", "enables",
--                       "overflow", "random", "drain", "snapshot"};
-+                       "overflow", "random", "drain", "snapshot", "read_only"};
+-                       "overflow", "random", "drain", "snapshot", "clock_stop"};
++                       "overflow", "random", "drain", "snapshot", "clock_stop", "read_only"};
  
    initial begin
      if (!$value$plusargs("test=%s", test_name))
-@@ -1834,5 +2149,13 @@
+@@ -2087,5 +2402,13 @@
        finish_run();
      end
    end

@@ -88,11 +88,19 @@ module hasp_arb_tb;
   hasp_arb_scoreboard #(.ENGINES(ENGINES)) sb;
 
   // CLOCK GENERATION
+  // A stop holds clk low from its next falling edge. The first rise after a restart comes half a period after
+  // clk_stopped clears, so the test that stops clk also sets its new phase.
+  bit clk_stopped = 1'b0;
+
   initial begin
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", clk_period_ns))
       clk_period_ns = 1.2;
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0) clk = ~clk;
+      if (clk_stopped && !clk)
+        wait (!clk_stopped);
+    end
   end
 
   initial begin
@@ -1686,11 +1694,246 @@ module hasp_arb_tb;
     end_run();
   endtask
 
+  // CLOCK STOP IN CORE RESET
+  // Each point starts a SNAPSHOT write of 1, lowers rst_n at its offset from the write's address phase, lets clk
+  // rise the given number of times with rst_n low and then holds clk low. Its phase is the time from a rising hclk
+  // edge to the next rising clk edge: the restart before the point sets it, and the address phase is picked among
+  // three hclk cycles to meet it exactly.
+  localparam int STOP_POINTS = 19;
+  localparam int STOP_WAIT_BOUND = 4;        // wait states of a counter read in core reset
+  localparam int STOP_END_EDGES = 6;         // hclk edges after the first clk edge in reset that end the write
+
+  // Reads every counter in one burst and checks that each read gets OKAY within the wait bound. An unanswered read
+  // leaves the bus held, so AHB reset frees it.
+  task automatic read_stop_counters(string name, string stage, bit immediate, output bit [31:0] values [COUNTERS],
+                                    output bit answered);
+    int worst = 0;
+
+    ahb_items.delete();
+    push_counter_reads();
+    ahb_execute(immediate);
+    answered = 1'b1;
+    for (int r = 0; r < COUNTERS; r++) begin
+      answered &= ahb_items[r].end_time > 0;
+      if (ahb_items[r].waits > worst)
+        worst = ahb_items[r].waits;
+    end
+    collect_counters(0, values);
+    if (!answered) begin
+      sb.fail($sformatf("%s: counter reads %s not answered", name, stage));
+      pulse_ahb_reset(2);
+      return;
+    end
+    if (worst > STOP_WAIT_BOUND)
+      sb.fail($sformatf("%s: a counter read %s took %0d wait states, more than %0d", name, stage, worst,
+                        STOP_WAIT_BOUND));
+    for (int r = 0; r < COUNTERS; r++)
+      if (ahb_items[r].error)
+        sb.fail($sformatf("%s: counter read of 0x%03h %s got ERROR", name, ahb_items[r].address, stage));
+  endtask
+
+  // The first counters read after the write decide whether it copied, and every later read must return the same
+  task automatic judge_stop_counters(string name, string stage, bit [31:0] values [COUNTERS], ahb_item_t write,
+                                     realtime first_edge, realtime reach_edge, inout bit judged);
+    bit copied = 1'b0;
+
+    if (judged) begin
+      for (int r = 0; r < COUNTERS; r++)
+        if (values[r] != sb.held[r])
+          sb.fail($sformatf("%s: counter %0d read %0d %s, the last snapshot has %0d", name, r, values[r], stage,
+                            sb.held[r]));
+      return;
+    end
+
+    judged = 1'b1;
+    for (int r = 0; r < COUNTERS; r++)
+      copied |= values[r] != sb.held[r];
+    if (write.end_time > 0 && write.error && copied)
+      sb.fail($sformatf("%s: ERROR, but the counters read %s changed", name, stage));
+    if (write.end_time > 0 && !write.error && !copied)
+      sb.fail($sformatf("%s: OKAY, but the counters read %s keep the last snapshot", name, stage));
+    if (write.end_time > 0 && !write.error && reach_edge < write.start_time + 2 * HCLK_PERIOD_NS)
+      sb.fail($sformatf("%s: OKAY, but core reset reached the counters before the request rose", name));
+    if (write.end_time > 0 && write.error && first_edge > write.start_time + 2 * HCLK_PERIOD_NS + 5 * clk_period_ns)
+      sb.fail($sformatf("%s: ERROR, but core reset began after the request had reached the core", name));
+    if (copied)
+      sb.judge_snapshot(values, write.start_time + HCLK_PERIOD_NS, reach_edge, 1'b0, name);
+  endtask
+
+  task automatic expect_status_clear(string name, string stage);
+    bit [31:0] data;
+    read_register(STATUS_ADDRESS, data);
+    if (data != 0)
+      sb.fail($sformatf("%s: STATUS read 0x%08h %s, expected 0", name, data, stage));
+  endtask
+
+  task automatic clock_stop_point(real offset, real phase, int edges, int stop_cycles, bit reset_in_stop,
+                                  int release_edges, real next_phase);
+    ahb_item_t write;
+    bit [31:0] data;
+    bit [31:0] values [COUNTERS];
+    bit answered;
+    bit judged = 1'b0;
+    int polls = 0;
+    realtime start_time;
+    realtime address_edge;
+    realtime reset_time;
+    realtime first_edge;
+    realtime reach_edge;
+    realtime stop_time;
+    realtime end_bound;
+    realtime best = FOREVER;
+    string name;
+
+    wait_not_busy();
+    @(negedge hclk);
+    for (int k = 0; k < 3; k++) begin
+      realtime start_k = $realtime + (12 + k) * HCLK_PERIOD_NS;
+      realtime edge_k = start_k + HCLK_PERIOD_NS / 2.0;
+      realtime after = last_clk_rise + clk_period_ns * $ceil((edge_k - last_clk_rise) / clk_period_ns) - edge_k;
+      realtime miss = after > phase ? after - phase : phase - after;
+      if (miss < best) begin
+        best = miss;
+        start_time = start_k;
+        address_edge = edge_k;
+      end
+    end
+    reset_time = address_edge + offset;
+    name = $sformatf("clock stop, rst_n %0.1f ns after the address phase, %0d clk edges, stopped %0d hclk cycles",
+                     offset, edges, stop_cycles);
+    if (best > 0.01)
+      sb.fail($sformatf("bench: %s: clk phase %0.2f ns missed by %0.2f ns", name, phase, best));
+
+    // Write against the reset and the stop
+    ahb_items.delete();
+    ahb_items.push_back(new_item(SNAPSHOT_ADDRESS, 1'b1, 32'h1));
+    ahb_items[0].expect_response = EXPECT_ANY;
+    fork
+      begin
+        #(start_time - $realtime);
+        ahb_execute(1'b1);
+      end
+      begin
+        #(reset_time - $realtime);
+        rst_n = 1'b0;
+        @(posedge clk);
+        first_edge = $realtime;
+        end_bound = next_hclk_rise + (STOP_END_EDGES - 1) * HCLK_PERIOD_NS;
+        @(posedge clk);
+        reach_edge = $realtime;
+        repeat (edges - 2) @(posedge clk);
+        clk_stopped = 1'b1;
+        @(negedge clk);
+        stop_time = $realtime;
+      end
+    join
+    write = ahb_items[0];
+
+    // A write that starts in reset meets a core already seen as not ready
+    if (end_bound < write.start_time + 3 * HCLK_PERIOD_NS)
+      end_bound = write.start_time + 3 * HCLK_PERIOD_NS;
+    $display("%s: clk rose %0.2f ns after rst_n fell and stopped %0.2f ns after the address phase", name,
+             first_edge - reset_time, stop_time - address_edge);
+    $display("%s: write %0s after %0d wait states, %0.1f ns before the bound", name,
+             write.end_time == 0 ? "unanswered" : write.error ? "ERROR" : "OKAY", write.waits,
+             end_bound - write.end_time);
+    if (write.end_time == 0) begin
+      sb.fail($sformatf("%s: SNAPSHOT write not answered after %0d wait states", name, write.waits));
+      pulse_ahb_reset(2);
+    end else if (write.end_time > end_bound) begin
+      sb.fail($sformatf("%s: SNAPSHOT write ended at %0t, after the hclk edge at %0t", name, write.end_time,
+                        end_bound));
+    end
+
+    // Reads in the stop
+    expect_status_clear(name, "in core reset after the write");
+    read_stop_counters(name, "after the write", 1'b0, values, answered);
+    if (answered)
+      judge_stop_counters(name, "after the write", values, write, first_edge, reach_edge, judged);
+    while ($realtime < stop_time + stop_cycles * HCLK_PERIOD_NS)
+      @(posedge hclk);
+    if (link_gnt_valid != 0 || link_gnt_output != 0 || link_gnt_class != 0 || xbar_config != 0 || xbar_load)
+      sb.fail($sformatf("%s: link_gnt_*, xbar_config or xbar_load not 0 while clk is stopped", name));
+    read_stop_counters(name, "late in the stop", 1'b0, values, answered);
+    if (answered)
+      judge_stop_counters(name, "late in the stop", values, write, first_edge, reach_edge, judged);
+    expect_status_clear(name, "late in the stop");
+
+    // AHB reset in the stop or after the restart, and the release
+    for (int step = 0; step < 2; step++) begin
+      string stage = step == 0 ? "after AHB reset in the stop" : "after AHB reset with clk running";
+      /*verilator unroll_disable*/
+      if (step == 1) begin
+        @(posedge hclk);
+        #(next_phase + clk_period_ns / 2.0);
+        clk_stopped = 1'b0;
+        repeat (release_edges) @(negedge clk);
+      end
+      if (reset_in_stop == (step == 0)) begin
+        @(negedge hclk);
+        pulse_ahb_reset(1 + edges % 3);
+        read_stop_counters(name, stage, 1'b1, values, answered);
+        if (answered)
+          judge_stop_counters(name, stage, values, write, first_edge, reach_edge, judged);
+        expect_status_clear(name, stage);
+      end
+    end
+    wait_cycles(1);
+    rst_n = 1'b1;
+
+    // Counters after core reset
+    read_stop_counters(name, "right after core reset", 1'b0, values, answered);
+    if (answered)
+      judge_stop_counters(name, "right after core reset", values, write, first_edge, reach_edge, judged);
+    while (!model.ready())
+      @(negedge clk);
+    do begin
+      read_register(STATUS_ADDRESS, data);
+      polls++;
+    end while (!data[0] && polls < 20);
+    if (!data[0])
+      sb.fail($sformatf("%s: STATUS.ready did not rise after core reset", name));
+    read_stop_counters(name, "once ready", 1'b0, values, answered);
+    if (answered)
+      judge_stop_counters(name, "once ready", values, write, first_edge, reach_edge, judged);
+    sb.settle_copies(write.end_time, $realtime, 0, name);
+
+    // Snapshots again
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(40);
+    take_snapshot({name, ", next snapshot"});
+  endtask
+
+  // Points 1 and 2 have the timing of the two cases that hung before, clk rising 5.75 and 10.5 ns after the
+  // address phase. Every phase lies 0.1 to 0.3 ns past a multiple of 0.4 ns, which keeps each clk rise at least
+  // 0.1 ns from every hclk edge.
+  task automatic test_clock_stop();
+    real offsets [STOP_POINTS] = '{-12.0, 5.0, 10.0, 9.0, -2.0, 1.0, 3.0, 5.0, 5.0, 6.5, 8.0, 10.0, 10.0, 11.0,
+                                   13.0, 16.0, 20.0, 30.0, 40.0};
+    real phases [STOP_POINTS] = '{0.7, 0.95, 0.9, 0.9, 1.1, 0.3, 0.5, 0.15, 0.55, 1.1, 0.3, 0.25, 0.7, 0.9, 0.3,
+                                  0.7, 1.1, 0.15, 0.5};
+    int edges [STOP_POINTS] = '{3, 4, 4, 4, 6, 3, 4, 3, 6, 9, 4, 3, 6, 6, 20, 3, 4, 6, 9};
+    int stops [STOP_POINTS] = '{20, 220, 220, 30, 30, 220, 25, 30, 210, 20, 40, 30, 25, 220, 25, 30, 205, 25, 30};
+    bit reset_in_stop [STOP_POINTS] = '{1, 1, 1, 0, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0, 1, 0};
+    int release_edges [STOP_POINTS] = '{1, 4, 4, 2, 6, 3, 1, 8, 2, 5, 3, 1, 2, 4, 2, 6, 3, 2, 1};
+
+    random_traffic(50, 0, 10, 6);
+    set_enables(1'b1, 32'hFFFF_FFFF);
+    wait_cycles(200);
+    take_snapshot("earlier clock stop");
+    for (int n = 0; n < STOP_POINTS; n++) begin
+      /*verilator unroll_disable*/
+      clock_stop_point(offsets[n], phases[n], edges[n], stops[n], reset_in_stop[n], release_edges[n],
+                       phases[n < STOP_POINTS - 1 ? n + 1 : n]);
+    end
+    end_run();
+  endtask
+
   // MAIN
   // Each test runs in its own process, which keeps the generated code of every process small
   bit started = 1'b0;
   string tests [$] = '{"workload", "idle", "latency", "review", "core_reset", "ahb_reset", "registers", "enables",
-                       "overflow", "random", "drain", "snapshot"};
+                       "overflow", "random", "drain", "snapshot", "clock_stop"};
 
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1773,8 +2016,10 @@ module hasp_arb_tb;
 
   initial begin
     wait (started);
+    // The clock-stop points also run here, since sign-off takes at most twelve bench runs
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_clock_stop();
       finish_run();
     end
   end
@@ -1831,6 +2076,14 @@ module hasp_arb_tb;
     wait (started);
     if (test_name == "snapshot") begin
       test_snapshot();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "clock_stop") begin
+      test_clock_stop();
       finish_run();
     end
   end
