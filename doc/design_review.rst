@@ -161,8 +161,8 @@ when that test or run passes.
        again, and a last copy could land in the first read after release.
      - serious
      - Four-phase handshake. A raised request stays until its acknowledge returns, no request is raised in reset,
-       and the core copies only on a rising request outside reset. Both resets together clear the request, which
-       sets the handshake after power-up.
+       and the core copies only on a rising request outside reset. The request is cleared once the AHB side sees the
+       core in reset, which sets the handshake after power-up.
      - ``test=ahb_reset`` asserts AHB reset at 16 times across a handshake, with the probe. ``scripts/xcheck``
        covers power-up.
      - passes
@@ -171,8 +171,10 @@ when that test or run passes.
        in reset acknowledged without copying, busy cleared and software read the old snapshot as new.
      - serious
      - The write waits until the acknowledge returns with a done flag that says whether the core copied. It gets
-       OKAY after a copy and ERROR otherwise.
-     - ``test=core_reset`` asserts core reset at 20 times around the request.
+       OKAY after a copy and ERROR otherwise. Since ``clk`` may stop in core reset, the write also stops waiting
+       with ERROR once the AHB side sees the core in reset.
+     - ``test=core_reset`` asserts core reset at 20 times around the request. ``test=clock_stop`` stops ``clk`` in
+       core reset across the handshake.
      - passes
 
 Spare cells and the metal-only revision

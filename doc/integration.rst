@@ -144,7 +144,8 @@ Clocks and resets
    * - ``rst_n``
      - active low, asserted at any time
      - released through a synchronizer inside. The block leaves reset on the fourth ``clk`` edge after release and
-       is ready (``STATUS.ready``) 64 cycles later.
+       is ready (``STATUS.ready``) 64 cycles later. A low pulse shorter than a ``clk`` period still resets the core
+       in full.
    * - ``hresetn``
      - active low, asserted at any time
      - released through a synchronizer inside. The AHB logic leaves reset two ``hclk`` edges after release.
@@ -175,15 +176,17 @@ SS, TT and FF. The top drives the pin with its own cells, so the figures above a
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
 does. Each clock must run while its reset is released, and ``clk`` must run through the 64-cycle bank sweep that
-follows. At power-up both resets must be asserted together for at least four cycles of each clock, which sets the
+follows. ``clk`` may stop while ``rst_n`` is low, once three rising edges of ``clk`` have passed with ``rst_n`` low,
+because core reset reaches the outputs and the ready flop only at the third. With fewer edges a grant or
+``xbar_load`` can stay high and ``STATUS.ready`` can read 1. At power-up both resets must be asserted together for at least four cycles of each clock, which sets the
 snapshot handshake. In ``shift`` the reset synchronizers are bypassed, and the tester drives both resets straight to
 the flops. Both resets are asynchronous inputs, so the top needs only to bound their delay, to one ``clk`` period for
 ``rst_n`` and one ``hclk`` period for ``hresetn``.
 
 A ``SNAPSHOT`` write holds the AHB bus with wait states until the core has copied the counters, five wait states at
 the nominal clocks, and a counter read right after it waits a few more cycles while the handshake returns. A
-``SNAPSHOT`` write that meets core reset ends with ERROR, and software should then wait for ``STATUS.ready`` and
-write again.
+``SNAPSHOT`` write that meets core reset ends with ERROR within six ``hclk`` cycles, whether or not ``clk`` runs,
+and software should then wait for ``STATUS.ready`` and write again.
 
 
 Port timing

@@ -185,8 +185,9 @@ Enables
 
 ``CONTROL.enable`` and ``PORT_ENABLE`` are AHB registers. Each bit reaches ``clk`` through its own two-flop
 synchronizer and takes effect at a boundary: the value that governs slot s is the synchronizer output just before
-boundary s, which is the register value from before the second-last rising edge of ``clk`` ahead of boundary s.
-Bits of ``PORT_ENABLE`` written together can therefore take effect one slot apart.
+boundary s, which is the register value from before the second-last rising edge of ``clk`` ahead of boundary s. A write
+takes effect at the rising edge of ``hclk`` that ends its data phase. Bits of ``PORT_ENABLE`` written together can
+therefore take effect one slot apart.
 
 * Disabling a port discards its later arrivals, and VOQs of that input and to that output stop requesting. Its
   queued cells and u stay. Edges already in an engine or in the issue register are still issued, granted and
@@ -209,7 +210,8 @@ Offset   Register             Access  Contents
 =======  ===================  ======  ========================================================
 0x000    ``CONTROL``          RW      bit 0 enable (scheduling), other bits read 0
 0x004    ``PORT_ENABLE``      RW      bit p enables port p
-0x008    ``STATUS``           RO      bit 0 ready, bit 1 snapshot busy, other bits 0
+0x008    ``STATUS``           RO      bit 0 ready (through a two-flop synchronizer in ``hclk``), bit 1 snapshot
+                                       busy, other bits 0
 0x00C    ``SNAPSHOT``         WO      write bit 0 = 1 to copy every counter into the AHB view, reads 0
 0x010    ``SLOTS``            RO      slot boundaries passed while ready
 0x014    ``ARRIVALS``         RO      accepted arrivals
@@ -231,12 +233,14 @@ boundary 17 on, so it reads the number of slots completed since the block became
 
 Counters are read through a snapshot. The AHB side and the core exchange a four-phase handshake: a request level in
 ``hclk``, and in ``clk`` an acknowledge level that follows the request and a done flag that says whether the core
-copied when its acknowledge rose. ``STATUS.busy`` is 1 while the request or the synchronized acknowledge is 1.
+copied when its acknowledge rose. The core reset state also reaches ``hclk`` through a two-flop synchronizer.
+``STATUS.busy`` is 1 while the request is 1, and while the synchronized acknowledge is 1 with the core seen out of
+reset.
 
 * A write to ``SNAPSHOT`` always takes at least one wait state. Bit 0 of its data is sampled at the end of the first
   data-phase cycle, so no response depends on ``ahb_hwdata`` within a cycle. A write of 0 then completes with OKAY
   and does nothing.
-* A write of 1 while ``STATUS.ready`` is 0 at that edge gets the ERROR response.
+* A write of 1 while ``STATUS.ready`` is 0 at that edge gets the ERROR response in the next two cycles.
 * A write of 1 while ready is 1 is held with wait states as long as busy is 1, so that it never joins a handshake
   that is still returning. The slave then raises the request at the end of the second data-phase cycle or, after
   such a wait, at the end of the cycle in which busy reads 0 (busy reads 1 from that edge), and keeps the write in
@@ -245,9 +249,15 @@ copied when its acknowledge rose. ``STATUS.busy`` is 1 while the request or the 
   reset raises its acknowledge with done clear and copies nothing. The write then completes with OKAY if done is set
   and with ERROR if it is clear, the request falls, and busy clears once the acknowledge has fallen and crossed
   back.
-* Every copy is taken while the request is 1, so no copy falls inside a cycle in which busy reads 0.
-* A read of a counter while busy is held with wait states until busy clears, so it always returns a whole snapshot
-  and its data is stable for the whole of its data phase.
+* A write of 1 that is still waiting when the slave sees the core in reset stops waiting for the acknowledge, since
+  ``clk`` may stop in core reset. It gets the ERROR response, and its request falls. The write completes by the
+  sixth rising edge of ``hclk`` after the first rising edge of ``clk`` with ``rst_n`` low, whether or not ``clk``
+  runs.
+* At the nominal clocks every copy is taken while the request is 1, so no copy falls inside a cycle in which busy
+  reads 0.
+* A read of a counter while busy is held with wait states until busy clears, so it always returns a whole snapshot,
+  and ``ahb_hrdata`` reads 0 in its wait states. In core reset busy is 0 once the request has fallen, so counter
+  reads there are not held for the handshake, also while ``clk`` is stopped.
 * Counters read before the first snapshot return an undefined value.
 
 Resets
@@ -258,9 +268,10 @@ Each clock domain has its own reset, and either can be asserted alone.
 Core reset alone (``rst_n`` low)
   Clears the engines, pointers, ungranted counts, pin and slot registers, counters and every pipeline, drives
   ``link_gnt_*``, ``xbar_config`` and ``xbar_load`` to 0, and sweeps the banks when it ends, so every VOQ count is
-  lost. The AHB registers keep their values. AHB transfers during core reset complete normally: ``STATUS.ready``
-  reads 0, counters return the last snapshot, and a ``SNAPSHOT`` write gets ERROR. Link requests are ignored until
-  the block is ready again.
+  lost. It takes effect at the third rising edge of ``clk`` after ``rst_n`` falls, and until then the block runs
+  on. The AHB registers keep their values. AHB transfers during core reset complete normally, also while ``clk`` is
+  stopped: ``STATUS`` reads 0 once a waiting ``SNAPSHOT`` write has ended, counters return the last snapshot, and a
+  ``SNAPSHOT`` write gets ERROR. Link requests are ignored until the block is ready again.
 
 AHB reset alone (``hresetn`` low)
   Clears ``CONTROL`` and ``PORT_ENABLE``, so the core sees the cleared enables two cycles later and applies them at
@@ -278,13 +289,15 @@ Snapshot across a reset
   * AHB reset alone drops a ``SNAPSHOT`` write still in its data phase, like any transfer. A request that is
     already raised stays raised until its acknowledge returns and then falls, so the handshake completes, busy
     clears and no further copy follows. No request is raised in reset, so an AHB reset never starts a copy.
-  * Core reset alone: a request that reaches the core in reset is acknowledged with done clear, so the waiting
-    ``SNAPSHOT`` write gets ERROR and the held copy keeps its earlier whole value. A copy taken before the reset
-    stands, and the write gets OKAY.
-  * Both resets at once (``hresetn`` low while the AHB side sees the core in reset): the request is cleared. With the
-    core in reset its acknowledge follows to 0 without a copy, so both levels and busy are 0 once the resets end.
-    This is what sets the handshake after power-up, which therefore needs both resets asserted together for at least
-    four ``hclk`` cycles and four ``clk`` cycles.
+  * Core reset alone: the request is cleared once the AHB side sees the core in reset, and a request that reaches
+    the core in reset is acknowledged with done clear. The waiting ``SNAPSHOT`` write gets ERROR and the held copy
+    keeps its earlier whole value. A copy taken before the reset stands, and the write gets OKAY if its acknowledge
+    crossed back first. A core reset shorter than about two ``hclk`` cycles can end before the request reaches the
+    core, which then copies the counters as the reset left them while the write still gets ERROR.
+  * Both resets at once: the request is cleared in the same way, and with ``clk`` running the acknowledge follows to
+    0 without a copy, so both levels and busy are 0 once the resets end. This is what sets the handshake after
+    power-up, which therefore needs both resets asserted together for at least four ``hclk`` cycles and four ``clk``
+    cycles.
 
 Test mode
 ---------
@@ -311,7 +324,9 @@ Where requests meet
   read then waits while busy, so it returns the new snapshot.
 * Two ``SNAPSHOT`` writes in a row. The second waits until the first handshake has returned, and then takes its own
   copy.
-* A ``SNAPSHOT`` write and the start of core reset. The write gets OKAY only if the copy was taken, else ERROR.
+* A ``SNAPSHOT`` write and the start of core reset. The write gets OKAY only if the copy was taken and its
+  acknowledge crossed back before the slave saw the core in reset, else ERROR, within the bound given in
+  `Control and status registers`_.
 
 Class 1 priority (revision hasp_arb_eco)
 ----------------------------------------

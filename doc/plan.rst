@@ -22,7 +22,7 @@ Slot and throughput
 A cell is 240 bytes, or 1,920 bits, and takes 1,920 / 400 Gb/s = 4.8 ns on a port. We call this time a slot and run
 ``clk`` at 833.33 MHz, so that a slot is four cycles of 1.2 ns, numbered as phases 0 to 3.
 
-The block must complete one full matching per slot, which at full load means 32 grants per slot. The workload run of
+The block must complete one full matching per slot, which at full load, with every VOQ backlogged, means 32 grants per slot. The workload run of
 the testbench measures it (``bench_grants_per_slot``, at least 32). Each engine runs two iterations per slot, each a
 grant cycle and an accept cycle, and a matching spends one slot in each engine. A matching therefore sees
 2 x ENGINES iterations before it issues.
@@ -433,52 +433,40 @@ Layer  Use                                      Width um  Pitch per net um
 =====  =======================================  ========  ====================================
 M1     rails on the cell rows                   0.018     0.54
 M2     rails over M1                            0.018     0.54
-M5     vertical straps                          0.24      8.64, and 2.16 over the macros
-M6     horizontal straps                        0.288     8.64
-M8     horizontal mesh, over the M6 straps      1.0       8.64
-M9     vertical mesh, the block's supply pins   2.0       21.6
+M5     vertical straps                          0.12      5.4, and 1.44 over the macros
+M6     horizontal straps                        0.288     21.6
+M8     horizontal mesh                          1.6       5.4
+M9     vertical mesh, the block's supply pins   1.6       21.6
 =====  =======================================  ========  ====================================
 
-Via stacks join the rails to the M5 straps. M6 and M8 run the same way and meet only through M5. One stack at each
-M5 crossing joins all three. M8 and M9 join where they cross. Each macro joins through its M4 supply bars, which
-the 2.16 um M5 straps above it cross four times per net.
+Via stacks join the rails to the M5 straps, and each M5 strap joins the M6 and M8 straps that it crosses. M6 and M8
+run the same way and meet only through M5. M8 and M9 join where they cross. Each macro joins through its M4 supply
+bars, which M5 straps of its own cross at a pitch of 1.44 um. The pitches follow from these loads:
+
+* M6 stays sparse, since it carries signals across the centre.
+* The macros' 1.5 mW each is the worst load, so M8 runs at the M5 pitch over them. The flow's estimate of the drop
+  fell from 2.7% to 0.9% when M8 went from 10.8 to 5.4 um.
+* With the M5 to M8 stacks held to eight rows of cuts, the drop at the macros rose to 1.13% (VDD) and 1.24% (VSS)
+  at sign-off, over the block's share. Twice the macro straps, and so twice the stacks over each macro, took the
+  flow's estimate to 0.93% and 1.06%, and set the 1.44 um pitch.
+* The field's M5 straps stay at 5.4 um rather than the stock 2.16 um, because each via stack cuts the M4 tracks
+  above the rails, and M4 is the scarce layer at the centre line.
 
 Drop estimate
 ~~~~~~~~~~~~~
 
 The sign-off drop is the static drop at the typical corner (0.7 V) with the workload's power, fed from the M9 pins,
-with each SRAM at 1.5 mW. Until a routed run gives the power, we estimate it from one assumption, about 0.6 uW per
-placed instance in the sustained run, most of it clock. The figures below are estimates.
+with each SRAM at 1.5 mW. The block's share is 1% per rail (7 mV at 0.7 V), which leaves 2% of the specification's
+3% to the chip grid above the M9 pins. Before a routed run gave the power, we sized the grid for about 0.6 uW per
+placed instance in the sustained run, most of it clock:
 
 * Standard cells, 66,000 x 0.6 uW = 40 mW, 57 mA at 0.7 V, or 3.1 uA/um2 over the 18,300 um2 outside the macros. We
   design for twice that, 6.2 uA/um2, in the crosspoint field.
 * SRAM, 1.5 mW each, 2.1 mA over 234 um2, 9.2 uA/um2.
 * Block, about 64 mW, 91 mA per rail.
 
-A strap of r ohm per um, fed from both ends L apart and loaded with i per um, drops i r L^2 / 8 at its middle. Wire
-resistances are those of the kit's extraction rules (M1 31.3, M2 29.7, M5 19.0, M6 11.9, M8 8.45 ohm per um at minimum
-width, scaled by width), and via resistances those of the platform's RC settings. The worst place in the field gives:
-
-==========================================  ============================================  =======
-Step                                        Figures                                       Drop mV
-==========================================  ============================================  =======
-Rails, M1 and M2 in parallel                15.2 ohm/um, 3.35 uA/um, L = 8.64 um          0.48
-Rail to M5, V2 to V4 with two cuts          29 uA through 23 ohm                          0.67
-M5 strap                                    1.9 ohm/um, 54 uA/um, L = 8.64 um             0.95
-M5 to M8 stack, 16 cuts a level             0.46 mA through 1.8 ohm                       0.82
-M8 and M6 in parallel                       0.27 ohm/um, 54 uA/um, L = 21.6 um            0.84
-M8 to M9, 50 cuts                           1.2 mA through 0.13 ohm                       0.15
-Total                                                                                     3.9
-==========================================  ============================================  =======
-
-That is 0.56% of the supply. Over the macro rows the sum is about 2.3 mV.
-
-The block's share of the drop is 1% per rail (7 mV at 0.7 V), which leaves 2% of the specification's 3% to the
-chip grid above the M9 pins. The estimate stays inside the share up to about 1.8 times the assumed power. The stock M5
-pitch of 2.16 um would cut the rail drop to 0.03 mV, but its via stacks would cut the M4 tracks above the rails four
-times as often, and M4 is the scarce layer at the centre line. If the routed run shows more drop than the share, the
-M5 pitch in the field is the first to tighten. The measured figure comes from the drop analysis of the routed run.
-
+The drop analysis of the routed run replaces the estimate. Run ``e16_release`` measured 0.92% (6.45 mV) on the
+worst rail, inside the share.
 
 Hierarchy
 ---------
