@@ -16,6 +16,7 @@ remove_buffers
 set placement_options [list -routability_driven -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend placement_options -timing_driven
+  lappend placement_options -timing_driven_net_reweight_overflow {64}
 }
 global_placement {*}$placement_options
 

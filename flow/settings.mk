@@ -68,6 +68,9 @@ MACRO_STRAP_PITCH ?= 1.44
 SCAN_REQUIRED            ?= 1
 # A density of 0.55 packed the arbiters into the centre, where global routing then detoured
 PLACE_DENSITY            ?= 0.45
+# Timing-driven placement reweights the nets once, at 64% overflow (flow/place.tcl). A second round at 20%
+# kept a repair that swapped about 16,000 buffers so late that the placer doubled the wire length, or diverged
+# and fell back to an earlier snapshot.
 PLACE_TIMING_DRIVEN      ?= 1
 SETUP_MARGIN_PS          ?= 0
 ROUTING_LAYERS           ?= M2-M7
