@@ -18,7 +18,7 @@ export TAP_CELL TAP_DISTANCE PIN_LAYERS_NORTH_SOUTH PIN_LAYERS_EAST_WEST SIGNAL_
 export PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_PITCH MACRO_STRAP_PITCH
 export SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS MACRO_POWER_W SUPPLY_V SPARE_GROUPS SPARE_TILES \
        SPARE_GROUP
-export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS GRT_SETUP_MARGIN_PS
+export ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS GRT_SETUP_MARGIN_PS GRT_CONGESTION_ITERATIONS
 export SYNTH_DIR REPORTS_DIR
 export SCAN_CHAINS := $(REPORTS_DIR)/scan_chains.txt
 export TMPDIR := /tmp
@@ -60,7 +60,7 @@ PDN_VARS       := $(COMMON_VARS) PDN_M5_PITCH PDN_M6_PITCH PDN_M8_PITCH PDN_M9_P
 PLACE_VARS     := $(COMMON_VARS) DONT_USE_CELLS SCAN_REQUIRED PLACE_DENSITY PLACE_TIMING_DRIVEN SETUP_MARGIN_PS \
                   ROUTING_LAYERS CLOCK_ROUTING_LAYERS MACRO_POWER_W SUPPLY_V SPARE_GROUPS SPARE_TILES SPARE_GROUP \
                   TIELO_CELL MACRO_HALO
-GRT_VARS       := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS \
+GRT_VARS       := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS GRT_ADJUSTMENTS GRT_CRITICAL_NETS GRT_CONGESTION_ITERATIONS \
                   GRT_SETUP_MARGIN_PS DONT_USE_CELLS
 
 .PHONY: all synth floorplan pdn place grt ci-place synth-variants record clean-flow FORCE
@@ -167,12 +167,13 @@ ACCESS_VARS := $(COMMON_VARS) ROUTING_LAYERS CLOCK_ROUTING_LAYERS FILL_CELLS DET
 FINISH_VARS := $(COMMON_VARS) FILL_CELLS
 GDS_VARS    := DESIGN MACROS VT_LIST GDS_ALLOW_EMPTY
 
-.PHONY: cts route-global route eco eco-route access final gds
+.PHONY: cts route-global route eco eco-route eco2 access final gds
 cts: $(BUILD)/cts.odb
 route-global: $(BUILD)/route_global.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco-route: $(BUILD)/eco_route.odb
+eco2: $(BUILD)/eco2_route.odb
 access: $(BUILD)/access.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -215,6 +216,31 @@ $(STAMPS)/eco_route.sha: $(BUILD)/eco.odb FORCE
 $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 	$(call run_openroad,$(BUILD)/eco.odb,eco_route)
 
+# SECOND ROUTED ECO
+# Routing every net again in the first round lengthens some repaired paths past their margin, so a second round
+# repairs on the extracted parasitics of that route. It routes every net again too, since the router crashed
+# (segmentation fault in its guide query) when only the changed nets had lost their wires.
+ECO2_REPORTS := $(REPORTS_DIR)/eco_round2
+
+$(STAMPS)/eco2.sha: $(BUILD)/eco_route.odb FORCE
+	$(call stamp,$(BUILD)/eco_route.odb $(REPORTS_DIR)/eco_drc.rpt $(FUNC_SDC) flow/load.tcl flow/eco.tcl,$(ECO_VARS))
+
+$(BUILD)/eco2.odb: $(STAMPS)/eco2.sha
+	@mkdir -p $(ECO2_REPORTS) $(LOGS)
+	STAGE_INPUT=$(BUILD)/eco_route.odb STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO2_REPORTS) \
+	  ROUTE_DRC_REPORT=$(REPORTS_DIR)/eco_drc.rpt \
+	  $(OPENROAD) -log $(LOGS)/eco_round2.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/eco_round2.log; exit 1; }
+	@mv $@.tmp $@
+
+$(STAMPS)/eco2_route.sha: $(BUILD)/eco2.odb FORCE
+	$(call stamp,$(BUILD)/eco2.odb $(FUNC_SDC) flow/load.tcl flow/eco_route.tcl,$(ECO_ROUTE_VARS))
+
+$(BUILD)/eco2_route.odb: $(STAMPS)/eco2_route.sha
+	STAGE_INPUT=$(BUILD)/eco2.odb STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO2_REPORTS) \
+	  $(OPENROAD) -log $(LOGS)/eco_route_round2.log flow/eco_route.tcl > /dev/null \
+	  || { tail -20 $(LOGS)/eco_route_round2.log; exit 1; }
+	@mv $@.tmp $@
+
 # PIN ACCESS REPAIR
 # access_stage INPUT,OUTPUT,REPORTS,LOGS: round 1 in one session, and round 2 in another when round 1 names
 # cells for it, since the router keeps the blockages of its first run in the session
@@ -234,9 +260,9 @@ define access_stage
 endef
 
 # The nets that reach a pin through a spot of ACCESS_BLOCKED routed again (flow/access.tcl)
-# ROUTED_ECO=0 takes the detailed route as it stands, without the repair on extracted parasitics
+# ROUTED_ECO=0 takes the detailed route as it stands, without the two rounds of repair on extracted parasitics
 ROUTED_ECO   ?= 1
-ACCESS_INPUT := $(BUILD)/$(if $(filter 1,$(ROUTED_ECO)),eco_route,route).odb
+ACCESS_INPUT := $(BUILD)/$(if $(filter 1,$(ROUTED_ECO)),eco2_route,route).odb
 
 $(STAMPS)/access.sha: $(ACCESS_INPUT) FORCE
 	$(call stamp,$(ACCESS_INPUT) $(FUNC_SDC) flow/load.tcl flow/access.tcl,$(ACCESS_VARS))
@@ -396,6 +422,23 @@ wire-guard-test:
 	@mkdir -p $(LOGS)
 	$(OPENROAD) -db $(WIRE_GUARD_ODB) tests/cases/wire_guard_case.tcl > $(LOGS)/wire_guard_test.log 2>&1; \
 	  status=$$?; grep -E "wires recorded|expected|WIRE GUARD TEST" $(LOGS)/wire_guard_test.log; exit $$status
+
+# GLOBAL-ROUTE OVERFLOW
+# grt-overflow-test shows the placement-stage global route stopping the flow on overflow: the placed database,
+# routed with nine tenths of the tracks of M2 to M7 withheld, must fail with its count of congested cells. Two
+# rounds of congestion repair, not fifty, and a setup margin that leaves timing repair nothing to do keep it short.
+OVERFLOW_TEST := build/checks/grt_overflow_test
+.PHONY: grt-overflow-test
+grt-overflow-test: $(BUILD)/place.odb
+	@mkdir -p $(OVERFLOW_TEST)
+	@if STAGE_INPUT=$(BUILD)/place.odb STAGE_OUTPUT=$(OVERFLOW_TEST)/grt.odb STAGE_SDC=$(FUNC_SDC) \
+	    REPORTS_DIR=$(OVERFLOW_TEST) GRT_ADJUSTMENTS="M2 0.9 M3 0.9 M4 0.9 M5 0.9 M6 0.9 M7 0.9" GRT_CONGESTION_ITERATIONS=2 \
+	    GRT_SETUP_MARGIN_PS=-10000 \
+	    $(OPENROAD) -log $(OVERFLOW_TEST)/grt.log flow/grt.tcl > /dev/null; then \
+	  echo "grt-overflow-test: FAIL, the congested route went on"; exit 1; fi
+	@grep -E "global route left [1-9][0-9]* congested cells" $(OVERFLOW_TEST)/grt.log \
+	  || { echo "grt-overflow-test: FAIL, the route stopped for another reason"; tail -5 $(OVERFLOW_TEST)/grt.log; exit 1; }
+	@echo "grt-overflow-test: PASS, the congested route stopped the flow"
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan and scan targets on the flow's placed database, as CI checks them

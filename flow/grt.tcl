@@ -8,7 +8,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 file delete -force $reports/grt_congestion.rpt
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -critical_nets_percentage $::env(GRT_CRITICAL_NETS) -congestion_report_file $reports/grt_congestion.rpt
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS

@@ -93,6 +93,7 @@ SPARE_GROUP              ?= nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R in
 # already take their tracks over the macro pin edges, where the first route overflowed on M6.
 GRT_ADJUSTMENTS     ?= M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10 M7 0.10
 GRT_CRITICAL_NETS   ?= 10
+GRT_CONGESTION_ITERATIONS ?= 50
 GRT_SETUP_MARGIN_PS ?= 30
 
 # CLOCK TREE

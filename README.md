@@ -98,7 +98,8 @@ content of its inputs changes:
 | `make route-global` | global route after the tree, and bounded repair on its parasitics |
 | `make route` | fill and detailed route, stopped at a bound of iterations |
 | `make eco` | repair of setup and hold on the extracted parasitics of the detailed route |
-| `make eco-route` | detailed route of the nets that the repair changed, and extraction |
+| `make eco-route` | detailed route of every net again, along the guides of the repair's global route, and extraction |
+| `make eco2` | a second round of the two on the first round's extracted parasitics (reports in `build/flow/reports/eco_round2/`) |
 | `make access` | the nets that reach a cell pin through a V1 spot that the deck forbids (`ACCESS_BLOCKED`) routed again, the cell moved to the other track phase where the router finds no other access |
 | `make final` | extraction, reports and the database, DEF, netlist and SPEF that sign-off reads |
 | `make gds` | GDS streamed with KLayout |
@@ -112,7 +113,7 @@ content of its inputs changes:
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
 | `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
-| `make mask-diff-test`, `wire-guard-test` | the mask comparison failing on an M5 change, and the ECO's wire comparison naming a destroyed wire and a wire moved onto another net (on a routed database) |
+| `make mask-diff-test`, `wire-guard-test`, `grt-overflow-test` | the mask comparison failing on an M5 change, the ECO's wire comparison naming a destroyed wire and a wire moved onto another net (on a routed database), and the global route stopping the flow on a placed database routed with most tracks withheld |
 | `make ci-place` | CI's checks of the placed database in both modes: constraints that match nothing, unconstrained endpoints, macros and supply pins |
 
 The test command, which CI runs, is
