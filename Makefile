@@ -222,12 +222,15 @@ $(BUILD)/eco_route.odb: $(STAMPS)/eco_route.sha
 # (segmentation fault in its guide query) when only the changed nets had lost their wires.
 ECO2_REPORTS := $(REPORTS_DIR)/eco_round2
 
+# Its repair reads the SDC with constraints/eco_slew.sdc added, a slew limit under the cells' own.
 $(STAMPS)/eco2.sha: $(BUILD)/eco_route.odb FORCE
-	$(call stamp,$(BUILD)/eco_route.odb $(REPORTS_DIR)/eco_drc.rpt $(FUNC_SDC) flow/load.tcl flow/eco.tcl,$(ECO_VARS))
+	$(call stamp,$(BUILD)/eco_route.odb $(REPORTS_DIR)/eco_drc.rpt $(FUNC_SDC) constraints/eco_slew.sdc flow/load.tcl \
+	  flow/eco.tcl,$(ECO_VARS))
 
 $(BUILD)/eco2.odb: $(STAMPS)/eco2.sha
 	@mkdir -p $(ECO2_REPORTS) $(LOGS)
-	STAGE_INPUT=$(BUILD)/eco_route.odb STAGE_OUTPUT=$@.tmp STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(ECO2_REPORTS) \
+	cat $(FUNC_SDC) constraints/eco_slew.sdc > $(BUILD)/eco2.sdc
+	STAGE_INPUT=$(BUILD)/eco_route.odb STAGE_OUTPUT=$@.tmp STAGE_SDC=$(BUILD)/eco2.sdc REPORTS_DIR=$(ECO2_REPORTS) \
 	  ROUTE_DRC_REPORT=$(REPORTS_DIR)/eco_drc.rpt \
 	  $(OPENROAD) -log $(LOGS)/eco_round2.log flow/eco.tcl > /dev/null || { tail -20 $(LOGS)/eco_round2.log; exit 1; }
 	@mv $@.tmp $@
