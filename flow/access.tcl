@@ -141,12 +141,13 @@ proc block_spot {inst spot} {
   return $made
 }
 
-# The router's markers: {markers-apart-from-blockages nets-into-a-blockage markers-beside-a-blockage}.
-# A spacing marker against a blockage goes when the blockage is taken off; a short into one does not.
+# The router's markers: {markers-apart-from-blockages nets-into-a-blockage markers-beside-a-blockage
+# nets-of-markers-apart}. A spacing marker against a blockage goes when the blockage is taken off; a short into
+# one does not.
 proc read_markers {} {
   global drc_report
   if {![file exists $drc_report]} {
-    return {0 {} 0}
+    return {0 {} 0 {}}
   }
   set handle [open $drc_report]
   set text [read $handle]
@@ -155,6 +156,7 @@ proc read_markers {} {
   set other 0
   set beside 0
   set nets {}
+  set marked {}
   set type ""
   foreach line [split $text "\n"] {
     if {[regexp {^violation type: (.*)$} $line -> type]} {
@@ -165,6 +167,9 @@ proc read_markers {} {
     }
     if {![string match *obstruction* $sources]} {
       incr other
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend marked $name
+      }
     } elseif {[string match *Short* $type]} {
       foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
         lappend nets $name
@@ -176,7 +181,7 @@ proc read_markers {} {
   if {[regexp -all -line {^\s*srcs:} $text] != $total} {
     error "access: $drc_report has markers without a srcs line"
   }
-  return [list $other [lsort -unique $nets] $beside]
+  return [list $other [lsort -unique $nets] $beside [lsort -unique $marked]]
 }
 
 # The nets' wires taken off inside an incremental global route, after the edits that it is given, and a
@@ -282,18 +287,19 @@ if {$::env(ACCESS_ROUND) == 1} {
     foreach obstruction $obstructions {
       odb::dbObstruction_destroy $obstruction
     }
-    lassign [read_markers] markers into_blockage beside
+    lassign [read_markers] markers into_blockage beside marked
     note "round 1: $markers router markers apart from blockages, $beside beside a blockage, nets into a\
       blockage: [join $into_blockage {, }]"
 
-    # Cells for the second round: those still reached through a spot, or whose net went into a blockage
+    # Cells for the second round: those still reached through a spot, or whose net went into a blockage or
+    # kept a marker of its own
     set again {}
     foreach entry [blocked_access] {
       lappend again [[lindex $entry 0] getName]
     }
     foreach entry $found {
       lassign $entry inst pin_name net
-      if {[$net getName] in $into_blockage} {
+      if {[$net getName] in $into_blockage || [$net getName] in $marked} {
         lappend again [$inst getName]
       }
     }
