@@ -430,12 +430,13 @@ wire-guard-test:
 # grt-overflow-test shows the placement-stage global route stopping the flow on overflow: the placed database,
 # routed with nine tenths of the tracks of M2 to M7 withheld, must fail with its count of congested cells. Two
 # rounds of congestion repair, not fifty, and a setup margin that leaves timing repair nothing to do keep it short.
-OVERFLOW_TEST := build/checks/grt_overflow_test
+OVERFLOW_TEST        := build/checks/grt_overflow_test
+OVERFLOW_ADJUSTMENTS ?= M2 0.9 M3 0.9 M4 0.9 M5 0.9 M6 0.9 M7 0.9
 .PHONY: grt-overflow-test
 grt-overflow-test: $(BUILD)/place.odb
 	@mkdir -p $(OVERFLOW_TEST)
 	@if STAGE_INPUT=$(BUILD)/place.odb STAGE_OUTPUT=$(OVERFLOW_TEST)/grt.odb STAGE_SDC=$(FUNC_SDC) \
-	    REPORTS_DIR=$(OVERFLOW_TEST) GRT_ADJUSTMENTS="M2 0.9 M3 0.9 M4 0.9 M5 0.9 M6 0.9 M7 0.9" GRT_CONGESTION_ITERATIONS=2 \
+	    REPORTS_DIR=$(OVERFLOW_TEST) GRT_ADJUSTMENTS="$(OVERFLOW_ADJUSTMENTS)" GRT_CONGESTION_ITERATIONS=2 \
 	    GRT_SETUP_MARGIN_PS=-10000 \
 	    $(OPENROAD) -log $(OVERFLOW_TEST)/grt.log flow/grt.tcl > /dev/null; then \
 	  echo "grt-overflow-test: FAIL, the congested route went on"; exit 1; fi

@@ -24,7 +24,8 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100
 global_connect
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion.rpt
+global_route -end_incremental -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/grt_congestion.rpt
 
 # REPORTS
 estimate_parasitics -global_routing
