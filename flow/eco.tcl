@@ -67,6 +67,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::en
   -max_iterations $::env(REPAIR_ITERATIONS) -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
   -max_iterations $::env(HOLD_REPAIR_ITERATIONS)
+
+# Sizing and hold buffers load the nets that the first pass left just inside their slew limit
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 
