@@ -23,6 +23,10 @@ runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
 
 ## Targets
 
+The tables below are still those of release 1.1, whose RTL had the AHB slave's fault with `clk` stopped in core
+reset (Status). The layout of the mended RTL is not signed off yet; its figures so far are in
+runs/e18_signoff.rst, and the cell power row below is the only one taken from it.
+
 Every figure below comes from run `e16_release` (runs/e16_release.rst), release 1.1: `make signoff
 SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with an empty build folder, which built the base, signed it off
 with its own checks, made the class-1 and the metal-only ECO from its final database and signed each off with its
@@ -51,6 +55,7 @@ Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable 
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
 | SLVT cells | at most 35% | 0% of 89,935 (LVT 27.9%, RVT 72.1%) | dfbb882 | `scripts/check_layout` on the final database, `e16_release` |
 | Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | dfbb882 | sign-off, `e16_release` |
+| Standard-cell power, sustained window | goal at most 17.4 mW | 19.04 mW, missed (signoff/pending) | 28d44b5 | sign-off goals, `e18_signoff` |
 | Idle standard-cell power | at most 15% of the sustained run's | 10.8%, 3.266 of 30.239 mW at TT (estimate) | dfbb882 | `scripts/idle_power` on the sign-off parasitics, `e16_release` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | dfbb882 | sign-off, `e16_release` |
 | Coverage | 90% of lines and branches | 100%, 99.2% | dfbb882 | sign-off, `e16_release` |
@@ -175,6 +180,24 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 
 ## Status
 
+The current RTL is not signed off.
+
+- Release 1.1 held ahb_hreadyout low for as long as `clk` stayed stopped in core reset, if a `SNAPSHOT` write
+  was waiting or a stopped `clk` had left the acknowledge set. 3243aff mends the AHB slave, the core_reset run
+  of the bench stops `clk` at 19 points across the handshake (91d2544, failing on the earlier RTL), and the
+  interface and integration notes state the rules (d58386a). Any global-route overflow now stops the flow.
+- The new layout, run `e18_signoff` (runs/e18_signoff.rst), needed four flow changes: placement reweights
+  timing-driven nets once (0121199), the routed ECO has a second round (9a6384c), the pin-access stage sends a
+  listed cell whose own net keeps a marker to its second round (28d44b5), and the second round's slew limit
+  (5f06bdd, 14d898c). On 28d44b5 the base gave SIGNOFF FAIL: setup +5.3 ps and hold +7.8 ps at FF pass, but
+  three pins of one net read 322.1 ps of slew against 320 ps, and the cell power goal (19.04 mW against 17.4 mW)
+  is open. 14d898c repairs slew after the sizing; its run (`e19_signoff`) had not ended when this was written.
+- The class-1 and metal-only revisions have not been made on the new base. Their patched sources, bench and
+  wrong designs pass.
+- signoff/pending lists the cell power goal of each revision and `make grt-overflow-test`, which has not yet
+  been seen to fail.
+- `.ci/run` on a fresh clone of 0121199 with an empty HOME passed its 14 steps in 1,260 s.
+
 Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is released at dfbb882.
 
 - Run `e16_release` (runs/e16_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with
@@ -200,7 +223,7 @@ Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal
 - The base flow's second pin-access round also orders a few nets by handle (flow/access.tcl). Three clean runs gave
   the same base, and it was left unchanged so as not to alter the released base.
 - `.ci/run` on a fresh clone of 7f8bfc5 with an empty HOME passed its 14 steps in 1,025 s.
-- `signoff/pending` has no rows.
+- `signoff/pending` had no rows at the release.
 
 Release 1.0, below, stands at its own commit.
 
