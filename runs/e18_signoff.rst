@@ -12,7 +12,7 @@ slave sees the core in reset, lets the request fall, and leaves a held acknowled
 reset. The bench's core_reset run now stops ``clk`` at 19 points across the handshake (91d2544); it fails on the
 RTL before the mend with 95 messages and passes after it.
 
-The changed netlist then placed badly. The global placer's second timing-driven round, at 20% overflow, kept a
+The changed netlist then placed badly (run e17, in runs/runs.csv as e17_place). The global placer's second timing-driven round, at 20% overflow, kept a
 repair that swapped about 16,000 buffers, and the placer then doubled the wire length (legalized HPWL 1.12 against
 0.53 million um) and missed setup by 339 ps at placement. The released RTL, placed on the same machine, had met
 timing only because the placer saw that round diverge and fell back to a snapshot. 0121199 keeps only the first
@@ -98,12 +98,20 @@ Power and the paths through the register files rest on their typical-only view a
 Not done in this run
 --------------------
 
-* The class-1 and metal-only revisions were not made on the new base, so their patches and scripts have not
-  yet been seen to apply to it. Their sources, bench and wrong designs pass on 3243aff and later (lock, design
-  and bench of each; 7 and 9 wrong designs caught).
+* The metal-only revision was not made on the new base, so its script has not yet been seen to apply to it.
+  Its sources, bench and wrong designs pass on 3243aff and later (lock, design and bench; 9 wrong designs
+  caught).
+* The class-1 revision was made on 28d44b5's base (``make class-eco-signoff``, at low priority beside the next
+  run): the script added 167 cells at 76 patch points in 16 banks and moved, removed or resized none, and
+  sign-off gave ``SIGNOFF FAIL hasp_arb_eco: 27 passed; failed: electrical; open: goals``. The only failure is
+  the base's three slew pins. Frozen, equiv, bench, lvs and slack passed, and the revision's cell power reads
+  19.06 mW. Its own checks were not run.
 * No whole-die deck ran on the new layout, and no views were built.
-* Run ``e19_signoff``, the same clone moved to 14d898c from the first routed ECO on, is running at the time of
-  this record.
+* Run ``e19_signoff``, a copy of this run's folder at 14d898c redone from the first routed ECO on, had reached
+  the pin-access stage when this record was written. Its first round matched this run's, its second round
+  repaired 20 nets to 288 ps of slew and 2 more after its sizing, and the flow's extraction after its route
+  read setup +7.1 ps and hold +9.5 ps with 0 markers. Its first attempt at that route was killed by the
+  kernel for want of memory, with this run's class-1 route and sign-off beside it, and was started again.
 * ``make grt-overflow-test`` has not been seen to fail (signoff/pending): its incremental route after repair
   was still collecting congested nets when stopped, after 57 minutes at nine tenths of the tracks withheld and
   25 at six tenths. The first global route of each run ended with overflow (M2 at 355%).

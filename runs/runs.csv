@@ -84,3 +84,10 @@ deck_drc,,,,,0,,a926eb6,e15_release_eco,,
 repeat,,,,,,,7f8bfc5,e16_class_repeat,,
 signoff,13.7,,3.7,0,0,10581.8,7f8bfc5,e16_class_fixed,24.0,3.7
 deck_drc,,,,,0,,7f8bfc5,e16_class_fixed,,
+place,-339.2,-194909.7,-8.1,,,10574.7,3243aff,e17_place,,
+place,-4.8,-10.9,-7.8,,,9870.7,0121199,e18_signoff,,
+cts,1.1,0.0,-15.5,,,10274.2,0121199,e18_signoff,,
+route_global,-10.0,-96.0,7.1,0,,10354.7,0121199,e18_signoff,,
+eco_route,-3.6,-9.3,8.8,,0,,0121199,e18_signoff,,
+eco2_route,5.3,0.0,9.5,,0,,5f06bdd,e18_signoff,,
+signoff,5.3,,7.8,0,0,10379,28d44b5,e18_signoff,18.0,7.8

@@ -192,8 +192,9 @@ The current RTL is not signed off.
   (5f06bdd, 14d898c). On 28d44b5 the base gave SIGNOFF FAIL: setup +5.3 ps and hold +7.8 ps at FF pass, but
   three pins of one net read 322.1 ps of slew against 320 ps, and the cell power goal (19.04 mW against 17.4 mW)
   is open. 14d898c repairs slew after the sizing; its run (`e19_signoff`) had not ended when this was written.
-- The class-1 and metal-only revisions have not been made on the new base. Their patched sources, bench and
-  wrong designs pass.
+- The class-1 revision, made on 28d44b5's base by its script (167 cells added, none moved), failed sign-off
+  only on the base's three slew pins. The metal-only revision has not been made on the new base. The patched
+  sources, bench and wrong designs of both pass.
 - signoff/pending lists the cell power goal of each revision and `make grt-overflow-test`, which has not yet
   been seen to fail.
 - `.ci/run` on a fresh clone of 0121199 with an empty HOME passed its 14 steps in 1,260 s.
