@@ -1,0 +1,31 @@
+Run e19_signoff: the base of 14d898c, redone from the first routed ECO of run e18_signoff
+=========================================================================================
+
+A copy of the folder of run ``e18_signoff`` (runs/e18_signoff.rst), moved to 14d898c, whose changed
+``flow/eco.tcl`` and ``constraints/eco_slew.sdc`` made both routed ECO rounds and the later stages run again.
+Synthesis to the detailed route are e18's, whose inputs 14d898c leaves unchanged.
+
+* Round 1 came out as in e18: 271 cells added, 103 resized, 109 moved, and setup -3.6 ps after its route. Its
+  extra slew repair found nothing to repair.
+* Round 2 repaired 20 nets to its 288 ps slew limit before its sizing and 2 more after it. It added 57 cells,
+  resized 80 and moved 58. After its route of every net, the flow's extraction read setup +7.1 ps and hold
+  +9.5 ps, with 0 markers.
+* The first attempt at that route was killed by the kernel for want of memory. Run e18's class-1 route and
+  sign-off were running beside it, and the route was started again.
+* Pin access ran its two rounds as in e18, moving _135455_ by one site, and left no marker.
+* The final database has 87,711 cells, setup +7.0 ps and hold +9.5 ps on the flow's extraction, and no pin over
+  its slew or capacitance limit there.
+
+``make signoff``, its first 15 checks, as printed when this record was written:
+
+::
+
+    PASS  size, placement, structure, grid, crossings, design, equiv, bench, macros, coverage, lvs
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+
+The rest of the run, among it power, ir, drc, routing, clocks and goals, had not ended when this record was
+written. The goal ``cell_power_mw`` is expected to stay open, since it is on the pending list. The class-1 and
+metal-only revisions were not made on this base, no own check ran on it, and no deck ran.
