@@ -29,3 +29,17 @@ Synthesis to the detailed route are e18's, whose inputs 14d898c leaves unchanged
 The rest of the run, among it power, ir, drc, routing, clocks and goals, had not ended when this record was
 written. The goal ``cell_power_mw`` is expected to stay open, since it is on the pending list. The class-1 and
 metal-only revisions were not made on this base, no own check ran on it, and no deck ran.
+
+The whole run ended after this was first written:
+
+::
+
+    SIGNOFF FAIL hasp_arb (not signed off): 26 passed; failed: record; open: goals; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults
+    OPEN  goals    cell_power_mw 19.047 (at most 17.4), on the pending list
+    FAIL  record   runs/signoff.csv still holds release 1.1's figures (power_mw 112.36 against 116.91,
+                   wire length 618,870 against 604,490 um) and has no cell_power_mw
+
+Setup slack is +7.0 ps at SS and hold +7.3 ps, and every other check passed. ``record`` fails because this run
+was started without ``--record``, so the committed figures are still e16_release's. A run with
+``SIGNOFF_ARGS=--record`` that commits runs/signoff.csv is still to be done.

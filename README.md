@@ -191,8 +191,9 @@ The current RTL is not signed off.
   listed cell whose own net keeps a marker to its second round (28d44b5), and the second round's slew limit
   (5f06bdd, 14d898c). On 28d44b5 the base gave SIGNOFF FAIL: setup +5.3 ps and hold +7.8 ps at FF pass, but
   three pins of one net read 322.1 ps of slew against 320 ps, and the cell power goal (19.04 mW against 17.4 mW)
-  is open. On 14d898c, which repairs slew after the sizing, run `e19_signoff` (runs/e19_signoff.rst) passed sign-off's
-  electrical and slack checks and the 13 others that had reported, and had not ended when this was written.
+  is open. On 14d898c, which repairs slew after the sizing, run `e19_signoff` (runs/e19_signoff.rst) gave SIGNOFF FAIL
+  with 26 checks passed (setup +7.0 ps, hold +7.3 ps, electrical among them), `record` failed because
+  runs/signoff.csv still holds release 1.1's figures, and the cell power goal is open (19.05 mW).
 - The class-1 revision, made on 28d44b5's base by its script (167 cells added, none moved), failed sign-off
   only on the base's three slew pins. The metal-only revision has not been made on the new base. The patched
   sources, bench and wrong designs of both pass.
