@@ -226,10 +226,10 @@ register and across ``hresetn``, and the masks that the change can reach.
        left out of the chains (``tests/cases/untie_spare_flop.tcl`` in CI).
      - open, not exercised
    * - S4
-     - A net that gains a load but already runs on M4 to M6, such as the port side of ``ahb_haddr``. Routed again
-       whole on M2 and M3, its old upper wiring goes, so V3 and up change as well.
+     - A net that gains a load but already runs on M5 or M6, such as the port side of ``ahb_haddr``. Routed again
+       whole on the change's layers (M2 to M4), its old upper wiring goes, so V4 and up change as well.
      - moderate
-     - The script takes each input from the net of the port's buffer chain that already runs on M3 and below, and
+     - The script takes each input from the net of the port's buffer chain that already runs on M4 and below, and
        joins the new term at an input of the check's OR whose net does so too. Every other net is held as fixed
        wiring.
      - ``scripts/mask_diff`` on the base and revision GDS, and sign-off ``frozen`` with the unchanged layers

@@ -318,11 +318,11 @@ its reset and the slot from which a change takes effect are given in *Hasp-ARB i
 (revision hasp_arb_eco)".
 
 The metal-only revision is made from the base's final database and changes metal alone. Its script
-(``eco/read_only_error.tcl``) rewires 6 of the base's spare cells on M2 and M3 into the AHB slave's address-phase
+(``eco/read_only_error.tcl``) rewires 6 of the base's spare cells on M2 to M4 into the AHB slave's address-phase
 check. No cell is added, removed, moved or resized, and every other net keeps its base wire. The base carries 56
 spare groups of 15 cells, 840 cells in all (103.7 um2), as *Hasp-ARB plan*, section "Spare cells", describes. The
-masks that change are M1, V1, M2, V2 and M3. Every other mask is the base's, the front-end layers and M4 to M9 with
-their vias included. ``make metal-masks`` compares the revision's GDS with the base's mask by mask
+masks that may change are M1, V1, M2, V2, M3, V3 and M4. Every other mask is the base's, the front-end layers and M5
+to M9 with their vias from V4 up included. ``make metal-masks`` compares the revision's GDS with the base's mask by mask
 (``scripts/mask_diff``). The revision is signed off against the same targets as the base, and ``make metal-views``
 builds and reads back its views. In run ``e15_release`` its views passed the read-back, and its LEF is equal byte
 for byte to the base's.

@@ -623,7 +623,7 @@ the nets whose pins change are routed again, each whole: the net of the pin that
 the input nets that gain a load, and the tie nets of the groups used. Every other net is held as fixed wiring, so
 the router moves nothing else. ASAP7 pins are on M1, M2 runs across and M3 up and down, so a join between rows
 needs at least V1 with its M1 landing, M2, V2 and M3. The script therefore takes each input from the net of the
-port's buffer chain that already runs on M3 and below only, and joins the new term where the base check's OR
-takes an input whose net does so too, rather than at the flop's D net, which reaches M4. The new wiring is held to
-M2 and M3, so that M1, V1, M2, V2 and M3 are the only masks that can change. M4 to M9 and their vias are never
-touched.
+port's buffer chain that already runs on the change's layers only, and joins the new term where the base check's OR
+takes an input whose net does so too, where the flop's D net runs higher. The change's layers are M2 to M4, since
+every net that carries ``ahb_haddr[3]`` or ``ahb_haddr[4]`` on the base reaches M4. So M1, V1, M2, V2, M3, V3 and
+M4 are the only masks that can change. M5 to M9 and their vias from V4 up are never touched.

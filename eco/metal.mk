@@ -60,8 +60,9 @@ METAL_START   ?= $(BUILD)/final.odb
 METAL_REPORTS := $(METAL_BUILD)/reports
 METAL_LOGS    := $(METAL_BUILD)/logs
 METAL_STAMPS  := $(METAL_BUILD)/stamps
-METAL_LAYERS  ?= M2 M3
-METAL_MASKS   ?= M1 V1 M2 V2 M3
+# Every net that carries ahb_haddr[3] or ahb_haddr[4] on the base reaches M4, so the change needs M4 and V3 as well
+METAL_LAYERS  ?= M2 M4
+METAL_MASKS   ?= M1 V1 M2 V2 M3 V3 M4
 # The router does not judge corner spacing between its wires and the held wiring, so the router's checker looks
 # at the change after each round, and each changed net with a marker is routed again, kept off the marker grown
 # by ECO_CHECK_MARGIN um on its layer, for at most ECO_CHECK_ROUNDS rounds in all

@@ -43,3 +43,35 @@ The whole run ended after this was first written:
 Setup slack is +7.0 ps at SS and hold +7.3 ps, and every other check passed. ``record`` fails because this run
 was started without ``--record``, so the committed figures are still e16_release's. A run with
 ``SIGNOFF_ARGS=--record`` that commits runs/signoff.csv is still to be done.
+
+Metal-only revision on this base
+--------------------------------
+
+``make metal-eco`` in the run's folder, as committed at 14d898c (change on M2 and M3), stopped at once::
+
+    Error: read_only_error.tcl, 193 read_only_error: no net of ahb_haddr[3] stays on M2, M3
+
+On this base each of ``ahb_haddr[3]`` and ``ahb_haddr[4]`` runs through two buffers, and all three nets of each
+reach M4 (the port net M4 to M6). With ``METAL_LAYERS`` set to M2 M4 the same script took its inputs from
+``net8200`` (``ahb_hwrite``) and ``net8153``, ``net8154``, ``net10968`` and ``net10949`` (``ahb_haddr[2]`` to
+``[5]``), joined the new term at ``u_ahb.data_illegal_reg/D`` (its net on M1 to M3), used spares of groups 35 and
+36, and routed 14 nets with 88,241 held. Its four checker rounds left no marker on a changed net, and no held wire
+was gone or changed. The changed nets run on M1 to M4 and V1 to V3.
+
+``make metal-signoff SIGNOFF_CORES=4``, with ``METAL_MASKS`` and the ``frozen`` layers of
+signoff/hasp_arb_metal.toml widened to match (V4 and up frozen):
+
+::
+
+    SIGNOFF FAIL hasp_arb_metal (not signed off): 27 passed; failed: record; open: goals; not applicable: lock,
+    antenna, rebuilt, levels, faults
+    OPEN  goals   cell_power_mw 19.047 (at most 17.4), on the pending list
+    FAIL  record  runs/signoff.csv holds release 1.1's figures and no cell_power_mw
+    XCHECK PASS, SCAN PASS, LAYOUT CHECK: PASS (SLVT 0 of 87,711), CLOCK CHECK PASS (figures only),
+    IDLE POWER PASS 0.110 (3.245 over 29.620 mW), MASK DIFF: PASS (every change within M1 to M4 and V1 to V3),
+    CELL COUNT: PASS, METAL SPARES: PASS 6 spares in use
+
+``frozen``, ``routing``, ``drc`` (its sample windows), ``lvs``, ``equiv``, ``gatesim`` and the revision's bench
+passed. The mask comparison found XOR polygons on M1 (19), V1 (62), M2 (437), V2 (225), M3 (464), V3 (77) and M4
+(113), and none on any other mask. This revision was made in the scratch folder with the settings given on the
+command line, ahead of the commit that sets them; no deck ran on it.

@@ -97,8 +97,8 @@ plusargs = ["+test=random +seed=2", "+test=overflow"]
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "the read-only term is built from spare cells of the base, rewired on M2 and M3 with their cuts and M1 landings, so no cell is added, removed, moved or resized"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+reason = "the read-only term is built from spare cells of the base, rewired on M2 to M4 with their cuts and M1 landings, so no cell is added, removed, moved or resized"
 
 # No cell added, removed, moved or resized, and only the nets of the six spares and their ties routed again
 [[goal]]

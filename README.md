@@ -113,7 +113,7 @@ content of its inputs changes:
 | `make eco-source`, `eco-bench`, `eco-faults`, `eco-synth` | the class-priority revision's sources, bench, wrong designs and synthesis |
 | `make class-eco` | the physical ECO of that revision on the routed base database |
 | `make metal-source`, `metal-bench`, `metal-faults`, `metal-synth` | the metal-only revision's patched sources, bench, wrong designs and synthesis |
-| `make metal-eco` | the metal-only ECO on the base's final database: spare cells rewired on M2 and M3 with every other net held to its base wire, checked and repaired in rounds (eco/read_only_error.tcl), then finishing and the GDS |
+| `make metal-eco` | the metal-only ECO on the base's final database: spare cells rewired on M2 to M4 with every other net held to its base wire, checked and repaired in rounds (eco/read_only_error.tcl), then finishing and the GDS |
 | `make metal-masks`, `metal-spares`, `metal-views`, `metal-deck-drc` | the revision's masks against the base's, its count of spares in use, its views and its whole-die deck |
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
@@ -195,7 +195,10 @@ The current RTL is not signed off.
   with 26 checks passed (setup +7.0 ps, hold +7.3 ps, electrical among them), `record` failed because
   runs/signoff.csv still holds release 1.1's figures, and the cell power goal is open (19.05 mW).
 - The class-1 revision, made on 28d44b5's base by its script (167 cells added, none moved), failed sign-off
-  only on the base's three slew pins. The metal-only revision has not been made on the new base. The patched
+  only on the base's three slew pins. On 14d898c's base, in run `e19_signoff`'s folder, the metal-only
+  ECO found every net of `ahb_haddr[3]` on M4, so it now works on M2 to M4 (masks M1 to M4 with V1 to V3). That
+  revision gave SIGNOFF FAIL with 27 checks passed, `frozen` and routing among them, failing only `record` (the
+  run lacked `--record`), with the cell power goal open at 19.05 mW, and every own check passed. The patched
   sources, bench and wrong designs of both pass.
 - signoff/pending lists the cell power goal of each revision and `make grt-overflow-test`, which has not yet
   been seen to fail.
