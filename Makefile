@@ -427,22 +427,42 @@ wire-guard-test:
 	  status=$$?; grep -E "wires recorded|expected|WIRE GUARD TEST" $(LOGS)/wire_guard_test.log; exit $$status
 
 # GLOBAL-ROUTE OVERFLOW
-# grt-overflow-test shows the placement-stage global route stopping the flow on overflow: the placed database,
-# routed with nine tenths of the tracks of M2 to M7 withheld, must fail with its count of congested cells. Two
-# rounds of congestion repair, not fifty, and a setup margin that leaves timing repair nothing to do keep it short.
-OVERFLOW_TEST        := build/checks/grt_overflow_test
-OVERFLOW_ADJUSTMENTS ?= M2 0.9 M3 0.9 M4 0.9 M5 0.9 M6 0.9 M7 0.9
-.PHONY: grt-overflow-test
-grt-overflow-test: $(BUILD)/place.odb
-	@mkdir -p $(OVERFLOW_TEST)
-	@if STAGE_INPUT=$(BUILD)/place.odb STAGE_OUTPUT=$(OVERFLOW_TEST)/grt.odb STAGE_SDC=$(FUNC_SDC) \
-	    REPORTS_DIR=$(OVERFLOW_TEST) GRT_ADJUSTMENTS="$(OVERFLOW_ADJUSTMENTS)" GRT_CONGESTION_ITERATIONS=2 \
-	    GRT_SETUP_MARGIN_PS=-10000 \
-	    $(OPENROAD) -log $(OVERFLOW_TEST)/grt.log flow/grt.tcl > /dev/null; then \
-	  echo "grt-overflow-test: FAIL, the congested route went on"; exit 1; fi
-	@grep -E "global route left [1-9][0-9]* congested cells" $(OVERFLOW_TEST)/grt.log \
-	  || { echo "grt-overflow-test: FAIL, the route stopped for another reason"; tail -5 $(OVERFLOW_TEST)/grt.log; exit 1; }
-	@echo "grt-overflow-test: PASS, the congested route stopped the flow"
+# grt-overflow-test shows both global routes stopping the flow on overflow. Each reads a copy of its stage's input
+# with M2 to M7 blocked over a 4 um square at the core's centre (tests/cases/overflow_block.tcl), so that the nets
+# with pins under it overflow whatever the router does, and the flow's own settings. At placement (flow/grt.tcl, on
+# the placed database), two rounds of congestion repair and a setup margin that leaves timing repair nothing to do
+# keep it short; there the incremental route after repair stops the run itself (GRT-0232) before the count of
+# congested cells is read, and either stop passes. After the tree (flow/route_global.tcl, on the tree's database,
+# repair off), the first route ends with -allow_congestion, so the flow's own count of congested cells must stop it.
+OVERFLOW_TEST := build/checks/grt_overflow_test
+.PHONY: grt-overflow-test grt-overflow-test-place grt-overflow-test-cts
+grt-overflow-test: grt-overflow-test-place grt-overflow-test-cts
+	@echo "grt-overflow-test: PASS, the congested routes stopped the flow at placement and after the tree"
+
+grt-overflow-test-place: $(BUILD)/place.odb
+	@rm -rf $(OVERFLOW_TEST)/grt && mkdir -p $(OVERFLOW_TEST)/grt
+	OVERFLOW_ODB=$(OVERFLOW_TEST)/grt/input.odb $(OPENROAD) -db $(BUILD)/place.odb tests/cases/overflow_block.tcl \
+	  > $(OVERFLOW_TEST)/grt/block.log 2>&1 || { tail -5 $(OVERFLOW_TEST)/grt/block.log; exit 1; }
+	@if STAGE_INPUT=$(OVERFLOW_TEST)/grt/input.odb STAGE_OUTPUT=$(OVERFLOW_TEST)/grt/grt.odb STAGE_SDC=$(FUNC_SDC) \
+	    REPORTS_DIR=$(OVERFLOW_TEST)/grt GRT_CONGESTION_ITERATIONS=2 GRT_SETUP_MARGIN_PS=-10000 \
+	    $(OPENROAD) -log $(OVERFLOW_TEST)/grt/grt.log flow/grt.tcl > $(OVERFLOW_TEST)/grt/grt.out 2>&1; then \
+	  echo "grt-overflow-test: FAIL, the congested route at placement went on"; exit 1; fi
+	@grep -h -E "global route left [1-9][0-9]* congested cells|GRT-0232" $(OVERFLOW_TEST)/grt/grt.log $(OVERFLOW_TEST)/grt/grt.out \
+	  || { echo "grt-overflow-test: FAIL, the route at placement stopped for another reason"; \
+	       tail -5 $(OVERFLOW_TEST)/grt/grt.log; exit 1; }
+
+grt-overflow-test-cts: $(BUILD)/cts.odb
+	@rm -rf $(OVERFLOW_TEST)/route_global && mkdir -p $(OVERFLOW_TEST)/route_global
+	OVERFLOW_ODB=$(OVERFLOW_TEST)/route_global/input.odb $(OPENROAD) -db $(BUILD)/cts.odb tests/cases/overflow_block.tcl \
+	  > $(OVERFLOW_TEST)/route_global/block.log 2>&1 || { tail -5 $(OVERFLOW_TEST)/route_global/block.log; exit 1; }
+	@if STAGE_INPUT=$(OVERFLOW_TEST)/route_global/input.odb STAGE_OUTPUT=$(OVERFLOW_TEST)/route_global/route_global.odb \
+	    STAGE_SDC=$(FUNC_SDC) REPORTS_DIR=$(OVERFLOW_TEST)/route_global ROUTE_REPAIR=0 \
+	    $(OPENROAD) -log $(OVERFLOW_TEST)/route_global/route_global.log flow/route_global.tcl \
+	    > $(OVERFLOW_TEST)/route_global/route_global.out 2>&1; then \
+	  echo "grt-overflow-test: FAIL, the congested route after the tree went on"; exit 1; fi
+	@grep -h -E "global route left [1-9][0-9]* congested cells" $(OVERFLOW_TEST)/route_global/route_global.out \
+	  || { echo "grt-overflow-test: FAIL, the route after the tree stopped for another reason"; \
+	       tail -5 $(OVERFLOW_TEST)/route_global/route_global.log; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS
 # The floorplan and scan targets on the flow's placed database, as CI checks them

@@ -75,3 +75,22 @@ signoff/hasp_arb_metal.toml widened to match (V4 and up frozen):
 passed. The mask comparison found XOR polygons on M1 (19), V1 (62), M2 (437), V2 (225), M3 (464), V3 (77) and M4
 (113), and none on any other mask. This revision was made in the scratch folder with the settings given on the
 command line, ahead of the commit that sets them; no deck ran on it.
+
+Global-route overflow test on this base
+---------------------------------------
+
+``make -j2 grt-overflow-test`` in the run's folder, with the target as committed after this record (each global
+route's input with M2 to M7 blocked over a 4 um square at the core's centre, over 111 signal pins of the placed
+database and 127 of the tree's, ``tests/cases/overflow_block.tcl``):
+
+* At placement (``flow/grt.tcl``, two rounds of congestion repair) the first route left a total overflow of 218
+  (99 on M2, 112 on M3, 7 on M4), and the incremental route after repair stopped the run with ``[ERROR GRT-0232]
+  Routing congestion too high``, in 8 min 39 s.
+* After the tree (``flow/route_global.tcl``, repair off, fifty rounds) the route ended with a total overflow of
+  186 and the flow's own judgement stopped it: ``Error: route_global.tcl, 53 global route left 83 congested
+  cells``, in 5 min 56 s.
+
+Earlier tries of the test with tracks withheld by layer adjustment instead took longer or did not fail: at 45% on
+M2 to M5 and 30% on M6 and M7 the route after the tree cleared all overflow in its fifty rounds (3 min), at 60% and
+45% it had not ended after 45 minutes and was stopped, and a 20 um square made the router at placement stop on
+its own edge counter (GRT-0228, usage 65,535), which the test does not take as an overflow stop.

@@ -118,7 +118,7 @@ content of its inputs changes:
 | `make picture` | the layout picture of a database, with its wires for `PICTURE_WIRES=1` |
 | `make deck-drc` | the flow's KLayout deck over the whole GDS, a copy per rule section, seven at a time (`make deck-stock` builds its stock reference; `make class-eco-deck-drc` for the revision) |
 | `make cell-count` | placed cells by unit and origin, hold buffers on register-file inputs apart |
-| `make mask-diff-test`, `wire-guard-test`, `grt-overflow-test` | the mask comparison failing on an M5 change, the ECO's wire comparison naming a destroyed wire and a wire moved onto another net (on a routed database), and the global route stopping the flow on a placed database routed with most tracks withheld |
+| `make mask-diff-test`, `wire-guard-test`, `grt-overflow-test` | the mask comparison failing on an M5 change, the ECO's wire comparison naming a destroyed wire and a wire moved onto another net (on a routed database), and each global route (at placement and after the tree) stopping the flow on its input with M2 to M7 blocked over a 4 um square (`tests/cases/overflow_block.tcl`) |
 | `make ci-place` | CI's checks of the placed database in both modes: constraints that match nothing, unconstrained endpoints, macros and supply pins |
 
 The test command, which CI runs, is
@@ -200,8 +200,9 @@ The current RTL is not signed off.
   revision gave SIGNOFF FAIL with 27 checks passed, `frozen` and routing among them, failing only `record` (the
   run lacked `--record`), with the cell power goal open at 19.05 mW, and every own check passed. The patched
   sources, bench and wrong designs of both pass.
-- signoff/pending lists the cell power goal of each revision and `make grt-overflow-test`, which has not yet
-  been seen to fail.
+- signoff/pending lists the cell power goal of each revision. `make grt-overflow-test` stops both global routes
+  on a blocked input: at placement the router's GRT-0232, after the tree the flow's own count (83 congested
+  cells), in 9 minutes on 14d898c's base (runs/e19_signoff.rst).
 - `.ci/run` on a fresh clone of 0121199 with an empty HOME passed its 14 steps in 1,260 s.
 
 Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is released at dfbb882.
