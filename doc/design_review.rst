@@ -204,16 +204,16 @@ register and across ``hresetn``, and the masks that the change can reach.
        address-phase clock gate, so the term is qualified with the base check. The plan now says so.
      - The revision's bench drives BUSY and IDLE beats and a deselected write at read-only addresses and expects a
        zero-wait OKAY; sign-off ``equiv`` proves the routed netlist against the patched RTL. Both passed in the
-       revision's sign-off of runs ``e15_release`` and ``e16_release`` (release 1.1).
+       revision's sign-off of runs ``e15_release`` and ``e16_release`` (release 1.1) and ``e20_signoff``.
      - passes
    * - S2
      - A spare SDFHx1 with its clock tied low. OpenSTA's ``check_setup`` reports an unclocked register pin for each,
        which sign-off's constrained check could count.
      - serious (if so)
      - Kept tied. The whole sign-off of the base with its 56 tied spare flops passed ``constrained``, ``sdc`` and
-       timing in both modes at every corner (runs ``e15_release`` and ``e16_release``). The scan-shift and clock checks leave tied spare
+       timing in both modes at every corner (runs ``e15_release``, ``e16_release`` and ``e20_signoff``). The scan-shift and clock checks leave tied spare
        flops out and print their count, as the floorplan check does.
-     - Sign-off ``constrained`` and ``timing`` on the base with spares, ``e15_release`` and ``e16_release``.
+     - Sign-off ``constrained`` and ``timing`` on the base with spares, ``e15_release``, ``e16_release`` and ``e20_signoff``.
      - passes
    * - S3
      - A change that takes a spare flop into use: the SE pin still tied, the nearest ``hclk`` leaf gated by the
@@ -233,7 +233,7 @@ register and across ``hresetn``, and the masks that the change can reach.
        joins the new term at an input of the check's OR whose net does so too. Every other net is held as fixed
        wiring.
      - ``scripts/mask_diff`` on the base and revision GDS, and sign-off ``frozen`` with the unchanged layers
-       listed. In ``e15_release`` and ``e16_release`` only M1, V1, M2, V2 and M3 changed, and ``frozen`` passed. The ECO also compares
+       listed. In ``e15_release`` and ``e16_release``, with the change on M2 and M3, only M1, V1, M2, V2 and M3 changed; in ``e20_signoff``, on M2 to M4, only M1 to M4 and V1 to V3 changed; ``frozen`` passed in each. The ECO also compares
        every other net's wire with the base's, shape by shape (``eco/wire_guard.tcl``).
      - passes
    * - S5
@@ -242,7 +242,7 @@ register and across ``hresetn``, and the masks that the change can reach.
      - moderate
      - The script lifts ``dont_touch`` from each cell and net it edits, disconnects before it connects, reads every
        pin back and stops on a mismatch, and sets ``dont_touch`` again.
-     - The metal ECO stage; ``make cell-count`` lists the spares in use (6 in ``e15_release`` and ``e16_release``, ``make
+     - The metal ECO stage; ``make cell-count`` lists the spares in use (6 in ``e15_release``, ``e16_release`` and ``e20_signoff``, ``make
        metal-spares``).
      - passes
    * - S6
@@ -253,13 +253,13 @@ register and across ``hresetn``, and the masks that the change can reach.
        transfer between the rise of ``hresetn`` and the slave leaving reset is held and then gets ERROR, with its
        check taken at its own address phase.
      - The revision's bench, with read-only and ``CONTROL`` writes at each of those edges; sign-off ``bench`` and
-       ``gatesim`` of the revision in ``e15_release`` and ``e16_release``.
+       ``gatesim`` of the revision in ``e15_release``, ``e16_release`` and ``e20_signoff``.
      - passes
    * - S7
      - A counter write while ``STATUS.busy`` is 1, right after a ``SNAPSHOT`` write. The outcome was not stated.
      - moderate
      - Stated: ERROR at once, since only reads wait for busy.
-     - The revision's bench, with the cycles counted; sign-off ``bench`` of the revision in ``e15_release`` and ``e16_release``.
+     - The revision's bench, with the cycles counted; sign-off ``bench`` of the revision in ``e15_release``, ``e16_release`` and ``e20_signoff``.
      - passes
    * - S8
      - Groups by area alone put about two thirds of them in the engine field and left some bank channels with

@@ -91,3 +91,12 @@ route_global,-10.0,-96.0,7.1,0,,10354.7,0121199,e18_signoff,,
 eco_route,-3.6,-9.3,8.8,,0,,0121199,e18_signoff,,
 eco2_route,5.3,0.0,9.5,,0,,5f06bdd,e18_signoff,,
 signoff,5.3,,7.8,0,0,10379,28d44b5,e18_signoff,18.0,7.8
+place,-4.8,-10.9,-7.8,,,9870.7,4cb79e9,e20_signoff,,
+cts,1.1,0.0,-15.5,,,10274.2,4cb79e9,e20_signoff,,
+route_global,-10.0,-96.0,7.1,0,,10354.7,4cb79e9,e20_signoff,,
+eco_route,-3.6,-9.3,8.8,,0,,4cb79e9,e20_signoff,,
+eco2_route,7.1,0.0,9.5,,0,,4cb79e9,e20_signoff,,
+final,7.0,0.0,9.5,,0,10381.0,4cb79e9,e20_signoff,,
+signoff,7.0,,7.3,0,0,10381,4cb79e9,e20_signoff,20.8,7.3
+signoff,6.9,,9.3,0,0,10400.3,4cb79e9,e20_signoff_eco,22.0,9.3
+signoff_metal,7.0,,9.3,0,0,10381,15deaac,e20_signoff_metal,19.8,9.3

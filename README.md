@@ -6,86 +6,88 @@ pipelined round-robin engines, and sends the grants and the crossbar configurati
 833.33 MHz with one matching engine, the engine count whose size lies nearest the specification's 50,000 placed
 instances.
 
-![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e15_release_layout.png)
+![Detailed route: bank macros along the north and south edges, the crosspoint logic between them](runs/e20_signoff_layout.png)
 
-The picture is the final layout of the base in run `e15_release` (commit a926eb6), whose final database release
-1.1's run `e16_release` rebuilt byte for byte, 213.84 by 142.56 um of die,
+The picture is the final layout of the base in run `e20_signoff` (commit 4cb79e9), 213.84 by 142.56 um of die,
 with signal and clock wires on M2 to M7 and the supply grid left out, drawn by `make picture PICTURE_WIRES=1`.
-Its 56 groups of spare cells are hidden by the wires there, so they are drawn apart, over the cells alone, in
-runs/e15_release_spares.png (`make picture PICTURE_MARK='spare_*'`).
+The 56 groups of spare cells are hidden by the wires there; runs/e15_release_spares.png draws them over the cells
+alone for release 1.1's layout (`make picture PICTURE_MARK='spare_*'`), and the spare placement step is the same.
 
 ## Releases
 
 | Release | Commit | Run | Verdicts |
 |---|---|---|---|
 | 1.0 | cecfd37 | `e12_clean` (runs/e12_release.rst) | SIGNOFF PASS `hasp_arb` (27 checks) and `hasp_arb_eco` (28); whole-die deck PASS on both |
-| 1.1 | dfbb882 | `e16_release` (runs/e16_release.rst) | one `make signoff` from an empty build folder: SIGNOFF PASS `hasp_arb` (27 checks), `hasp_arb_eco` (28) and `hasp_arb_metal` (28), every own check passing; `signoff run --release` PASS on each (28, 29, 29); views of each built and read back; whole-die deck PASS on each layout (the class-1 GDS itself; the base and metal-only GDS have no mask difference from those of `e15_release`, whose decks passed) |
+| 1.1 | dfbb882 | `e16_release` (runs/e16_release.rst) | one `make signoff` from an empty build folder: SIGNOFF PASS `hasp_arb` (27 checks), `hasp_arb_eco` (28) and `hasp_arb_metal` (28), every own check passing; `signoff run --release` PASS on each (28, 29, 29); views of each built and read back; whole-die deck PASS on each layout |
+
+Both releases hold the AHB bus (`ahb_hreadyout` low) for as long as `clk` stays stopped in core reset while a
+`SNAPSHOT` write waits, or after a stopped `clk` has left the snapshot acknowledge set. The head mends it (Status)
+and is not released: its run `e20_signoff` gives SIGNOFF OPEN on each revision, with the standard-cell power goal
+of 17.4 mW the only item open (signoff/pending). Release 1.0 also lacks the metal-only revision and the spares.
 
 ## Targets
 
-The tables below are still those of release 1.1, whose RTL had the AHB slave's fault with `clk` stopped in core
-reset (Status). The layout of the mended RTL is not signed off yet; its figures so far are in
-runs/e18_signoff.rst, and the cell power row below is the only one taken from it.
+Every figure below comes from run `e20_signoff` (runs/e20_signoff.rst): `make signoff SIGNOFF_ARGS=--record` on a
+fresh clone of 4cb79e9 with an empty build folder, which built the base, signed it off with its own checks, and
+made the class-1 ECO from its final database and signed it off with its own checks. The metal-only revision was
+made from the same base folder at 15deaac, whose base inputs are 4cb79e9's, and signed off with its own checks
+(the metal-only ECO needs M4 on this base, which 15deaac allows). Timing is judged at SS (0.63 V, 100 C) with 5%
+OCV, and hold at FF and TT as well. Paths through the register files and the power figures rest on their
+typical-only view and are estimates.
 
-Every figure below comes from run `e16_release` (runs/e16_release.rst), release 1.1: `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with an empty build folder, which built the base, signed it off
-with its own checks, made the class-1 and the metal-only ECO from its final database and signed each off with its
-own checks. Timing is judged at SS (0.63 V, 100 C) with 5% OCV, and hold at FF and TT as well. Paths through the
-register files and the power figures rest on their typical-only view and are estimates. The whole-die deck ran on
-the class-1 GDS of `e16_release` by `scripts/deck_drc` on its own; the base and metal-only GDS have no mask
-difference from those of `e15_release`, on which it ran.
-
-Base revision `hasp_arb`: SIGNOFF PASS, 27 checks passed (`lock` not applicable in the clone; see Status).
+Base revision `hasp_arb`: SIGNOFF OPEN, 27 checks passed (`lock` among them), the cell power goal open.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Throughput | at least 32 grants per slot | 32.000 | dfbb882 | sign-off bench `test=workload`, `e16_release` |
-| Uncontended latency | at most 18 cycles | 15 | dfbb882 | sign-off bench `test=latency`, `e16_release` |
-| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +13.7 ps | dfbb882 | sign-off, `e16_release` |
-| Hold | 10 ps uncertainty | met, +24.0 ps at SS, +14.3 ps at TT, +3.7 ps at FF | dfbb882 | sign-off, `e16_release` |
-| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | dfbb882 | sign-off, `e16_release` |
-| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | dfbb882 | sign-off, `e16_release` |
-| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 33.0 ps, port registers within 35.1 ps | dfbb882 | sign-off, `e16_release` |
-| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 288.6 to 353.6 ps at SS, 65.0 ps spread; 171.7 to 216.8 ps at FF | dfbb882 | `scripts/check_clock` on the sign-off parasitics, `e16_release` |
-| Global-route overflow | none | none | dfbb882 | `e16_release` |
-| Detailed route | no violations | 0 markers, 0 opens | dfbb882 | sign-off `routing`, `e16_release` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (27,754 in the 16 rules that stock blocks break). Whole die (own check): PASS, all 258 rules ran; the 16 rules with markers (9,983) are broken by the stock block or in sign-off's sample | dfbb882 (deck: a926eb6) | sign-off `drc`, `scripts/deck_drc` on the base GDS of `e15_release`, which has no mask difference from `e16_release`'s |
-| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 89,935 after routing, 3,760 of them hold buffers and 840 spare cells (`make cell-count`) | dfbb882 | sign-off, `e16_release` |
-| Utilization | 47% at placement | 47.7% after placement repair; 49.9% routed (cells and macros over the core) | dfbb882 | `make floorplan-check`, sign-off, `e16_release` |
+| Throughput | at least 32 grants per slot | 32.000 | 4cb79e9 | sign-off bench `test=workload`, `e20_signoff` |
+| Uncontended latency | at most 18 cycles | 15 | 4cb79e9 | sign-off bench `test=latency`, `e20_signoff` |
+| Core clock `clk` setup at SS | 1.2 ns, 30 ps uncertainty | met, WNS +7.0 ps | 4cb79e9 | sign-off, `e20_signoff` |
+| Hold | 10 ps uncertainty | met, +20.8 ps at SS, +16.0 ps at TT, +7.3 ps at FF | 4cb79e9 | sign-off, `e20_signoff` |
+| AHB clock `hclk` | 4.0 ns, 100 ps uncertainty | met | 4cb79e9 | sign-off, `e20_signoff` |
+| Port budgets | 480 ps link, 600 ps crossbar, 1.8 ns AHB | in the SDC; sign-off `sdc` and `constrained` pass | 4cb79e9 | sign-off, `e20_signoff` |
+| Clock tree | sign-off's bars: pin slew at most 60 ps at TT, port registers within 60 ps of the mean | met, slew 36.7 ps, port registers within 30.6 ps | 4cb79e9 | sign-off, `e20_signoff` |
+| Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 292.2 to 351.7 ps at SS, 59.6 ps spread; 173.3 to 210.1 ps at FF | 4cb79e9 | `scripts/check_clock` on the sign-off parasitics, `e20_signoff` |
+| Global-route overflow | none | none at the global route after the tree, which stops the flow on any overflow (`make grt-overflow-test`) | 4cb79e9 | flow, `e20_signoff` |
+| Detailed route | no violations | 0 markers, 0 opens | 4cb79e9 | sign-off `routing`, `e20_signoff` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (26,780 in the 16 rules that stock blocks break). Whole die (own check): running on this layout when this was written | 4cb79e9 | sign-off `drc`, `scripts/deck_drc` on the base GDS, `e20_signoff` |
+| Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 87,711 after routing, 3,839 of them hold buffers and 840 spare cells (`make cell-count`) | 4cb79e9 | sign-off, `e20_signoff` |
+| Utilization | 47% at placement | 47.0% at placement; 49.3% routed (cells and macros over the core) | 4cb79e9 | `make floorplan-check`, sign-off, `e20_signoff` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
-| SLVT cells | at most 35% | 0% of 89,935 (LVT 27.9%, RVT 72.1%) | dfbb882 | `scripts/check_layout` on the final database, `e16_release` |
-| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.91% VDD, 0.92% VSS (estimate, register file power from its typical view) | dfbb882 | sign-off, `e16_release` |
-| Standard-cell power, sustained window | goal at most 17.4 mW | 19.04 mW, missed (signoff/pending) | 28d44b5 | sign-off goals, `e18_signoff` |
-| Idle standard-cell power | at most 15% of the sustained run's | 10.8%, 3.266 of 30.239 mW at TT (estimate) | dfbb882 | `scripts/idle_power` on the sign-off parasitics, `e16_release` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | dfbb882 | sign-off, `e16_release` |
-| Coverage | 90% of lines and branches | 100%, 99.2% | dfbb882 | sign-off, `e16_release` |
+| SLVT cells | at most 35% | 0% of 87,711 (LVT 32.2%, RVT 67.8%) | 4cb79e9 | `scripts/check_layout` on the final database, `e20_signoff` |
+| Static IR drop per rail | at most 3%, of which 1% is the block's share | 0.95% VDD, 0.92% VSS (estimate, register file power from its typical view) | 4cb79e9 | sign-off, `e20_signoff` |
+| Standard-cell power, sustained window | goal at most 17.4 mW | 19.05 mW (11.53 combinational, 3.84 sequential, 3.68 clock network), missed (signoff/pending) | 4cb79e9 | sign-off goals, `e20_signoff` |
+| Idle standard-cell power | at most 15% of the sustained run's | 11.0%, 3.246 of 29.620 mW at TT (estimate) | 4cb79e9 | `scripts/idle_power` on the sign-off parasitics, `e20_signoff` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 4cb79e9 | sign-off, `e20_signoff` |
+| Coverage | 90% of lines and branches | 100%, 99.2% | 4cb79e9 | sign-off, `e20_signoff` |
 
-Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF PASS, 28
-checks passed.
+Class-1 revision `hasp_arb_eco`, the ECO script on the base's final database in the same run: SIGNOFF OPEN, 28
+checks passed, the cell power goal open.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | dfbb882 | sign-off, `e16_release` |
-| Cells added or moved | at most 300 | 165 added, 0 moved, 0 removed, 0 resized; 431 nets rerouted | dfbb882 | sign-off `frozen` and goals, `e16_release` |
-| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes | dfbb882 | sign-off, `e16_release` |
-| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | dfbb882 | sign-off, `e16_release` |
-| Other sign-off checks | as the base | all pass (clocks 33.0 ps and 35.1 ps, drop 0.92%, routing, deck sample, LVS, bench, coverage, mutants) | dfbb882 | sign-off, `e16_release` |
-| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers (10,015) are broken by the stock block or in sign-off's sample | dfbb882 | `scripts/deck_drc` on the revision's GDS of `e16_release` |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | dfbb882 | `e16_release` |
+| Equivalence | the routed ECO netlist proved against the changed RTL | sign-off `equiv` passes | 4cb79e9 | sign-off, `e20_signoff` |
+| Cells added or moved | at most 300 | 167 added, 0 moved, 0 removed, 0 resized; 383 nets rerouted | 4cb79e9 | sign-off `frozen` and goals, `e20_signoff` |
+| Frozen floorplan, pins, clock tree, scan order | unchanged | sign-off `frozen` passes | 4cb79e9 | sign-off, `e20_signoff` |
+| Setup and hold | as the base | +6.9 ps at SS; hold +22.0 SS, +16.0 TT, +9.3 FF | 4cb79e9 | sign-off, `e20_signoff` |
+| Standard-cell power, sustained window | goal at most 17.4 mW | 19.07 mW, missed (signoff/pending) | 4cb79e9 | sign-off goals, `e20_signoff` |
+| Other sign-off checks | as the base | all pass (clocks 36.7 ps and 30.6 ps, drop 0.95%, routing, deck sample, LVS, bench, coverage, mutants) | 4cb79e9 | sign-off, `e20_signoff` |
+| Layout rules, whole die | as the base | running when this was written | 4cb79e9 | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 11.0% | 4cb79e9 | `e20_signoff` |
 
 Metal-only revision `hasp_arb_metal`, spare cells of the base rewired by eco/read_only_error.tcl on the base's
-final database in the same run: SIGNOFF PASS, 28 checks passed.
+final database: SIGNOFF OPEN, 28 checks passed, the cell power goal open.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Function | a write to a read-only register gets ERROR and has no effect, all else as the base | sign-off `bench` (the revision's read-only run among them), `gatesim` and `equiv` against the patched RTL pass | dfbb882 | sign-off, `e16_release` |
-| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 15 nets routed, 6 spare cells in use | dfbb882 | sign-off `frozen` and goals, `make metal-spares`, `e16_release` |
-| Masks | as few as the change allows, never M8, M9 or their vias | M1, V1, M2, V2 and M3 change; every other mask unchanged | dfbb882 | `make metal-masks`, sign-off `frozen` with the unchanged layers, `e16_release` |
-| Setup and hold | as the base | +13.7 ps at SS; hold +24.0 SS, +14.3 TT, +3.7 FF | dfbb882 | sign-off, `e16_release` |
-| Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | dfbb882 | sign-off `routing`, the ECO's wire comparison, `e16_release` |
-| Other sign-off checks | as the base | all pass (clocks, drop 0.92%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | dfbb882 | sign-off, `e16_release` |
-| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 16 rules with markers are broken by the stock block or in sign-off's sample | 5b7b1e9 | `scripts/deck_drc` on the revision's GDS of `e15_release`, which has no mask difference from `e16_release`'s |
-| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 10.8% | dfbb882 | `e16_release` |
+| Function | a write to a read-only register gets ERROR and has no effect, all else as the base | sign-off `bench` (the revision's read-only run among them), `gatesim` and `equiv` against the patched RTL pass | 15deaac | sign-off, `e20_signoff` |
+| Metal only | no cell added, removed, moved or resized | 0, 0, 0, 0; 14 nets routed, 6 spare cells in use | 15deaac | sign-off `frozen` and goals, `make metal-spares`, `e20_signoff` |
+| Masks | as few as the change allows, never M8, M9 or their vias | M1, V1, M2, V2, M3, V3 and M4 change; every other mask unchanged | 15deaac | `make metal-masks`, sign-off `frozen` with the unchanged layers, `e20_signoff` |
+| Setup and hold | as the base | +7.0 ps at SS; hold +19.8 SS, +16.0 TT, +9.3 FF | 15deaac | sign-off, `e20_signoff` |
+| Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | 15deaac | sign-off `routing`, the ECO's wire comparison, `e20_signoff` |
+| Standard-cell power, sustained window | goal at most 17.4 mW | 19.05 mW, missed (signoff/pending) | 15deaac | sign-off goals, `e20_signoff` |
+| Other sign-off checks | as the base | all pass (clocks, drop 0.95%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | 15deaac | sign-off, `e20_signoff` |
+| Layout rules, whole die | as the base | running when this was written | 15deaac | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
+| Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 11.0% | 15deaac | `e20_signoff` |
 
 ## Build and test
 
@@ -180,82 +182,38 @@ boundary margins of doc/integration.rst from the views' read-back tables.
 
 ## Status
 
-The current RTL is not signed off.
+The head is not signed off. Run `e20_signoff` (runs/e20_signoff.rst) gives SIGNOFF OPEN on all three revisions:
+every check passes but the standard-cell power goal, 19.05 mW for the base, 19.07 for the class-1 revision and
+19.05 for the metal-only one against 17.4 mW, which signoff/pending lists. Power recovery is later work.
 
-- Release 1.1 held ahb_hreadyout low for as long as `clk` stayed stopped in core reset, if a `SNAPSHOT` write
-  was waiting or a stopped `clk` had left the acknowledge set. 3243aff mends the AHB slave, the core_reset run
-  of the bench stops `clk` at 19 points across the handshake (91d2544, failing on the earlier RTL), and the
-  interface and integration notes state the rules (d58386a). Any global-route overflow now stops the flow.
-- The new layout, run `e18_signoff` (runs/e18_signoff.rst), needed four flow changes: placement reweights
-  timing-driven nets once (0121199), the routed ECO has a second round (9a6384c), the pin-access stage sends a
-  listed cell whose own net keeps a marker to its second round (28d44b5), and the second round's slew limit
-  (5f06bdd, 14d898c). On 28d44b5 the base gave SIGNOFF FAIL: setup +5.3 ps and hold +7.8 ps at FF pass, but
-  three pins of one net read 322.1 ps of slew against 320 ps, and the cell power goal (19.04 mW against 17.4 mW)
-  is open. On 14d898c, which repairs slew after the sizing, run `e19_signoff` (runs/e19_signoff.rst) gave SIGNOFF FAIL
-  with 26 checks passed (setup +7.0 ps, hold +7.3 ps, electrical among them), `record` failed because
-  runs/signoff.csv still holds release 1.1's figures, and the cell power goal is open (19.05 mW).
-- The class-1 revision, made on 28d44b5's base by its script (167 cells added, none moved), failed sign-off
-  only on the base's three slew pins. On 14d898c's base, in run `e19_signoff`'s folder, the metal-only
-  ECO found every net of `ahb_haddr[3]` on M4, so it now works on M2 to M4 (masks M1 to M4 with V1 to V3). That
-  revision gave SIGNOFF FAIL with 27 checks passed, `frozen` and routing among them, failing only `record` (the
-  run lacked `--record`), with the cell power goal open at 19.05 mW, and every own check passed. The patched
-  sources, bench and wrong designs of both pass.
-- signoff/pending lists the cell power goal of each revision. `make grt-overflow-test` stops both global routes
-  on a blocked input: at placement the router's GRT-0232, after the tree the flow's own count (83 congested
-  cells), in 9 minutes on 14d898c's base (runs/e19_signoff.rst).
-- `.ci/run` on a fresh clone of 0121199 with an empty HOME passed its 14 steps in 1,260 s.
+- The AHB slave no longer waits on `clk` once it sees the core in reset (3243aff): a waiting `SNAPSHOT` write ends
+  with ERROR, or OKAY if the copy was taken, the request falls, and an acknowledge held by a stopped `clk` is left
+  out of busy, so counter reads go on. The bench's core_reset run stops `clk` at 19 points across the handshake
+  (91d2544); it fails on release 1.1's RTL with 95 messages. The interface and integration notes state the rules,
+  among them the three `clk` edges that must pass with `rst_n` low before `clk` may stop (d58386a).
+- Any overflow at either global route stops the flow, and `make grt-overflow-test` shows both stops on a blocked
+  input (runs/e19_signoff.rst).
+- The mended RTL's layout needed flow changes, each found on the way to sign-off (runs/e18_signoff.rst): the
+  placement's second timing-driven round is dropped (0121199), the routed ECO has a second round with its own slew
+  limit and repairs slew after its sizing (9a6384c, 5f06bdd, 14d898c), and pin access sends a listed cell whose own
+  net keeps a marker to its second round (28d44b5).
+- On the new base every net of `ahb_haddr[3]` and `ahb_haddr[4]` reaches M4, so the metal-only ECO works on M2 to
+  M4 since 15deaac, and its masks are M1 to M4 with V1 to V3. In `e20_signoff` it was made at 15deaac on the
+  run's base folder, since the run's own clone of 4cb79e9 still had M2 and M3 and stopped there.
+- The base of `e20_signoff` has the same final DEF, byte for byte, as that of run `e19_signoff`, made at 14d898c
+  from another run's detailed route.
+- The whole-die deck (`scripts/deck_drc`) was running on the three layouts of `e20_signoff` when this was
+  written.
+- Not run on the head: `signoff run --release`, the hand-off views, and `.ci/run` (last passed on a fresh clone of
+  0121199, 14 steps in 1,260 s).
 
-Release 1.1 (spare cells in the base and the metal-only revision `hasp_arb_metal`) is released at dfbb882.
-
-- Run `e16_release` (runs/e16_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone of dfbb882 with
-  an empty build folder, gave SIGNOFF PASS for `hasp_arb` (27 checks), `hasp_arb_eco` (28) and `hasp_arb_metal`
-  (28), in both modes and at every corner, and every own check of the three passed, in 207 minutes. In the same
-  folder, `signoff run --release` passed on each revision's databases (28, 29 and 29 checks), and the views of each
-  were built and read back (VIEWS CHECK PASS; the three LEF files are equal). `signoff run --only lock` in the
-  project's checkout passed for all three.
-- The whole-die deck passed on the class-1 GDS of `e16_release` (258 rules, 16 with markers, 10,015 markers, none
-  on a rule that neither reference shows). The run's base and metal-only GDS have no mask difference from those of
-  `e15_release`, whose decks passed.
-- The base's stage databases of `e16_release` are byte for byte those of `e15_release`, from synthesis to the
-  final database, as in the earlier clean runs of runs/e15_repeat.rst. The metal-only revision's DEF is equal line
-  for line and its GDS has no mask difference; its database differs in bytes that neither carries, not traced.
-- The class-1 revision was not repeatable at dfbb882: `e15_release` and `e16_release` patched bank 15's operand on
-  two different nets of equal cost, since the ECO script sorted net handles, whose order follows the addresses of
-  each run. Both layouts are signed off by their own runs. 7f8bfc5, after the release, takes those nets in the order
-  of their names; four runs of the changed script from the same base database gave byte-identical databases.
-  Run `e16_class_fixed`, the class-1 stages of
-  7f8bfc5 redone in a copy of `e16_release`'s folder, gave SIGNOFF PASS for `hasp_arb_eco` (29 checks with
-  `record`) with its own checks passing; its whole-die deck
-  passed (258 rules, 16 with markers, 10,035 markers, none on a rule that neither reference shows).
-- The base flow's second pin-access round also orders a few nets by handle (flow/access.tcl). Three clean runs gave
-  the same base, and it was left unchanged so as not to alter the released base.
-- `.ci/run` on a fresh clone of 7f8bfc5 with an empty HOME passed its 14 steps in 1,025 s.
-- `signoff/pending` had no rows at the release.
-
-Release 1.0, below, stands at its own commit.
-
-Release 1.0: both revisions are signed off from an empty build folder. Run `e12_clean` (runs/e12_release.rst), `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave SIGNOFF PASS for both revisions, in both
-modes and at every corner, and every own check of both passed, the kit's deck over each whole die included:
-
-    SIGNOFF PASS hasp_arb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS hasp_arb_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
-    DECK DRC: PASS   (hasp_arb and hasp_arb_eco)
-
-Synthesis through the routed ECO ran at commit 3bb7242. There the new access stage needed its second round and
-stopped on two faults of that round (the router keeps the first round's blockages within its session, and the
-second session was handed a database name that the flow reads as Verilog), which d1032c0 and 597ed38 fix; the
-clone was moved to 597ed38, whose earlier stages have the same inputs, and the run went on in the same folder. In
-the clone sign-off found no locked limits to compare against, so `lock` was not applicable there; `signoff run
---only lock` on the same files in the project's checkout passed for both.
-
-Run `e12_release`, the same command at 3bb7242 on `e10_release`'s stage databases, gave another layout, and it
-too passed sign-off for both revisions (27 and 28 checks), `signoff run --release` (28 and 29), the views' read-back
-and the whole deck on both. The two runs differ from the tree stage on: the detailed placer mirrored one cell more
-in the clean run, and its global route read -28.7 ps against -27.9. The cause was the mirroring pass, whose order
-of equal-length nets followed their memory addresses; it runs in a session of its own since 7568a96, and a clean
-rebuild now gives one base layout (runs/e15_repeat.rst), and one class-1 layout since 7f8bfc5 (runs/e16_release.rst). The ECO added 165 cells and moved, removed and resized
-none in both.
+Release 1.1 (dfbb882) added the spare cells and the metal-only revision. Its run `e16_release`
+(runs/e16_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave
+SIGNOFF PASS for all three revisions with every own check passing; `signoff run --release` passed on each, the
+views of each were built and read back, and the whole-die deck passed on each layout. Its class-1 ECO ordered two
+nets of equal cost by handle and so was not repeatable; 7f8bfc5 orders them by name, and run `e16_class_fixed`
+signed that revision off again. Release 1.0 (cecfd37, run `e12_clean`, runs/e12_release.rst) signed off the base
+and the class-1 revision, the whole-die deck included.
 
 Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/deck_drc` runs the whole deck over
 each revision's whole GDS and holds each rule's markers to the flow's stock gcd and to sign-off's sample. Every rule
@@ -269,8 +227,8 @@ M1 and V1 blocked over the spot (runs/e12_access_m1s45.png), and where the route
 the cell by a site to the other track phase and routes its nets again in a second session. In `e12_release` the
 first round cleared all three pins; in `e12_clean` it cleared two, and the second moved `_099256_` one site left.
 
-The RTL was frozen at commit b4bb6c6 and changed twice since, at ba0a901 and 2ed0b10, each time to put registers
-with their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst). The outline was
+The RTL was frozen at commit b4bb6c6 and changed three times since: at ba0a901 and 2ed0b10 to put registers with
+their own load enables behind clock gates (runs/e5_nested_gates.rst, runs/e8_gated_tree.rst), and at 3243aff to
+mend the AHB slave for a `clk` stopped in core reset. The outline was
 fixed at freeze. The placed design is 1.8 times the specification's size estimate; runs/synth_engines.rst gives
-the count by unit. CI now checks the flow's own placement (`make place`), so the floorplan and scan check judges what is built,
-and `signoff/pending` has no rows.
+the count by unit. CI checks the flow's own placement (`make place`), so the floorplan and scan check judges what is built.
