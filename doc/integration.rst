@@ -7,21 +7,13 @@ three revisions with the same outline, pins and supply: the base ``hasp_arb``, t
 and the metal-only ECO ``hasp_arb_metal``. The outline, fixed at RTL freeze, is 213.84 x 142.56 um (core 209.52 x
 138.24 um with a 2.16 um margin).
 
-Release 1.1 is run ``e16_release``: one ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit dfbb882
-with an empty build folder built the base, signed it off, made the class-1 ECO and the metal-only ECO from the base's
-final database and signed each off (SIGNOFF PASS, 27, 28 and 28 checks), with every own check passing.
-``signoff run --release`` passed on each revision's databases, and the views of each were built and read back
-there (VIEWS CHECK PASS; the three LEF files are equal byte for byte).
-
-The figures below that come from a layout were taken from run ``e15_release`` (a926eb6, with the metal-only
-revision at 5b7b1e9) and from the views that ``make views-check``, ``make class-eco-views`` and ``make
-metal-views`` built and read back from its routed databases, except where a figure names another run. Release 1.1's
-base final database is byte for byte that of ``e15_release``, and its metal-only GDS has no mask difference from
-``e15_release``'s, so their figures are the release's. Its class-1 revision differs from ``e15_release``'s in one
-patch net of bank 15 (runs/e16_release.rst): its sign-off slacks are within 0.1 ps of ``e15_release``'s, and the
-class-1 figures below are ``e15_release``'s. The kit's deck over the whole die passed on the three layouts of
-release 1.1 (on the class-1 GDS itself, and on the base and metal-only GDS of ``e15_release``, which have the same
-masks).
+The figures below that come from a layout are those of run ``e20_signoff`` (runs/e20_signoff.rst): one ``make
+signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit 4cb79e9 with an empty build folder built the base and
+made the class-1 ECO from its final database, and the metal-only ECO was made from the same base at 15deaac. Sign-off
+gave SIGNOFF OPEN for each (27, 28 and 28 checks passed), with only the standard-cell power goal open, and every
+own check passed. The views of each revision were built from its routed database and read back by ``make
+views-check``, ``make class-eco-views`` and ``make metal-views`` (VIEWS CHECK PASS; the three LEF files are equal
+byte for byte), and the kit's deck ran over each whole die. A figure that names another run is that run's.
 
 Items still open are marked open.
 
@@ -73,7 +65,7 @@ Outline and pins
 
 The macro is 213.84 x 142.56 um with its origin at the lower left corner. All 831 signal pins sit on the outline,
 one rectangle each, and the LEF records their order along each edge. The counts below are read back from the LEF
-of the base and the class-1 revision of run ``e15_release``.
+of run ``e20_signoff``.
 
 =====  ======================================================================================  ====  ====  ====  ====
 Edge   Ports                                                                                   M4    M5    M6    M7
@@ -114,14 +106,14 @@ chip limit is taken from the block specification and is still to be confirmed fo
 ==========================  ==========================  ====================================================
 Figure                      Plan estimate               Measured
 ==========================  ==========================  ====================================================
-Block power, sustained      about 64 mW                 112.4 mW with the register files, sign-off on run
-                                                        ``e15_release``, base and class-1 revision
-Static drop per rail        about 0.56% (3.9 mV)        0.91% VDD (6.40 mV), 0.92% VSS (6.45 mV), sign-off
-                                                        on run ``e15_release``, base and class-1 revision
+Block power, sustained      about 64 mW                 116.9 mW with the register files, sign-off on run
+                                                        ``e20_signoff``, each revision
+Static drop per rail        about 0.56% (3.9 mV)        0.95% VDD (6.62 mV), 0.92% VSS (6.44 mV), sign-off
+                                                        on run ``e20_signoff``, each revision
 ==========================  ==========================  ====================================================
 
 The measured figures use the register files' stated 1.5 mW, so they are estimates (see `Estimates`_). Both rails
-lie within the block's 1% share. The worst point of VDD is a standard cell, the leaf buffer ``clk_macro_leaf_4`` of
+lie within the block's 1% share. The worst point of VDD is a standard cell, the leaf buffer ``clk_macro_leaf_3`` of
 the register files' clock near the north edge. The worst point of VSS is the register file of bank 7.
 
 
@@ -154,24 +146,24 @@ Each clock pin drives its own tree inside the block, with the SRAM clock pins on
 insertion delay below runs from the clock pin, with no driver in front of it, and the models carry it. The mean
 arrival is the average over the registers of the time midway between their early and late arrivals, with the
 sign-off derates. It is the point that the port budgets count from. Both come from the base's models of run
-``e15_release``. The insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
-``max_clock_tree_path`` values over the rising and falling edge. The class-1 revision's models differ from the
-base's by at most 0.4 ps in either figure. The ``clk`` figures are estimates as far as the SRAM clock pins load the
+``e20_signoff``. The insertion delay is the smallest and the largest of each model's ``min_clock_tree_path`` and
+``max_clock_tree_path`` values over the rising and falling edge. The other two revisions' models differ from the
+base's by at most 0.3 ps in mean arrival. The ``clk`` figures are estimates as far as the SRAM clock pins load the
 tree (see `Estimates`_).
 
 ======  ======  ==========================  ================
 Clock   Corner  Insertion, min to max (ps)  Mean arrival (ps)
 ======  ======  ==========================  ================
-clk     SS      226 to 313                  268.2
-clk     TT      174 to 245                  206.4
-clk     FF      144 to 205                  170.9
-hclk    SS      83 to 115                   100.4
-hclk    TT      61 to 81                    73.4
-hclk    FF      49 to 63                    58.3
+clk     SS      229 to 307                  268.0
+clk     TT      177 to 237                  205.8
+clk     FF      145 to 198                  170.0
+hclk    SS      84 to 117                   101.2
+hclk    TT      62 to 82                    73.5
+hclk    FF      49 to 63                    58.0
 ======  ======  ==========================  ================
 
 Note that sign-off measures the mean arrival behind the SDC's BUFx4_ASAP7_75t_R at the clock port. For the base
-of run ``e15_release`` it gives 303.0, 225.3 and 182.9 ps for ``clk`` and 113.5, 81.5 and 64.1 ps for ``hclk`` at
+of run ``e20_signoff`` it gives 303.9, 225.5 and 182.6 ps for ``clk`` and 112.8, 80.7 and 63.3 ps for ``hclk`` at
 SS, TT and FF. The top drives the pin with its own cells, so the figures above are the ones to use with the model.
 
 Either reset can be asserted alone and in any order, and *Hasp-ARB interface* (section "Resets") gives what each one
@@ -240,9 +232,8 @@ into every arc, and the SDC's port loads would be counted twice, once inside the
 
 No port path passes through a register file. Inputs end at flops, and outputs start at flops.
 
-Read back in OpenSTA in a wrapper, every model of the base and the class-1 revision of run ``e15_release`` gave the
-same setup and hold as the flat block without derates, to 0.1 ps at every port and corner, and a clock-to-output 0.2
-to 0.8 ps below the block's late one. Against the block as sign-off times it, with derates, the model is optimistic,
+Read back in OpenSTA in a wrapper, every model of the three revisions of run ``e20_signoff`` gave setup, hold and
+late clock-to-output within 1.0 ps of the flat block without derates, at every port and corner. Against the block as sign-off times it, with derates, the model is optimistic,
 and the top must leave the margins below.
 
 
@@ -251,28 +242,27 @@ Margins at the boundary
 
 The margins are the largest amount, over the ports of a group, by which the model is optimistic against the flat
 block with the sign-off derates, rounded up to the picosecond (``scripts/view_margins``). They come from the views
-of the base and the class-1 revision of run ``e15_release``. The metal-only revision's views were built and read
-back in the same run, but its models have not been put through ``scripts/view_margins`` (open). Hold at the outputs
+of the base, the class-1 and the metal-only revision of run ``e20_signoff``, the largest of the three. Hold at the outputs
 is the gap between the model's single arc and the block's early clock-to-output.
 
 =======================  ======================  ======  ======  ======
 Ports                    Check at the top        SS      TT      FF
 =======================  ======================  ======  ======  ======
-``link_req_*``           hold into the block     24 ps   19 ps   15 ps
+``link_req_*``           hold into the block     26 ps   20 ps   17 ps
 ``scan_in``              hold into the block     24 ps   18 ps   15 ps
-``ahb_*`` inputs         hold into the block     11 ps   8 ps    6 ps
-``link_gnt_*``           hold from the block     45 ps   32 ps   25 ps
-``xbar_*``               hold from the block     46 ps   33 ps   26 ps
-``scan_out``             hold from the block     58 ps   42 ps   33 ps
-``ahb_h*`` outputs       hold from the block     378 ps  251 ps  185 ps
-inputs, all              setup into the block    27 ps   21 ps   17 ps
-outputs, all             setup from the block    40 ps   28 ps   21 ps
+``ahb_*`` inputs         hold into the block     12 ps   8 ps    6 ps
+``link_gnt_*``           hold from the block     46 ps   33 ps   26 ps
+``xbar_*``               hold from the block     46 ps   33 ps   25 ps
+``scan_out``             hold from the block     58 ps   43 ps   33 ps
+``ahb_h*`` outputs       hold from the block     406 ps  290 ps  224 ps
+inputs, all              setup into the block    28 ps   22 ps   18 ps
+outputs, all             setup from the block    42 ps   30 ps   23 ps
 =======================  ======================  ======  ======  ======
 
 The top must keep at least these margins at the boundary, at each corner it closes. Every AHB output has paths of
-very different length behind its one arc (``ahb_hreadyout`` read 233 ps early and 663 ps late at SS with derates on
-run ``e9_routed_repair``), so hold from them must not be judged from the model at all. Time them flat with the
-netlist and its SPEF, or give the AHB master's capture a hold margin of 378 ps at SS.
+very different length behind its one arc (on the base of ``e20_signoff`` at SS, the model's arc stands 249 to 396 ps above
+the derated early clock-to-output of the AHB outputs), so hold from them must not be judged from the model
+at all. Time them flat with the netlist and its SPEF, or give the AHB master's capture a hold margin of 406 ps at SS.
 
 
 Scan and test
@@ -309,8 +299,8 @@ Revision            Sign-off configuration            Function
 The three revisions have the same outline, pins and supply, and all are held to the same sign-off targets. The
 class-1 ECO adds or moves at most 300 cells beside the macros and keeps the floorplan, macros, clock tree and scan
 order. Its GDS, netlist, SPEF, Liberty and mode constraints (through the mean arrival) differ from the base. ``make
-views`` writes a LEF for each revision. The LEF files of the base and the class-1 revision written in run
-``e15_release`` are equal byte for byte (``cmp``). The base ships until the storage customer qualifies the rule.
+views`` writes a LEF for each revision. The LEF files of the three revisions written in run ``e20_signoff`` are
+equal byte for byte (``cmp``). The base ships until the storage customer qualifies the rule.
 
 With the rule's bit at 0 the class-1 revision behaves as the base. The base reads every other ``CONTROL`` bit as 0 and
 ignores writes to it, so software can tell the revisions apart by writing the new bit and reading it back. The bit,
@@ -324,8 +314,8 @@ spare groups of 15 cells, 840 cells in all (103.7 um2), as *Hasp-ARB plan*, sect
 masks that may change are M1, V1, M2, V2, M3, V3 and M4. Every other mask is the base's, the front-end layers and M5
 to M9 with their vias from V4 up included. ``make metal-masks`` compares the revision's GDS with the base's mask by mask
 (``scripts/mask_diff``). The revision is signed off against the same targets as the base, and ``make metal-views``
-builds and reads back its views. In run ``e15_release`` its views passed the read-back, and its LEF is equal byte
-for byte to the base's.
+builds and reads back its views. In run ``e20_signoff`` its views passed the read-back, and its LEF is equal
+byte for byte to the base's.
 
 The metal-only revision answers a write to a read-only register (``STATUS`` at 0x008 and ``SLOTS`` to
 ``GRANT_UNDERFLOW`` at 0x010 to 0x038) with the two-cycle ERROR response, and the write has no effect. Every other
@@ -381,4 +371,3 @@ Open items
 * The chip's own IR-drop limit, taken here as 3% per rail.
 * Chain lengths and order, from scan stitching.
 * Capture timing, and a ``shift`` mode model with arcs on ``scan_en``.
-* The metal-only revision's models in the boundary margins.

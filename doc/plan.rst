@@ -465,8 +465,8 @@ placed instance in the sustained run, most of it clock:
 * SRAM, 1.5 mW each, 2.1 mA over 234 um2, 9.2 uA/um2.
 * Block, about 64 mW, 91 mA per rail.
 
-The drop analysis of the routed run replaces the estimate. Run ``e16_release`` measured 0.92% (6.45 mV) on the
-worst rail, inside the share.
+The drop analysis of the routed run replaces the estimate. Run ``e20_signoff`` measured 0.95% (6.62 mV) on the
+worst rail, VDD, inside the share (an estimate, since the register files' power is their stated 1.5 mW).
 
 Hierarchy
 ---------

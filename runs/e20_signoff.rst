@@ -124,11 +124,59 @@ VSS (estimate). Own checks: XCHECK PASS, SCAN PASS, LAYOUT CHECK PASS, CLOCK CHE
 runs/signoff.csv holds the figures that these three runs recorded: the base and class-1 rows from 4cb79e9's clone,
 the metal-only rows from 15deaac's.
 
+Views
+-----
+
+``make views-check`` and ``make class-eco-views`` in the run's folder and ``make metal-views`` in the metal-only
+revision's folder built each revision's views and read them back: VIEWS CHECK PASS for all three. Every model gave
+setup, hold and late clock-to-output within 1.0 ps of the block without derates at SS, TT and FF, and the three LEF
+files are equal byte for byte (``cmp``). ``scripts/view_margins`` over the three read-back logs gave the boundary
+margins now in the integration notes (at SS: ``link_req_*`` hold 26 ps, ``ahb_h*`` outputs hold 406 ps, setup
+into the block 28 ps and from it 42 ps).
+
+Whole-die deck
+--------------
+
+``make deck-drc``, ``make class-eco-deck-drc`` and ``make metal-deck-drc`` (``DECK_JOBS=3``), one after another was
+started while the run went on, each three copies at a time: DECK DRC: PASS on each GDS. All 258 rules ran on the
+whole of each die; 17 rules have markers, each broken by the flow's stock block or with markers in sign-off's
+sample, and no marker lies on a rule that neither reference shows. Markers: 8,281 on the base, 8,302 on the
+class-1 revision, 8,280 on the metal-only revision. Each took 69 to 72 minutes. On the base:
+
+::
+
+    rule                  markers  stock  sample  verdict
+    GATE.ACTIVE.S.4             4      0      40  in sign-off's sample, counted there as stock
+    GATE.S.1                   11     22       0  broken by the stock block
+    LIG.LISD.S.7                8      0      44  in sign-off's sample, counted there as stock
+    LIG.S.4-5                   2      2    1367  broken by the stock block
+    LIG.SDT.S.8                 1      0       3  in sign-off's sample, counted there as stock
+    M1.S.2                   1393      9    1710  broken by the stock block
+    M1.S.6                    606      0     146  in sign-off's sample, counted there as stock
+    M4.S.3                     71      0      11  in sign-off's sample, counted there as stock
+    M4.S.4                     31      0       9  in sign-off's sample, counted there as stock
+    M4.S.5                   3992      0    1314  in sign-off's sample, counted there as stock
+    M5.S.5                    620      0     196  in sign-off's sample, counted there as stock
+    V0.S.1                      8      0      54  in sign-off's sample, counted there as stock
+    V1.S.4                   1490      3     313  broken by the stock block
+    V2.M3.AUX.2                 1      1    4025  broken by the stock block
+    V4.M5.AUX.2                 2      2    8563  broken by the stock block
+    V5.M6.AUX.2                14      2    5777  broken by the stock block
+    V7.M8.AUX.2                27      0    3208  in sign-off's sample, counted there as stock
+
+Release 1.0's table (runs/e12_release.rst) lists the same rules but GATE.S.1, which the stock block breaks
+itself (22 markers there); release 1.1's records give the count of rules with markers (16) but not the list.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 8cbedbc, the commit that first recorded this run, with an empty HOME: 14 passed, 0
+failed, 969 s.
+
 Not run
 -------
 
-* ``signoff run --release``, and the hand-off views of any revision.
-* CI on the commit that records this run.
+* ``signoff run --release``.
 
 The picture runs/e20_signoff_layout.png is the base's final database of this run, drawn by ``make picture
 PICTURE_ODB=build/flow/final.odb PICTURE_WIRES=1``.

@@ -100,3 +100,6 @@ final,7.0,0.0,9.5,,0,10381.0,4cb79e9,e20_signoff,,
 signoff,7.0,,7.3,0,0,10381,4cb79e9,e20_signoff,20.8,7.3
 signoff,6.9,,9.3,0,0,10400.3,4cb79e9,e20_signoff_eco,22.0,9.3
 signoff_metal,7.0,,9.3,0,0,10381,15deaac,e20_signoff_metal,19.8,9.3
+deck_drc,,,,,0,,4cb79e9,e20_signoff,,
+deck_drc,,,,,0,,4cb79e9,e20_signoff_eco,,
+deck_drc,,,,,0,,15deaac,e20_signoff_metal,,

@@ -49,7 +49,7 @@ Base revision `hasp_arb`: SIGNOFF OPEN, 27 checks passed (`lock` among them), th
 | Clock insertion and skew | no figure given; reported with the macro clock pins | `clk` 292.2 to 351.7 ps at SS, 59.6 ps spread; 173.3 to 210.1 ps at FF | 4cb79e9 | `scripts/check_clock` on the sign-off parasitics, `e20_signoff` |
 | Global-route overflow | none | none at the global route after the tree, which stops the flow on any overflow (`make grt-overflow-test`) | 4cb79e9 | flow, `e20_signoff` |
 | Detailed route | no violations | 0 markers, 0 opens | 4cb79e9 | sign-off `routing`, `e20_signoff` |
-| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (26,780 in the 16 rules that stock blocks break). Whole die (own check): running on this layout when this was written | 4cb79e9 | sign-off `drc`, `scripts/deck_drc` on the base GDS, `e20_signoff` |
+| Layout rules | the kit's deck | sign-off: no marker in its 66 of 330 windows (26,780 in the 16 rules that stock blocks break). Whole die (own check): PASS, all 258 rules ran; the 17 rules with markers (8,281) are broken by the stock block or in sign-off's sample | 4cb79e9 | sign-off `drc`, `scripts/deck_drc` on the base GDS, `e20_signoff` |
 | Placed instances | specification's estimate about 50,000 plus 16 SRAMs; planned size corrected to the count at `ENGINES` = 1, about 82,000 synthesized and 91,000 placed, since no engine count comes nearer (doc/plan.rst, runs/synth_engines.rst) | 87,711 after routing, 3,839 of them hold buffers and 840 spare cells (`make cell-count`) | 4cb79e9 | sign-off, `e20_signoff` |
 | Utilization | 47% at placement | 47.0% at placement; 49.3% routed (cells and macros over the core) | 4cb79e9 | `make floorplan-check`, sign-off, `e20_signoff` |
 | Outline | 3:2, long edges north and south | die 213.84 x 142.56 um, core 209.52 x 138.24 um | b4bb6c6 | fixed at RTL freeze |
@@ -71,7 +71,7 @@ checks passed, the cell power goal open.
 | Setup and hold | as the base | +6.9 ps at SS; hold +22.0 SS, +16.0 TT, +9.3 FF | 4cb79e9 | sign-off, `e20_signoff` |
 | Standard-cell power, sustained window | goal at most 17.4 mW | 19.07 mW, missed (signoff/pending) | 4cb79e9 | sign-off goals, `e20_signoff` |
 | Other sign-off checks | as the base | all pass (clocks 36.7 ps and 30.6 ps, drop 0.95%, routing, deck sample, LVS, bench, coverage, mutants) | 4cb79e9 | sign-off, `e20_signoff` |
-| Layout rules, whole die | as the base | running when this was written | 4cb79e9 | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
+| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 17 rules with markers (8,302) are broken by the stock block or in sign-off's sample | 4cb79e9 | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
 | Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 11.0% | 4cb79e9 | `e20_signoff` |
 
 Metal-only revision `hasp_arb_metal`, spare cells of the base rewired by eco/read_only_error.tcl on the base's
@@ -86,7 +86,7 @@ final database: SIGNOFF OPEN, 28 checks passed, the cell power goal open.
 | Routing | no violations | 0 markers, 0 opens; every other net's wire equal to the base's, shape by shape | 15deaac | sign-off `routing`, the ECO's wire comparison, `e20_signoff` |
 | Standard-cell power, sustained window | goal at most 17.4 mW | 19.05 mW, missed (signoff/pending) | 15deaac | sign-off goals, `e20_signoff` |
 | Other sign-off checks | as the base | all pass (clocks, drop 0.95%, deck sample, LVS, coverage 100% and 99.2%, mutants 96.7% and 90.0%) | 15deaac | sign-off, `e20_signoff` |
-| Layout rules, whole die | as the base | running when this was written | 15deaac | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
+| Layout rules, whole die | as the base | own check PASS: all 258 rules ran; the 17 rules with markers (8,280) are broken by the stock block or in sign-off's sample | 15deaac | `scripts/deck_drc` on the revision's GDS, `e20_signoff` |
 | Own checks | as the base | x-check, scan shift, layout (SLVT 0%), clock pass; idle power 11.0% | 15deaac | `e20_signoff` |
 
 ## Build and test
@@ -202,10 +202,11 @@ every check passes but the standard-cell power goal, 19.05 mW for the base, 19.0
   run's base folder, since the run's own clone of 4cb79e9 still had M2 and M3 and stopped there.
 - The base of `e20_signoff` has the same final DEF, byte for byte, as that of run `e19_signoff`, made at 14d898c
   from another run's detailed route.
-- The whole-die deck (`scripts/deck_drc`) was running on the three layouts of `e20_signoff` when this was
-  written.
-- Not run on the head: `signoff run --release`, the hand-off views, and `.ci/run` (last passed on a fresh clone of
-  0121199, 14 steps in 1,260 s).
+- The whole-die deck (`scripts/deck_drc`) passed on the three layouts of `e20_signoff`, and the views of each
+  were built and read back (VIEWS CHECK PASS; the three LEF files are equal). The integration notes' boundary
+  margins, clock figures and drop come from them.
+- `.ci/run` on a fresh clone of 8cbedbc with an empty HOME passed its 14 steps in 969 s. `signoff run --release`
+  has not been run on the new layout.
 
 Release 1.1 (dfbb882) added the spare cells and the metal-only revision. Its run `e16_release`
 (runs/e16_release.rst), `make signoff SIGNOFF_ARGS=--record` on a fresh clone with an empty build folder, gave
@@ -219,8 +220,8 @@ Sign-off's `drc` judges the kit's deck on 66 of the die's 330 windows. `scripts/
 each revision's whole GDS and holds each rule's markers to the flow's stock gcd and to sign-off's sample. Every rule
 ran on the whole of each die; the latch-up rule ACTIVE.LUP.1 ran with its 30 um sizing in two steps, which give
 the same region, and the V1 section tiled, since neither ended in hours as shipped, and the own tests in `make
-deck-drc-test` hold both forms to the shipped ones on small cases only. All 16 rules with markers are broken by the
-stock block or have markers in sign-off's sample. The three M1.S.4-5 markers of run `e11_deck` (the router's V1
+deck-drc-test` hold both forms to the shipped ones on small cases only. On the layouts of `e20_signoff` all 17 rules with markers are broken by
+the stock block or have markers in sign-off's sample. The three M1.S.4-5 markers of run `e11_deck` (the router's V1
 cut onto pin A2 of three AO31x2 cells, runs/e11_deck_m1s45.png) are gone: the stage `make access`
 (`flow/access.tcl`) routes again every net that reaches a pin through a V1 spot listed in `ACCESS_BLOCKED`, with
 M1 and V1 blocked over the spot (runs/e12_access_m1s45.png), and where the router finds no other access it moves
