@@ -137,8 +137,8 @@ into the block 28 ps and from it 42 ps).
 Whole-die deck
 --------------
 
-``make deck-drc``, ``make class-eco-deck-drc`` and ``make metal-deck-drc`` (``DECK_JOBS=3``), one after another was
-started while the run went on, each three copies at a time: DECK DRC: PASS on each GDS. All 258 rules ran on the
+``make deck-drc``, ``make class-eco-deck-drc`` and ``make metal-deck-drc`` (``DECK_JOBS=3``), started one
+after another while the run went on, each three copies at a time: DECK DRC: PASS on each GDS. All 258 rules ran on the
 whole of each die; 17 rules have markers, each broken by the flow's stock block or with markers in sign-off's
 sample, and no marker lies on a rule that neither reference shows. Markers: 8,281 on the base, 8,302 on the
 class-1 revision, 8,280 on the metal-only revision. Each took 69 to 72 minutes. On the base:
